@@ -1,0 +1,115 @@
+# mgt_top constraints, in ps and fF
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "mgt_top.sdc: no mode called '$mode'"
+}
+
+# Clocks
+if {$mode eq "func"} {
+    create_clock -name core_clk -period 941.18 [get_ports core_clk]
+
+    # cfg_clk comes out of the clock gate in u_cfg_gate, which cfg_phase opens
+    # in every second core_clk cycle. It is declared on the cell's output pin
+    # so that its latency is traced through the gate.
+    create_generated_clock -name cfg_clk -source [get_ports core_clk] \
+        -divide_by 2 [get_pins u_cfg_gate/u_icg/GCLK]
+} else {
+    create_clock -name core_clk -period 10000 [get_ports core_clk]
+}
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The master SRAMs have a single typical view, so they get twice the derate.
+set master_srams [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $master_srams
+set_timing_derate -late 1.10 -cell_delay $master_srams
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load -pin_load 4 [all_outputs]
+
+# Test controls
+if {$mode eq "func"} {
+    # The cfg_clk gate follows cfg_phase only while test_mode is low.
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Shift holds every clock gate open and every scan flop on its scan input.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+
+set core_at [at_mean_arrival core_clk]
+if {$mode eq "func"} {
+    set cfg_at [at_mean_arrival cfg_clk]
+} else {
+    set cfg_at $core_at
+}
+
+if {$mode eq "func"} {
+    # Headers
+    set header_in [get_ports {hdr*}]
+    set_input_delay {*}$core_at -max 376 $header_in
+    set_input_delay {*}$core_at -min 0 $header_in
+
+    # Link status and clock phase
+    set link_in [get_ports {link_up* cfg_phase}]
+    set_input_delay {*}$core_at -max 470 $link_in
+    set_input_delay {*}$core_at -min 0 $link_in
+
+    # AXI4-Lite and interrupt
+    set axi_in [get_ports -filter "direction == input" {s_axi_*}]
+    set axi_out [get_ports -filter "direction == output" {s_axi_* irq}]
+    set_input_delay {*}$cfg_at -max 940 $axi_in
+    set_input_delay {*}$cfg_at -min 0 $axi_in
+    set_output_delay {*}$cfg_at -max 940 $axi_out
+    set_output_delay {*}$cfg_at -min 0 $axi_out
+
+    # Masks
+    set mask_out [get_ports {mask*}]
+    set_output_delay {*}$core_at -max 423 $mask_out
+    set_output_delay {*}$core_at -min 0 $mask_out
+
+    # Scan and test controls
+    set scan_in [get_ports {scan_en test_mode scan_in*}]
+    set scan_out [get_ports {scan_out*}]
+    set_input_delay {*}$core_at -max 470 $scan_in
+    set_input_delay {*}$core_at -min 0 $scan_in
+    set_output_delay {*}$core_at -max 423 $scan_out
+    set_output_delay {*}$core_at -min 0 $scan_out
+} else {
+    set shift_in [get_ports -filter "direction == input" {hdr* link_up* cfg_phase s_axi_* scan_en test_mode scan_in*}]
+    set_input_delay {*}$core_at -max 3000 $shift_in
+    set_input_delay {*}$core_at -min 0 $shift_in
+    set_output_delay {*}$core_at -max 3000 [all_outputs]
+    set_output_delay {*}$core_at -min 0 [all_outputs]
+}
+
+# Resets
+# core_rst_n and cfg_rst_n are asynchronous, and each feeds only the first of
+# the three flops in its synchronizer, which absorbs metastability. They are
+# given the mode's input budget like any other pin, and set_max_delay then
+# leaves 470 ps for the wire to that first flop whatever the clock latency.
+# No hold is checked on them.
+set reset_budget [expr {$mode eq "func" ? 470 : 3000}]
+set_input_delay {*}$core_at -max $reset_budget [get_ports core_rst_n]
+set_input_delay {*}$core_at -min 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_at -max $reset_budget [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_at -min 0 [get_ports cfg_rst_n]
+
+set resets [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay [expr {$reset_budget + 470}] -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
