@@ -1,0 +1,11 @@
+==========
+Sacele-MGT
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

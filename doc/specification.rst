@@ -1,0 +1,653 @@
+========================
+Sacele-MGT specification
+========================
+
+Sacele-MGT is the multicast group table of our 192-link fabric element. It
+turns a 10-bit group ID into a 192-bit link mask, four lookups per core cycle,
+on ASAP7 at 1.0625 GHz. Four ingress link groups of 48 links each feed it, one
+header per core cycle each, so it runs 4.25 G lookups/s. That covers
+300-byte cells at 53.125 Gb/s on every link.
+
+The block (mgt_top) contains four identical lookup pipes (mgt_lookup,
+instances u_lookup0 to u_lookup3). The pipe is hardened once and placed four
+times, and each keeps its own copy of the tables for 1,024 groups. The top
+holds the master copy of the tables, a table controller that writes every
+change to the master and all four copies, a scrubber that repairs copy words
+whose parity fails, the AXI4-Lite registers, and the link-state masking of
+the four output masks. What is seen at the pins and registers is specified
+in *Sacele-MGT interface*, and the notes for chip integration are in
+*Sacele-MGT integration notes*.
+
+Data flow
+=========
+
+A header (valid, group, tag) enters at the south edge under its pipe. The
+pipe reads the group's 16-bit pointer entry, which gives the format of the
+group's entry and where its data sits. A run-list or bitmap group has a
+record of up to seven 32-bit half-words in a four-bank record store, which
+returns up to four 64-bit words in one cycle. The words are rotated into
+order, and run decoders or the bitmap expander build the mask from them. A
+group too dense to compress has its full mask in a dense store instead. The
+pipe's mask goes north into the top, which ANDs it with the link status and
+drives it out at the north edge above the pipe.
+
+The driver writes the tables through AXI4-Lite commands. The table
+controller writes each word to the master macros in the top and, on four
+table-write buses, to the same word of all four copies in the same cycle.
+When a lookup finds a parity error, its pipe sends an error report to the
+scrubber, which copies the word again from the master.
+
+Tables
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Table
+     - Organization
+     - Protection
+   * - Pointer
+     - 1,024 entries of 16 bits, four to a 64-bit word, 256 words in two
+       128x64 macros (ptr0 holds words 0 to 127, ptr1 words 128 to 255)
+     - Even parity bit in each entry
+   * - Record
+     - 512 words of 64 bits, addressed as 1,024 half-words of 32 bits. Word
+       w sits in bank w mod 4 at row w/4
+     - Bit 31 of each half-word is even parity over bits 30:0
+   * - Dense
+     - 64 rows of 192 bits. Word k of a row (links 64k to 64k+63) is in
+       dense macro k
+     - One parity bit per word, in a 64 x 3 flop array beside the macros
+
+A pointer entry holds a parity bit, a 2-bit format (empty, run list, bitmap,
+dense), a 3-bit record length in half-words minus one, and a 10-bit first
+half-word or, for a dense group, a 6-bit row. A record's payload is the 31
+data bits of each of its half-words taken in order. A run list is a 4-bit run
+count followed by 16-bit runs (first link, last link), so a one-run record
+fits in one half-word and 12 runs take seven. A two-level bitmap is a 24-bit
+summary, one bit for each non-zero byte of the mask, followed by the non-zero
+bytes in order. All 24 bytes take 216 bits, which is again seven half-words.
+The bit positions and worked examples are in *Sacele-MGT interface*, section
+Table formats.
+
+Records are at most seven half-words long. Seven half-words span at most four
+consecutive words from any starting half-word, so a record's words always lie
+in four different banks and are read in one cycle. The length field value 7
+(eight half-words) could need a fifth word and is therefore illegal. It reads
+as an error.
+
+Record store capacity
+---------------------
+
+The record store holds 1,024 half-words, which is 512 words in four
+128x64 macros. We address it by half-word because a one-run group, the most
+common kind, needs only 20 bits. With word addressing the store would hold at
+most 512 records, and with the 64 dense rows only 576 of the 1,024 groups
+could be non-empty. With half-words, 1,024 one-run groups fit exactly.
+
+That is the whole store, and an update needs room for the new record before
+the old one is freed. The driver must therefore keep enough free half-words
+(up to seven) or a free dense row for the largest update it makes. Groups
+with equal masks may share a record, and empty and dense groups take none.
+The reference model includes the driver's packer, which picks each group's
+format and reports an overflow when the records do not fit.
+
+The pipe decodes the first N_RUN runs of a run list, so a group with more runs
+is stored as a bitmap or in the dense store. Fewer decoders move more groups
+to the dense store and leave throughput unchanged.
+
+Updates
+-------
+
+Each table write changes one whole word, in the master and in all four
+copies at the same cycle, so each lookup sees each word either old or new. A
+change that spans more than one word is made before it is broken:
+
+#. The driver writes the new record, or the new dense row, to half-words or a
+   row that no pointer entry refers to.
+#. It rewrites the pointer word that holds the group's entry. The word is
+   written whole from the driver's own copy, never by read-modify-write, so a
+   bad entry in the master cannot spread to the neighbouring entries.
+#. It reuses the old record's half-words or the old row only 16 core cycles
+   after the pointer write has finished.
+
+A lookup reads its pointer at E1 and its record or dense row at E3, so a
+lookup that saw the old pointer has read everything it needs well within the
+16 cycles.
+
+Lookup pipe
+===========
+
+A header sampled at edge E0 leaves the block pins as a mask loaded at E8, so
+the latency is 9 core cycles against the specification's limit of 12. The
+pipe never stalls and takes one lookup per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Stage
+     - Work
+   * - E0
+     - ingress
+     - hdr_valid, hdr_group and hdr_tag registered at the partition's south
+       edge. These flops are the block's pin registers
+   * - E1
+     - pointer read
+     - Word group[9:2] addressed in ptr0 or ptr1, with only that macro
+       enabled
+   * - E2
+     - pointer
+     - Entry selected by group[1:0], parity and length checked, registered
+   * - E3
+     - record read
+     - Row address of each bank from the first half-word and the length.
+       Dense row address to the three dense macros and to the dense parity
+       array, at the same edge
+   * - E4
+     - rotate
+     - Record words rotated into order by the bank of the first word, then by
+       one half-word when the record starts on an odd half-word. Dense row and
+       its parity bits registered
+   * - E5
+     - expand 1
+     - N_RUN run decoders ORed into a 192-bit mask, prefix counts of the
+       bitmap summary, record and dense parity checked
+   * - E6
+     - expand 2
+     - Bitmap leaf bytes selected by the prefix counts
+   * - E7
+     - output
+     - Format select, error forcing, partition output register at the north
+       edge
+   * - E8
+     - top
+     - AND with link_up and the top's output register, which drives
+       mask<p>_*
+
+The first known risk is the path from the record banks through the rotate
+into the bitmap expander, where each of the 24 leaf-byte slots depends on a
+prefix count of the summary bits. We cut it into three stages. E4 holds only
+the rotate behind the macro read, E5 the prefix counts, and E6 the leaf
+select. With the macro's typical view (clock to output 218 ps, 240 ps with
+the 10% derate) and the clock advance below, E3 to E4 leaves about 720 ps for
+two levels of 4:1 rotate. That figure is an estimate.
+
+Each stage's data registers are clock-gated by that stage's valid bit, and
+the tag and valid travel with the data. Only control state has a reset
+(valid bits, state machines, counters, error flags). The kit's scan flops
+have no asynchronous reset, so a synchronous reset costs a gate on D, and a
+pipe holds about 2,400 flops. A register that has a reset also has the reset
+in its gate enable, because a gated register would otherwise never see it.
+The output registers (E7 in the pipe, E8 in the top) load every cycle with
+the data ANDed with valid, so the data outputs are zero while valid is low
+and are known after reset.
+
+A parity error in any word a lookup uses, or a length field of 7, forces its
+mask to zero and sets mask<p>_err. The pipe reports the macro and row on its
+perr port, one report per lookup, and the first error in the order pointer,
+record half-words, dense words wins. A lookup of an empty group returns a
+zero mask with valid set and no error.
+
+Run decoders set most of the pipe's area. N_RUN is 8 in the plan and may be
+set from 6 to 12 after the first synthesis, to bring the pipe nearest 22,000
+cells.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Instance (module)
+     - Function
+   * - u_regs (mgt_axi_regs)
+     - cfg_clk. AXI4-Lite slave, control and status, command and data
+       registers, error log, parity injection, irq
+   * - u_table (mgt_table_ctrl)
+     - core_clk. Owns the master macros, runs one operation at a time and
+       drives the four table-write buses. Computes every parity bit. Keeps
+       the command status, the last result and the holding register
+   * - u_scrub (mgt_scrubber)
+     - core_clk. Error report queue, bad-master list, background walk,
+       synchronizing pass
+   * - u_master_ptr, u_master_rec0, u_master_rec1 (mgt_sram_sp_256x64)
+     - Master pointer words and record words 0 to 255 and 256 to 511
+   * - u_master_dense (mgt_sram_sp_64x256)
+     - Master dense rows, bits [191:0] mask, [194:192] parity bits of words 0
+       to 2, [255:195] zero
+   * - u_link_in (mgt_link_in), u_mask_out0 to u_mask_out3 (mgt_mask_out)
+     - link_up registered at the west edge, registered again above each pipe
+       and ANDed with that pipe's mask
+   * - u_cfg_gate (mgt_clock_gate)
+     - Clock gate that makes cfg_clk
+   * - u_core_rst_sync, u_cfg_rst_sync (mgt_reset_sync), u_rst_part
+     - Reset synchronizers, and the register of the core reset for the
+       partitions
+   * - u_lookup0 to u_lookup3 (mgt_lookup)
+     - The four pipes
+
+The crossings between cfg_clk and core_clk are synchronous, since cfg_clk is
+core_clk with every second pulse removed. A command request crosses as a
+toggle that the core side detects as a change, the status crosses as levels,
+and the end of a command returns as a toggle. Every table-write bus is
+registered in the top (one register set for each partition) and again at the
+partition input. Error reports are registered in the top before the
+scrubber.
+
+Table controller
+----------------
+
+u_table runs these operations, one at a time and never split:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Operation
+     - Work
+   * - Pointer word write
+     - Four entries from the command data, parity computed, one word to the
+       master and the copies
+   * - Record word write
+     - Two half-words, parity computed, one word
+   * - Dense row write
+     - One master row with its three parity bits, then the three copy words
+       on three cycles
+   * - Table read
+     - One master word as stored, into the read result
+   * - Clear all
+     - Zero to every master word and all 960 copy words
+   * - Repair, walk step
+     - Read one master word, check its parity, write it to the four copies
+       when good
+   * - Synchronizing pass
+     - Copy all 960 words from the master as stored, without checking
+
+The order of service is the synchronizing pass, then repairs, then a driver
+command, then the background walk. A driver command that is waiting always
+gets the slot after a repair, so repairs cannot starve the driver. Because an
+operation is never split, a repair cannot write back a word that a driver
+command has just replaced. The repair either runs first and is then
+overwritten, or runs second and copies the new master word.
+
+When a command is accepted, u_table copies the opcode, address, the six data
+words and the injection setting into its holding register, and only then
+does u_regs send the OKAY response. STATUS.busy means that a driver command
+is outstanding and nothing else, so a command that waits behind repairs or
+the synchronizing pass keeps busy high and a new command gets SLVERR. The
+driver may rewrite the data registers as soon as it has the OKAY. A command
+written during the synchronizing pass is accepted and held until the pass
+ends, because it could otherwise write a word that the pass then overwrites
+with a stale master value, or read one the pass has not yet copied.
+
+Scrubber
+--------
+
+Error reports are ignored until the driver sets CTRL.report_en, which it does
+after the first clear-all, because the SRAMs power up with random contents
+and parity. They are also ignored during the synchronizing pass.
+
+The queue holds 8 distinct copy words. Up to four reports arrive per cycle
+and are taken in pipe order 0 to 3. A report for a word that is queued or
+under repair is dropped, which keeps a stream of lookups to one bad word from
+filling the queue. A report that finds the queue full is also dropped, and
+the walk repairs the word later.
+
+A repair reads the master word and checks its parity. A good word is written
+to all four copies and counted in REPAIRS. A bad word is not copied, since
+copying it would only spread the error. It is logged in ERRLOG when that is
+empty, raises IRQ_STATUS[0], and goes on the bad-master list, which holds 4
+master words with the oldest forgotten first. Reports for a listed word are
+dropped until a driver write to it or a clear-all, so a bad master word does
+not take every repair slot.
+
+The background walk repairs words that no lookup reads. When report_en is
+set, walk_pause is clear and nothing else is waiting, it takes one copy word
+every 64 core cycles, in order through pointer words, record words and dense
+words, and starts again. A full round is 960 x 64 = 61,440 cycles, about
+58 us.
+
+Parity injection
+----------------
+
+The testbench must test detection and repair of a chosen word without
+reaching inside the design. INJECT arms a flip of chosen parity bits in one
+copy or in the master, which the next accepted driver write command applies.
+It acts on a driver command and never on a walk step, since the walk would
+rewrite the word before any lookup saw it. walk_pause keeps the walk away from
+the word while the test runs.
+
+Resets
+======
+
+core_rst_n and cfg_rst_n are asynchronous active-low pins. Each passes
+through mgt_reset_sync, three plain flops in series on its own clock, and no
+flop in the design has an asynchronous reset. Assertion and release are both
+synchronous. An asynchronously asserted reset could reach synchronous reset
+inputs, clock-gate enables and the AXI ready outputs inside their setup
+window, and the three flops keep the pin's timing away from all of them.
+Table contents are kept through either reset.
+
+Core reset alone
+----------------
+
+Let A be the first core_clk edge that samples core_rst_n low and R the first
+that samples it high again. core_rst_n must be low for at least 4 edges. The
+synchronizer output is low after edges A+2 to R+1, so the top's logic resets
+at edges A+3 to R+2. u_rst_part registers the synchronized reset once more,
+and each partition registers its rst_n once more, so the partitions' logic
+resets at edges A+5 to R+4. These two register stages let the reset reach the
+partitions as an ordinary registered crossing.
+
+At the pins, a header sampled at edge R+5 or later is accepted, headers
+sampled at edges A-5 to R+4 are dropped and never answered, and a header
+sampled at A-6 or earlier completes. mask<p>_valid is low after every edge
+from A+3 through at least R+2, and the data outputs are zero while it is low.
+We state the R+5 edge exactly, and test a header in exactly that cycle,
+because a driver that sends headers just after releasing the reset must know
+which are lost.
+
+u_table abandons its operation between two words, so no word is
+half-written, and STATUS.last_result reads abandoned. Because the partitions
+leave reset two cycles after the top, a write that the master took may be
+lost in a copy, and such a copy word is stale with good parity, which no
+check can find. After every core reset the scrubber therefore runs the
+synchronizing pass, which copies all 960 words from the master to the
+copies, and STATUS.syncing reads 1 until it ends. The pass takes about 1,000
+cycles.
+
+Configuration reset alone
+-------------------------
+
+With A and R counted in cfg_clk edges, cfg_rst_n must be low for at least 4
+cfg edges and u_regs resets at cfg edges A+3 to R+2. The ready outputs
+(s_axi_awready, s_axi_wready, s_axi_arready) are ANDed, after their pin
+registers, with the third synchronizer flop, which goes low after cfg edge
+A+2. No handshake can therefore complete at the edge where the reset takes
+effect or while it lasts. The path from that flop through the AND to the pin
+is an ordinary timed output path and needs no exception. bvalid and rvalid
+are reset, so a response pending at the reset is lost.
+
+Lookups and a command already accepted by u_table go on through a cfg reset.
+busy and the last result live in u_table, so after the reset the driver still
+sees the command outstanding and a new command gets SLVERR until it
+finishes. A cfg reset returns CTRL to zero, which stops error reports and the
+walk until the driver enables them again. A command issued while the core
+side is in reset completes with SLVERR.
+
+Clocking
+========
+
+core_clk enters at the west end of the north strip. Its period is
+941.18 ps (53.125 Gbaud / 50). The top's tree drives the four partition clock
+pins, the top's registers, the master macros and the cfg_clk gate, and is
+balanced against the insertion delay that each partition's timing view
+reports.
+
+cfg_clk is core_clk passed through u_cfg_gate, the clock-gate wrapper
+(ICGx1_ASAP7_75t_R). The gate's enable is the cfg_phase pin, which the chip's
+clock controller drives high in every second core cycle, as it does for every
+block on cfg_clk. A core_clk edge at which the gate has latched cfg_phase high
+is a cfg_clk rising edge, so our cfg_clk is in phase with the chip's. The
+constraints declare cfg_clk as a divide-by-2 generated clock on the gate
+output (1,882.36 ps), and the crossings are timed as single-cycle paths in
+both directions. The gate sits beside the clock entry, and the cfg_clk tree is
+built to the same insertion delay as the core_clk registers. The gate's test
+enable is test_mode, so in test mode cfg_clk is core_clk itself. Every flop
+then shifts on one tree, and the shift mode has a single clock at 10 ns.
+
+Every other clock gate has its test enable on scan_en, so every register
+shifts during scan.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Instances
+     - Kit macro (um)
+     - Wrapper
+   * - u_ptr0, u_ptr1, u_rec0 to u_rec3 in each pipe (24)
+     - fakeregfile_128x64, 8.36 x 33.6
+     - mgt_sram_1r1w_128x64
+   * - u_dense0 to u_dense2 in each pipe (12)
+     - fakeregfile_64x64, 8.36 x 28.0
+     - mgt_sram_1r1w_64x64
+   * - u_master_ptr, u_master_rec0, u_master_rec1 (3)
+     - fakeram_256x64, 16.72 x 42.0
+     - mgt_sram_sp_256x64
+   * - u_master_dense (1)
+     - fakeram7_64x256, 33.25 x 46.8
+     - mgt_sram_sp_64x256
+
+These are the 40 macros. A read and a write of the same row at one edge
+return the old word, which is the wrappers' contract, and our simulation
+models behave so. The macros have a single typical timing view (clock to
+output 218 ps, setup and hold 50 ps), which sign-off derates by 10%. Every
+figure that rests on it is an estimate. The pins sit on M4 along the macro's
+left edge, and the macros block M1 to M4.
+
+Macro clock advance
+-------------------
+
+The single view keeps the macro's 50 ps input hold at FF, 55 ps with the
+derate, and hold uncertainty adds 8 ps. A flop next to the macro launches its
+address at FF in about 20 ps, so without help each macro input would need
+about 40 ps of delay, several buffers on each of about 150 inputs. Instead,
+the macro clock pins are placed ahead of the registers around them, by at
+least 40 ps at FF. Tree delay at FF is about 0.58 of its value at SS, while
+the macro's hold does not shrink, so the advance is about 40 / 0.58 = 70 ps
+at SS. The paths into the macros start at registers beside them and use well
+under half the period, so setup can afford 70 ps, and the read paths gain
+it. We still keep room for one or two buffers on each macro input, in the
+pin channel beside the macro. The kit's hold cells (HB1xp67 to HB4xp67) are
+among the cells that the kit update bans, so hold cannot rely on them. The
+same rule holds for the master macros in the top. These figures are
+estimates until the first clock tree.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition outline is 1:2 (width to height) and starts at 56%
+utilization, counted as cell area plus macro area over core area. Until the
+first synthesis fixes it, we take about 2,400 um2 of cells for 22,000 cells.
+The macros take 6 x 8.36 x 33.6 + 3 x 8.36 x 28.0 = 1,685 + 702 = 2,388 um2.
+The core is then (2,400 + 2,388) / 0.56 = 8,550 um2, which at 1:2 is
+65.4 x 130.8 um.
+
+Data flows from south to north. The pointer macros and record banks stand in
+two columns flush with the west and east edges, starting at the south edge in
+read order: ptr0, rec0, rec1 in the west column, mirrored so that their pins
+face east, and ptr1, rec2, rec3 in the east column with their pins facing
+west. A column is 3 x 33.6 = 100.8 um of macro, and with 1 um halos about
+106 um, which fits in 130.8 um. A column of all four kinds of macro would be
+128.8 um before any halo and would not fit. The three dense macros stand in a
+row along the north edge between the columns, pins facing west, next to the
+output select that uses their rows. Each macro has a 1 um halo, widened to a
+2 um pin channel on its pin side. The columns with their channels take
+2 x 10.4 um, which leaves 44.7 um between them, and the dense row needs
+3 x 11.4 = 34.1 um of it. This fits for every N_RUN from 6 to 12. Even at
+1,900 um2 of cells the core is 61.9 um wide and leaves 41.2 um.
+
+Headers enter at the middle of the south edge, and the logic fills the band
+between the columns. The clock, reset, mask, table-write, error-report and
+scan pins are on M5 along the north edge (about 310 pins over 65 um), and the
+header pins are on M5 along the south edge. The partition routes on M1 to M6.
+
+Block
+-----
+
+The four partitions stand in a row along the south edge of the block with
+5 um plain channels between them and a 5 um band of rows along the south edge
+for the header port buffers. A strip along the north holds the top's logic
+and the four master macros. The strip must clear the 46.8 um master dense
+macro with its halos and keep rows for the top's registers, which makes it
+about 55 um tall. With about 1.7 um of margin at the west and east edges and
+1.1 um at the south and north, the block is then about
+4 x 65.4 + 3 x 5 + 3.4 = 280 um wide and 5 + 130.8 + 55 + 2.2 = 193 um tall.
+
+The master macros sit at the middle of the strip against its north edge,
+pins facing the table controller between them, so the table-write buses to
+the two outer pipes are the longest at about 110 um and those to the inner
+pipes are shorter. Below the macros the strip keeps rows across its whole
+width. The registers and u_link_in sit at the west end, near their pins, and
+each u_mask_out<p> sits above its pipe. The masks of pipes 1 and 2 reach their
+north pins over the master macros on M5 to M7, since the macros block only M1
+to M4.
+
+The top's own cells are about 14,000, about 1,530 um2 at the pipe's density.
+With 3,663 um2 of master macros in a strip of about 15,400 um2, the strip's
+height is set by the dense master macro and not by area.
+
+Aspect ratio
+------------
+
+The block's aspect is about 280 / 193 = 1.45:1 against the specification's
+target of about 2:1, and it is reported as a miss. The target cannot be met
+with the arrangement the specification fixes. Four 1:2 partitions in a row
+with their channels are already 276.6 x 130.8 um, 2.1:1, before the strip is
+added. The strip must clear the master dense macro, so the block is at least
+about 186 um tall, and even with 10 um channels, the widest the specification
+allows, it is at most 295 um wide, about 1.59:1. At 2:1 a block 280 um wide
+would be 140 um tall, which leaves about 2 um for the strip.
+
+Pins and layers
+---------------
+
+Headers enter at the south edge under their pipe, the masks leave at the
+north edge above their pipe, and the clock, cfg_phase, resets, AXI4-Lite,
+irq, link status and scan pins are on the west edge at the end of the strip.
+North and south pins are on M5 and west pins on M4 and M6. The partitions
+route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the registers. Every minimum
+delay is 0, every input is driven by BUFx2_ASAP7_75t_R and every output
+drives 4 fF. The top's budgets are the specification's and are listed in
+*Sacele-MGT integration notes*. The partition's are derived from them here
+and confirmed by flat timing of the block.
+
+The header pins drive the partition's E0 flops directly, through the south
+band. We give the band a buffer and about 10 um of wire, about 20 ps at SS,
+rounded up to 24 ps, so the partition sees its header inputs at
+376 + 24 = 400 ps. That leaves it 941 - 400 - 28 = 513 ps, less setup, from
+its south pins to the E0 flops.
+
+Every other partition port is registered on both sides of the boundary, so
+its path lies wholly inside the block. The partition's E7 register drives the
+mask a short way to its north pins, while the top still has to carry it up
+to about 55 um across the strip, through the link AND, to the E8 register.
+The same holds in the other direction for the table-write buses, which run up
+to 110 um from the controller. We give the top 60% of the period. The
+partition's mask and error outputs get an output delay of 565 ps, and its
+rst_n and table-write inputs an input delay of 565 ps. Inside the partition
+that leaves 941 - 565 - 28 = 348 ps from the register to the pin or from the
+pin to the register, which is about three times what a register and one
+buffer need.
+
+In shift mode every top port has 3,000 ps in and out of the 10 ns period.
+The partition's scan and test ports get 3,500 ps, which leaves 500 ps for the
+top's wires. scan_en and test_mode are held constant in functional mode.
+
+Power
+=====
+
+Grid
+----
+
+Each partition has rails on M1 and M2, straps on M5 and M6, and its supply
+pins on M6. The M5 straps also meet the macros' M4 supply pins. The top adds
+straps on M7, M8 and M9 over the whole block, and the M7 straps meet the
+partitions' M6 pins.
+
+IR drop
+-------
+
+The specification's limit is 3% static drop per rail (21 mV at 0.7 V, the
+TT corner used for IR), and the drops of the two levels add. We share it as
+0.7% (4.9 mV) inside a partition and 2.3% (16.1 mV) in the top. A partition
+draws its current from M6 pins that the top's M7 straps meet all over it, so
+its own drop runs only from those pins down to the rails, a few microns away.
+The top carries the whole block's current from the bumps across the M9 and
+M8 mesh and down to M7, and so takes most of the limit.
+
+The top's analysis is fed at the bumps. Each rail has its own 50 um lattice
+of bumps, with VDD bumps at multiples of 50 um from the block origin and VSS
+bumps offset by 25 um in both directions. Each bump therefore feeds about
+2,500 um2 of one rail, and the farthest point is 35 um from it. A single
+lattice with VDD and VSS alternating would give each rail one bump per
+5,000 um2, twice the current per bump. Each bump is fed as points spread over
+its pad on the M9 straps, not as one point, to avoid a false peak at the
+bump.
+
+For IR analysis each macro is given the specification's figure. They are
+estimates, as are the cells' figures, which take their activity from the
+testbench's workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Macro
+     - Power (mW)
+     - Count
+     - Total (mW)
+   * - fakeregfile_128x64 (1R1W 128x64)
+     - 1.5
+     - 24
+     - 36
+   * - fakeregfile_64x64 (1R1W 64x64)
+     - 1.0
+     - 12
+     - 12
+   * - fakeram_256x64 (256x64)
+     - 2.0
+     - 3
+     - 6
+   * - fakeram7_64x256 (64x256)
+     - 3.0
+     - 1
+     - 3
+
+Each partition has 12 mW of macros and the top 9 mW.
+
+Scan
+====
+
+Every level has full scan with four chains, so the block has 20, four in
+each pipe and four in the top's own logic. Chains are stitched by placement after the first
+global placement, and the chains of one level differ in length by at most one
+flop. At about 2,400 flops a pipe's chains are about 600 flops long. Partition
+chain k runs from scan_in[k] to scan_out[k], and at the block pins pipe p's
+chains use scan_in[4p+3:4p] and scan_out[4p+3:4p], while [19:16] are the top's.
+Every clock gate has its test enable on scan_en, except u_cfg_gate, whose test
+enable is test_mode. Because every reset is synchronous, the scan multiplexer
+bypasses it during shift, and the tester holds both reset pins high.
+
+Cells and kit update
+====================
+
+The SLVT share stays at or below 28% of standard cells at every level,
+counting every instance apart from fill, tap and decap cells.
+
+Timing is judged at SS (0.63 V, 100 C) with 5% OCV and the specification's
+uncertainties (28 ps setup, 8 ps hold), and hold also at FF. The frozen design
+is closed on the kit as installed. The kit update then bans every
+fractional-drive cell (the xp33, xp5 and xp67 variants) in all three Vts and
+every SLVT flop, and raises M1 to M5 wire capacitance by 12% in both layer RC
+and extraction. The ECO that follows keeps the outline, the pins and the
+macro placement. It loses the smallest drive of many gates, the kit's hold
+buffers and the one-site filler (FILLERxp5), so its placement must leave no
+one-site gap. The frozen design therefore keeps spare room and slack, and we
+aim at about 70% final partition utilization after the upsizing.
