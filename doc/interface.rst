@@ -376,7 +376,7 @@ addresses. Address bits [1:0] are ignored.
    * - 0x010 to 0x024
      - WDATA0 to WDATA5
      - RW
-     - undefined
+     - 0 (cfg)
      - Command data
    * - 0x030 to 0x048
      - RDATA0 to RDATA6
@@ -396,7 +396,7 @@ addresses. Address bits [1:0] are ignored.
    * - 0x058
      - REPAIRS
      - RO
-     - 0 (core)
+     - 0 (cfg)
      - Repairs made for error reports
    * - 0x05C
      - IRQ_STATUS
@@ -410,8 +410,8 @@ addresses. Address bits [1:0] are ignored.
      - Interrupt enables
 
 "(cfg)" means the value is set by the cfg reset and "(core)" by the core
-reset. A register marked undefined is not reset and must be written (or, for
-RDATA, loaded by a read command) before it is read. Every bit that the field
+reset. RDATA is not reset and is defined only once a read command has
+finished. Every bit that the field
 tables below do not list reads as 0 and ignores writes. Any other offset is
 unmapped.
 
@@ -535,10 +535,13 @@ AXI4-Lite behaviour
 
 The slave holds one write and one read. AW and W are taken independently, in
 either order or together. awready is low while an AW is held and wready while
-a W is held, and both rise again after the B handshake. The write is
-performed once both are held. arready is low while a read is held and rises
-after the R handshake. Reads and writes run independently of each other.
-Response latency is not fixed, so a testbench waits for bvalid and rvalid.
+a W is held. The write is performed at the first cfg edge at which both are
+held and no earlier write response is still waiting for its B handshake, and
+both readies rise again after that edge. arready is low while a read is held.
+The read is performed at the first cfg edge at which it is held and no
+earlier read response is waiting, and arready then rises again. Reads and
+writes run independently of each other, and responses come in order. A
+testbench waits for bvalid and rvalid rather than counting cycles.
 
 .. list-table::
    :header-rows: 1
@@ -568,10 +571,10 @@ Opcodes
 -------
 
 A command is started by writing CMD. Its data is taken from WDATA0 to WDATA5
-when the command is accepted. Address bits above the range of the table
-named are ignored, so the address is taken modulo the table size. Every
-parity bit is computed by the block, and the parity bit positions of the
-data given are ignored.
+when the command is accepted. An address beyond the table named (a pointer
+word above 255 or a dense row above 63) gets SLVERR like an unknown opcode,
+and CLEAR_ALL ignores the address. Every parity bit is computed by the
+block, and the parity bit positions of the data given are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +618,7 @@ data given are ignored.
    * - other
      -
      -
-     - SLVERR, nothing starts
+     - SLVERR, nothing starts (as for an address out of range)
 
 Read commands return the master word as stored, parity bits included, and do
 not check it. RDATA words that a read command does not name are undefined.
@@ -623,7 +626,8 @@ not check it. RDATA words that a read command does not name are undefined.
 Acceptance
 ----------
 
-A CMD write with a legal opcode and full strobes is answered as follows.
+A CMD write with a legal opcode and address and full strobes is answered as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -720,8 +724,9 @@ adds one to REPAIRS. When the master word is bad, the repair writes nothing,
 sets IRQ_STATUS[0], logs the word in ERRLOG if ERRLOG is empty, and puts the
 master word on the bad-master list. The list holds 4 words, and a fifth
 replaces the oldest. A driver write to a listed master word, or CLEAR_ALL,
-takes it off. A master dense row is one master word for this purpose, and a
-repair checks only the parity of the dense word it copies.
+takes it off. For the dense store the list holds the dense word that failed,
+since a repair checks only the parity of the word it copies, and a driver
+write of the row takes all three of its words off.
 
 Background walk
 ---------------
@@ -777,7 +782,7 @@ no word is half-written, and last_result reads 2. A CMD write that arrives
 while STATUS.core_reset is 1 gets SLVERR. A CMD write performed within a few
 cycles of the start of the reset gets either SLVERR or OKAY followed by
 abandonment (last_result 2). The reset empties the scrubber's queue and its
-bad-master list, clears REPAIRS and sends the walk back to its start. After
+bad-master list and sends the walk back to its start. After
 it, the synchronizing pass makes every copy equal to the master, since a
 write that reached the master may have missed a copy. Until the pass ends,
 a lookup of a word that was being written when the reset came may return its
@@ -829,9 +834,10 @@ Where requests meet
    * - Lookups in different pipes, same group, same cycle
      - Independent, each sees the word its own copy holds
    * - An AXI read and a write performed at the same cfg edge on one
-       register
+       register (for example, the AR handshake at the same edge as the
+       write's last handshake, with no responses waiting)
      - The read returns the value from before the write
-   * - A read whose AR handshake is later than the write's last handshake
+   * - A read performed at a later edge than the write
      - The read returns the written value (RW registers)
    * - A W1C write to IRQ_STATUS and a new event on the same bit at one edge
      - The bit stays set

@@ -301,7 +301,7 @@ A repair reads the master word and checks its parity. A good word is written
 to all four copies and counted in REPAIRS. A bad word is not copied, since
 copying it would only spread the error. It is logged in ERRLOG when that is
 empty, raises IRQ_STATUS[0], and goes on the bad-master list, which holds 4
-master words with the oldest forgotten first. Reports for a listed word are
+words with the oldest forgotten first. Reports for a listed word are
 dropped until a driver write to it or a clear-all, so a bad master word does
 not take every repair slot.
 
