@@ -4,7 +4,7 @@
 // table copy is written through the macros' write ports from the table-write
 // bus, and a parity error forces the mask to zero and raises one report.
 module mgt_lookup #(
-  parameter N_RUN = 8
+  parameter N_RUN = 12
 ) (
   input  wire         core_clk,
   input  wire         rst_n,

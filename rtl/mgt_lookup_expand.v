@@ -4,7 +4,7 @@
 // format is already folded in by E6, where the bitmap leaves are spread
 // over their bytes.
 module mgt_lookup_expand #(
-  parameter N_RUN = 8
+  parameter N_RUN = 12
 ) (
   input  wire         clk,
   input  wire         rst_n,
