@@ -1,0 +1,158 @@
+=========================
+Sacele-MGT design review
+=========================
+
+Before any design work, the plan was read by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. R1 to R13 come from that
+review. S1 to S4 were found in a second reading of the fixed plan. Every fix
+is part of *Sacele-MGT specification* and *Sacele-MGT interface*. The last
+column names the testbench run or the check that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 56% the partition core is 65.4 x 130.8 um (2,400 um2 of cells and
+       2,388 um2 of macros), but a column of three 128x64 macros and one
+       64x64 is 128.8 um before halos, so the macros did not fit.
+     - high
+     - Columns of ptr and two record banks (100.8 um plus halos), and the
+       three dense macros in a row along the north edge between them.
+     - CI floorplan script (macro legality, utilization), at every N_RUN
+       tried
+   * - R2
+     - A 40 ps macro clock advance set at SS shrinks to about 23 ps at FF,
+       while the single macro view keeps its 50 ps hold, leaving about
+       -10 ps on an address from a scan flop.
+     - high
+     - Advance of at least 40 ps at FF (about 70 ps at SS), and room for one
+       or two buffers on each macro input.
+     - Sign-off hold at FF, partition and top, and flat timing
+   * - R3
+     - With VDD and VSS bumps alternating on one 50 um lattice, each rail had
+       one bump per 5,000 um2, and the top's share of the IR limit was too
+       small for the current it carries, while the partition needed far
+       less than its share.
+     - high
+     - 0.7% in the partition and 2.3% in the top, each rail on its own
+       50 um lattice, each bump fed over its pad.
+     - ir check at both levels
+   * - R4
+     - A reset on every flop costs about 2,400 gates on D in a pipe (about
+       9%), pushing out about two run decoders, and most of those resets
+       cannot be observed.
+     - medium
+     - Reset only control state and the output registers.
+     - Cell count at first synthesis, mutants
+   * - R5
+     - Four 1:2 partitions in a row are already 2.1:1, and the north strip
+       must clear the 46.8 um master dense macro, so the block cannot reach
+       2:1.
+     - medium
+     - None within the arrangement the specification fixes. The aspect
+       (about 1.45:1) is reported as a miss with this cause.
+     - CI floorplan script, which reports the aspect
+   * - R6
+     - A lookup in cycle n and none in n+1 left lookup n's 209 bits on the
+       mask outputs in cycle n+10 with valid low, and gated registers never
+       saw their reset, so mask<p>_err was unknown after power-up.
+     - high
+     - Output registers load every cycle with the data ANDed with valid, and
+       a register with a reset has it in its gate enable too.
+     - idle, four-state reset simulation
+   * - R7
+     - With records addressed by word the store held 512 records plus 64
+       dense rows, so only 576 of 1,024 groups could be non-empty.
+     - high
+     - Half-word addressing with a 10-bit first half-word and a 3-bit length,
+       records of at most seven half-words in at most four banks, capacity
+       stated, and the packer reports an overflow.
+     - formats, full_table
+   * - R8
+     - Writing one entry by read-modify-write copied a corrupt master entry
+       (group 4) to every copy when the driver changed group 5 in the same
+       word. Repairs that always won could starve the driver, and random
+       power-up parity did the same.
+     - high
+     - Whole pointer words from the driver's copy, the slot after each repair
+       for a waiting command, duplicate reports dropped, reports for a bad
+       master word dropped until it is written, reports off until the driver
+       enables them after clear-all.
+     - parity
+   * - R9
+     - Parity injection could land on a background walk write, which the
+       walk then repaired, so the test saw nothing.
+     - medium
+     - Injection applies to the next accepted driver write command, and
+       walk_pause stops the walk.
+     - parity
+   * - R10
+     - The dense parity array returned the new bit when a dense word was
+       written in the cycle a lookup read it, so the old word failed its
+       check and an ordinary update dropped a cell on every link.
+     - high
+     - The array is read with the same address at the same edge as the dense
+       macros.
+     - collisions
+   * - R11
+     - An AXI transfer was accepted at the edge where the cfg reset took
+       effect, because ready was still high from its pin register, and the
+       transfer and its response were lost.
+     - high
+     - The synchronized reset clears the ready outputs after their pin
+       registers.
+     - cfg_reset
+   * - R12
+     - A cfg reset during a clear-all (960 words) left the status idle while
+       the controller was busy, so the next command was lost or ran on
+       changed data.
+     - high
+     - Status and last result kept in the table controller, each command
+       copied at acceptance, SLVERR for a command while busy.
+     - cfg_reset
+   * - R13
+     - A core reset between the master write and the copies' write left a
+       copy stale with good parity, which no check can find, since the reset
+       reaches the partitions after the top.
+     - high
+     - After every core reset the scrubber copies every word from the
+       master, and STATUS.syncing reads 1 until it ends.
+     - core_reset
+   * - S1
+     - An asynchronously asserted reset could reach synchronous reset inputs,
+       clock-gate enables and the AXI ready outputs inside their setup
+       window.
+     - high
+     - Three-flop synchronizers on each reset, fully synchronous, and the
+       ready outputs cleared by the synchronized reset flop.
+     - four-state reset simulation, sign-off setup and hold, core_reset,
+       cfg_reset
+   * - S2
+     - A driver command served during the synchronizing pass could read a
+       copy word not yet synchronized, or be overwritten by the pass with a
+       stale value.
+     - high
+     - Commands are accepted during the pass and held until it ends.
+     - core_reset
+   * - S3
+     - A command waiting behind a repair could be written with the next
+       command's data, since the driver saw it as finished and rewrote the
+       data registers.
+     - high
+     - busy means a driver command is outstanding, and the holding register
+       takes the command and its data before the OKAY response.
+     - parity, updates
+   * - S4
+     - Headers sent just after core_rst_n rose were silently lost, because no
+       document said from which edge they are taken.
+     - high
+     - Headers are accepted from edge R+5, and a header is tested in exactly
+       that cycle.
+     - core_reset
