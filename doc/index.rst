@@ -1,11 +1,0 @@
-==========
-Sacele-MGT
-==========
-
-.. toctree::
-   :maxdepth: 2
-
-   specification
-   interface
-   integration
-   design_review
