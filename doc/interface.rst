@@ -291,9 +291,8 @@ its first link in the low byte and its last link in the high byte. Links
 first to last, both included, are set. A run whose first link is greater
 than its last link sets nothing, and link numbers from 192 to 255 set
 nothing. Only runs 0 to min(c, N_RUN)-1 are decoded, where N_RUN is the
-number of run decoders in a pipe (8 unless the specification says
-otherwise). A run past the end of the record reads as first 0, last 0 and
-sets link 0. A record of L half-words holds at most (31L-4)/16 runs, so
+number of run decoders in a pipe, 12 in this design. A run past the end of
+the record reads as first 0, last 0 and sets link 0. A record of L half-words holds at most (31L-4)/16 runs, so
 seven half-words hold 13.
 
 Example: links 0 to 47 as one run give payload 0x0002_F001 (count 1, first 0,
@@ -782,12 +781,11 @@ no word is half-written, and last_result reads 2. A CMD write that arrives
 while STATUS.core_reset is 1 gets SLVERR. A CMD write performed within a few
 cycles of the start of the reset gets either SLVERR or OKAY followed by
 abandonment (last_result 2). The reset empties the scrubber's queue and its
-bad-master list and sends the walk back to its start. After
-it, the synchronizing pass makes every copy equal to the master, since a
-write that reached the master may have missed a copy. Until the pass ends,
-a lookup of a word that was being written when the reset came may return its
-old value. Table contents are kept. The registers in the cfg domain keep
-their values.
+bad-master list and sends the walk back to its start. After it, the
+synchronizing pass makes every copy equal to the master, since a write that
+reached the master may have missed a copy. Until the pass ends, a lookup of a
+word that was being written when the reset came may return its old value.
+Table contents are kept, and so are the values of the registers on cfg_clk.
 
 Configuration reset
 -------------------
@@ -934,7 +932,7 @@ register in the top, and every output goes to one.
      - Chains 0 to 3, stitched in layout, scan_out tied to 0 in the RTL
 
 The table-write bus is registered at the partition input and written to the
-macro at the next edge. The parameter N_RUN (6 to 12, default 8) sets the
+macro at the next edge. The parameter N_RUN (6 to 12, default 12) sets the
 number of run decoders.
 
 .. list-table:: tw_sel and perr_sel

@@ -191,9 +191,10 @@ perr port, one report per lookup, and the first error in the order pointer,
 record half-words, dense words wins. A lookup of an empty group returns a
 zero mask with valid set and no error.
 
-Run decoders set most of the pipe's area. N_RUN is 8 in the plan and may be
-set from 6 to 12 after the first synthesis, to bring the pipe nearest 22,000
-cells.
+Run decoders set most of the pipe's area, about 590 cells each. N_RUN may be
+set from 6 to 12 to bring the pipe nearest 22,000 cells. Trial synthesis put
+every legal value below that estimate, so N_RUN is 12, which also keeps the
+most groups out of the dense store.
 
 Top
 ===
@@ -476,7 +477,7 @@ output select that uses their rows. Each macro has a 1 um halo, widened to a
 2 um pin channel on its pin side. The columns with their channels take
 2 x 10.4 um, which leaves 44.7 um between them, and the dense row needs
 3 x 11.4 = 34.1 um of it. This fits for every N_RUN from 6 to 12. Even at
-1,900 um2 of cells the core is 61.9 um wide and leaves 41.2 um.
+1,400 um2 of cells the core is 58.2 um wide and leaves 37.4 um.
 
 Headers enter at the middle of the south edge, and the logic fills the band
 between the columns. The clock, reset, mask, table-write, error-report and
