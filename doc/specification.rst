@@ -73,7 +73,7 @@ Table formats.
 
 Records are at most seven half-words long. Seven half-words span at most four
 consecutive words from any starting half-word, so a record's words always lie
-in four different banks and are read in one cycle. The length field value 7
+in different banks and are read in one cycle. The length field value 7
 (eight half-words) could need a fifth word and is therefore illegal. It reads
 as an error.
 
@@ -81,8 +81,8 @@ Record store capacity
 ---------------------
 
 The record store holds 1,024 half-words, which is 512 words in four
-128x64 macros. We address it by half-word because a one-run group, the most
-common kind, needs only 20 bits. With word addressing the store would hold at
+128x64 macros. We address it by half-word because a one-run group needs only
+20 bits. With word addressing the store would hold at
 most 512 records, and with the 64 dense rows only 576 of the 1,024 groups
 could be non-empty. With half-words, 1,024 one-run groups fit exactly.
 
@@ -101,7 +101,7 @@ Updates
 -------
 
 Each table write changes one whole word, in the master and in all four
-copies at the same cycle, so each lookup sees each word either old or new. A
+copies in the same cycle, so each lookup sees each word either old or new. A
 change that spans more than one word is made before it is broken:
 
 #. The driver writes the new record, or the new dense row, to half-words or a
@@ -348,9 +348,9 @@ At the pins, a header sampled at edge R+5 or later is accepted, headers
 sampled at edges A-5 to R+4 are dropped and never answered, and a header
 sampled at A-6 or earlier completes. mask<p>_valid is low after every edge
 from A+3 through at least R+2, and the data outputs are zero while it is low.
-We state the R+5 edge exactly, and test a header in exactly that cycle,
-because a driver that sends headers just after releasing the reset must know
-which are lost.
+The R+5 edge is stated, and a header is tested in that very cycle, because
+a driver that sends headers just after releasing the reset must know which
+are lost.
 
 u_table abandons its operation between two words, so no word is
 half-written, and STATUS.last_result reads abandoned. Because the partitions
