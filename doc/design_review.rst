@@ -3,7 +3,7 @@ Sacele-MGT design review
 =========================
 
 Before any design work, the plan was read by reviewers who had no part in it
-and had only the requirements and the plan. They worked concrete cases
+and saw only the plan and the block's targets. They worked concrete cases
 through it and reported only faults they could show. R1 to R13 come from that
 review. S1 to S4 were found in a second reading of the fixed plan. Every fix
 is part of *Sacele-MGT specification* and *Sacele-MGT interface*. The last

@@ -428,8 +428,8 @@ Memories
      - mgt_sram_sp_64x256
 
 These are the 40 macros. A read and a write of the same row at one edge
-return the old word, which is the wrappers' contract, and our simulation
-models behave so. The macros have a single typical timing view (clock to
+return the old word. The wrappers guarantee this, and our simulation models
+behave so. The macros have a single typical timing view (clock to
 output 218 ps, setup and hold 50 ps), which sign-off derates by 10%. Every
 figure that rests on it is an estimate. The pins sit on M4 along the macro's
 left edge, and the macros block M1 to M4.
