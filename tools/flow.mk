@@ -1,0 +1,66 @@
+# Synthesis, layout and equivalence with the team's tools
+#
+# gatesyn synthesizes each level at SS, OpenROAD-flow-scripts lays it out
+# with laypnr in OpenROAD's place, and eqcheck proves the placed netlist
+# against the RTL. openroad itself only draws the pictures.
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(TOOLS_DIR)/..)
+BUILD ?= $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+RTL = $(sort $(wildcard $(ROOT)/rtl/*.v))
+MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x256,\
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+define level_rules
+$(1)_SYNTH = $(BUILD)/$(1)/synth
+$(1)_RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+    NUM_CORES=$(THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
+    SYNTH_NETLIST_FILES=$$($(1)_SYNTH)/$(1).v \
+    -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+.PHONY: $(1)-synth $(1)-place $(1)-report $(1)-picture $(1)-eqcheck
+
+# Synthesis
+$(1)-synth: $$($(1)_SYNTH)/$(1).v
+
+$$($(1)_SYNTH)/$(1).v: $(RTL) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl
+	mkdir -p $$(@D)
+	cd $(ROOT) && gatesyn $(TOOLS_DIR)/synth.tcl $(1) constraints/$(1).sdc $$(@D) $(THREADS) \
+	    $(RTL) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $$(@D)/synth.log
+
+# Layout to the resized placement
+# Any change of the netlist, settings or hooks starts the layout again. make
+# is told to take the copied netlist as given (-o), which also keeps it from
+# seeing that netlist change, so the older stages are removed here.
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SYNTH)/$(1).v $(ROOT)/constraints/$(1).sdc \
+    $(wildcard $(ROOT)/flow/$(1)/*) $(wildcard $(ROOT)/flow/common/*)
+	mkdir -p $$(@D)
+	rm -f $$(@D)/1_* $$(@D)/2_* $$(@D)/3_* $$(@D)/4_* $$(@D)/5_* $$(@D)/6_*
+	cp $$($(1)_SYNTH)/$(1).v $$@
+	cp $(ROOT)/constraints/$(1).sdc $$(@D)/1_2_yosys.sdc
+
+$(1)-place: $$($(1)_RESULTS)/1_2_yosys.v
+	$$($(1)_FLOW) $$($(1)_RESULTS)/3_4_place_resized.odb
+
+$(1)-report: $(1)-place
+	$$($(1)_FLOW) RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl \
+	    RUN_LOG_NAME_STEM=3_4_report run
+
+# openroad can't read laypnr's database, so the picture goes by DEF.
+$(1)-picture: $(1)-place
+	$$($(1)_FLOW) RUN_SCRIPT=$(ROOT)/flow/common/write_placed_def.tcl \
+	    RUN_LOG_NAME_STEM=3_4_write_def run
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_RESULTS)/3_4_place_resized.def \
+	    PICTURE_FILE=$(BUILD)/$(1)/$(1)_placed.png \
+	    PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	        $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	        $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef)" \
+	    openroad -no_splash -exit $(ROOT)/flow/common/picture.tcl
+endef
+
+$(eval $(call level_rules,mgt_lookup))
