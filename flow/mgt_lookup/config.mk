@@ -1,0 +1,49 @@
+# Layout settings of the lookup partition
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = mgt_lookup
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mgt_lookup.sdc
+
+# Libraries
+# The netlist mixes three Vts. LVT comes first, so taps and clock buffers
+# are LVT. The tie cells are those that synthesis uses, so that the
+# floorplan gives each tied pin its own.
+export ASAP7_USE_VT = LVT RVT SLVT
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+export CORNER = WC
+export CORNERS = slow fast
+TABLE_MACROS = fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(TABLE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(TABLE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets this list outright, so it is overridden here. Beside the
+# platform's own cells, repair must not bring in flops that lack a scan twin
+# or SLVT flops, which synthesis also leaves out.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+    DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/mgt_lookup/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/mgt_lookup/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/mgt_lookup/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/mgt_lookup/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_chains.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
