@@ -1,0 +1,57 @@
+#!/bin/sh
+# Four-state reset simulation of mgt_top in poppy
+#   tools/reset_sim.sh         the RTL in rtl/, must pass
+#   tools/reset_sim.sh --bad   a copy without the bvalid reset, must fail
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/checks/reset_x
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+cells=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+mkdir -p "$work"
+
+rtl=$root/rtl
+expect=pass
+if [ "${1:-}" = "--bad" ]; then
+    rtl=$work/bad_rtl
+    expect=fail
+    rm -rf "$rtl"
+    cp -r "$root/rtl" "$rtl"
+    sed -i '/^ *s_axi_bvalid <= 1.b0;$/d' "$rtl/mgt_axi_regs.v"
+    if cmp -s "$root/rtl/mgt_axi_regs.v" "$rtl/mgt_axi_regs.v"; then
+        echo "FAIL: the bvalid reset was not found, so the bad copy is not bad"
+        exit 1
+    fi
+fi
+
+# Simulation
+for file in "$cells" "$root/tests/reset_x/mgt_reset_x_tb.sv"; do
+    if [ ! -f "$file" ]; then
+        echo "FAIL: missing $file"
+        exit 1
+    fi
+done
+log=$work/reset_x_$expect.log
+cd "$work" && poppy sim --top mgt_reset_x_tb --seed 1 \
+    "$rtl"/*.v "$rtl"/macros/*.v -v "$cells" \
+    "$root/tests/reset_x/mgt_reset_x_tb.sv" > "$log" 2>&1
+status=$?
+grep -E '^ERROR|^RESET_X' "$log" | head -12
+
+# Verdict
+# Only a finished run counts. A crash or a compile error is a failure of
+# the check itself, even where a failure was expected.
+if ! grep -q '^RESET_X ' "$log"; then
+    echo "FAIL: the simulation did not finish (exit $status), see $log"
+    exit 1
+fi
+if [ $expect = pass ]; then
+    [ $status -eq 0 ] && grep -q '^RESET_X PASS' "$log" && exit 0
+    echo "FAIL: reset check failed on rtl/"
+    exit 1
+fi
+if [ $status -ne 0 ] && grep -q '^RESET_X FAIL' "$log"; then
+    echo "PASS: the copy without the bvalid reset was caught"
+    exit 0
+fi
+echo "FAIL: the copy without the bvalid reset passed"
+exit 1
