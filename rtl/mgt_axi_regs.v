@@ -219,9 +219,11 @@ module mgt_axi_regs (
 
   wire cmd_write;
   wire cmd_accept;
+  wire inject_used;
 
-  assign cmd_write  = write_perform && (write_index == INDEX_CMD);
-  assign cmd_accept = cmd_write && command_legal && (w_strobe_q == 4'hF) && !busy && core_rst_n;
+  assign cmd_write   = write_perform && (write_index == INDEX_CMD);
+  assign cmd_accept  = cmd_write && command_legal && (w_strobe_q == 4'hF) && !busy && core_rst_n;
+  assign inject_used = cmd_accept && (new_opcode >= 4'd1) && (new_opcode <= 4'd3);
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -240,13 +242,19 @@ module mgt_axi_regs (
     .gclk    (cmd_clk)
   );
 
+  // The command keeps its own copy of the armed bit, because the INJECT
+  // field clears at the same edge.
+  reg inject_pending;
+
   always @(posedge cmd_clk) begin
     if (!cfg_rst_n) begin
-      cmd_opcode  <= 4'd0;
-      cmd_address <= 9'd0;
+      cmd_opcode   <= 4'd0;
+      cmd_address  <= 9'd0;
+      inject_armed <= 1'b0;
     end else begin
-      cmd_opcode  <= new_opcode;
-      cmd_address <= new_address;
+      cmd_opcode   <= new_opcode;
+      cmd_address  <= new_address;
+      inject_armed <= inject_pending && inject_used;
     end
   end
 
@@ -284,28 +292,24 @@ module mgt_axi_regs (
   endgenerate
 
   // Control and injection
-  wire inject_used;
-
-  assign inject_used = cmd_accept && (new_opcode >= 4'd1) && (new_opcode <= 4'd3);
-
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      report_enable <= 1'b0;
-      walk_pause    <= 1'b0;
-      inject_armed  <= 1'b0;
-      inject_target <= 3'd0;
-      inject_bits   <= 4'd0;
+      report_enable  <= 1'b0;
+      walk_pause     <= 1'b0;
+      inject_pending <= 1'b0;
+      inject_target  <= 3'd0;
+      inject_bits    <= 4'd0;
     end else begin
       if (write_low_byte && (write_index == INDEX_CTRL)) begin
         report_enable <= w_data_q[0];
         walk_pause    <= w_data_q[1];
       end
       if (write_low_byte && (write_index == INDEX_INJECT)) begin
-        inject_armed  <= w_data_q[0];
-        inject_target <= w_data_q[3:1];
-        inject_bits   <= w_data_q[7:4];
+        inject_pending <= w_data_q[0];
+        inject_target  <= w_data_q[3:1];
+        inject_bits    <= w_data_q[7:4];
       end else if (inject_used) begin
-        inject_armed <= 1'b0;
+        inject_pending <= 1'b0;
       end
     end
   end
@@ -396,10 +400,10 @@ module mgt_axi_regs (
         read_value = {29'd0, read_result[194:192]};
       end
       INDEX_INJECT: begin
-        read_value = {24'd0, inject_bits, inject_target, inject_armed};
+        read_value = {24'd0, inject_bits, inject_target, inject_pending};
       end
       INDEX_ERRLOG: begin
-        read_value = {errlog_valid, 13'd0, errlog_table, 7'd0, errlog_word};
+        read_value = errlog_valid ? {1'b1, 13'd0, errlog_table, 7'd0, errlog_word} : 32'd0;
       end
       INDEX_REPAIRS: begin
         read_value = {16'd0, repairs};
