@@ -10,12 +10,17 @@ BUILD ?= $(ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 RTL = $(sort $(wildcard $(ROOT)/rtl/*.v))
-MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x256,\
-    $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+    $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x256,\
+        $(NLDM)/$(macro).lib)
+comma := ,
+space := $(subst ,, )
 
 define level_rules
 $(1)_SYNTH = $(BUILD)/$(1)/synth
 $(1)_RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_EQCHECK = $(realpath $(BUILD))/$(1)/eqcheck
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
     NUM_CORES=$(THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
@@ -61,6 +66,38 @@ $(1)-picture: $(1)-place
 	        $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	        $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef)" \
 	    openroad -no_splash -exit $(ROOT)/flow/common/picture.tcl
+
+# Equivalence
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below. Scan is
+# held off and the stitched scan outputs are left out on both sides.
+$(1)-eqcheck: $(1)-place
+	$$($(1)_FLOW) RUN_SCRIPT=$(ROOT)/flow/common/write_placed_netlist.tcl \
+	    RUN_LOG_NAME_STEM=3_4_write_netlist run
+	rm -rf $$($(1)_EQCHECK) && mkdir -p $$($(1)_EQCHECK)/in
+	cd $(ROOT) && gatesyn ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $$($(1)_EQCHECK)/in/findings.txt \
+	    -o $$($(1)_EQCHECK)/in/ref.v $(RTL)
+	cp $$($(1)_RESULTS)/3_4_place_resized_unscanned.v $$($(1)_EQCHECK)/in/net.v
+	cp -r $$($(1)_SYNTH)/stages $$($(1)_EQCHECK)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(1)'" \
+	    "verilog_design2_top: '$(1)'" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk']" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" > $$($(1)_EQCHECK)/job.yaml
+	cd $$($(1)_EQCHECK) && eqcheck --config job.yaml
 endef
 
 $(eval $(call level_rules,mgt_lookup))
