@@ -36,6 +36,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/mgt_lookup/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# The macro placer leaves soft blockages of this halo round every macro,
+# even when it places none, and the platform's 10 um took half the rows.
+export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(FLOW_DIR)/mgt_lookup/pdn.tcl
 
 # Routing layers
@@ -45,5 +48,5 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/mgt_lookup/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_chains.tcl
-export PLACE_DENSITY_LB_ADDON = 0.20
+export PLACE_DENSITY_LB_ADDON = 0.35
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
