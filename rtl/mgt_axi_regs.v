@@ -390,11 +390,41 @@ module mgt_axi_regs (
       INDEX_CMD: begin
         read_value = {7'd0, cmd_address, 12'd0, cmd_opcode};
       end
-      10'd4, 10'd5, 10'd6, 10'd7, 10'd8, 10'd9: begin
-        read_value = wdata_q[32*(read_index - INDEX_WDATA0) +: 32];
+      10'd4: begin
+        read_value = wdata_q[31:0];
       end
-      10'd12, 10'd13, 10'd14, 10'd15, 10'd16, 10'd17: begin
-        read_value = read_result[32*(read_index - INDEX_RDATA0) +: 32];
+      10'd5: begin
+        read_value = wdata_q[63:32];
+      end
+      10'd6: begin
+        read_value = wdata_q[95:64];
+      end
+      10'd7: begin
+        read_value = wdata_q[127:96];
+      end
+      10'd8: begin
+        read_value = wdata_q[159:128];
+      end
+      10'd9: begin
+        read_value = wdata_q[191:160];
+      end
+      10'd12: begin
+        read_value = read_result[31:0];
+      end
+      10'd13: begin
+        read_value = read_result[63:32];
+      end
+      10'd14: begin
+        read_value = read_result[95:64];
+      end
+      10'd15: begin
+        read_value = read_result[127:96];
+      end
+      10'd16: begin
+        read_value = read_result[159:128];
+      end
+      10'd17: begin
+        read_value = read_result[191:160];
       end
       INDEX_RDATA6: begin
         read_value = {29'd0, read_result[194:192]};

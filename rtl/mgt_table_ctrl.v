@@ -783,10 +783,10 @@ module mgt_table_ctrl (
       tw_next_valid  = 1'b1;
       tw_next_sel    = 4'd6 + {2'd0, dense_step};
       tw_next_row    = {1'b0, hold_address[5:0]};
-      tw_next_data   = dense_word[dense_step];
-      tw_next_dpar   = dense_parity[dense_step];
+      tw_next_data   = dense_step[1] ? dense_word[2] : dense_word[1];
+      tw_next_dpar   = dense_step[1] ? dense_parity[2] : dense_parity[1];
       tw_next_copies = inject_copies;
-      tw_next_dflip  = dense_flip[dense_step];
+      tw_next_dflip  = dense_step[1] ? dense_flip[2] : dense_flip[1];
     end else if (state == STATE_CLEAR) begin
       tw_load       = 1'b1;
       tw_next_valid = 1'b1;
