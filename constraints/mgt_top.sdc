@@ -1,22 +1,25 @@
 # mgt_top constraints, in ps and fF
 
-set mode func
+# Sign-off names the mode. The layout flow names none and gets the func
+# clocks with scan_en and test_mode left free, so that repair also sees the
+# shift paths.
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {flow func shift}} {
     error "mgt_top.sdc: no mode called '$mode'"
 }
 
 # Clocks
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     create_clock -name core_clk -period 941.18 [get_ports core_clk]
 
     # cfg_clk comes out of the clock gate in u_cfg_gate, which cfg_phase opens
     # in every second core_clk cycle. It is declared on the cell's output pin
     # so that its latency is traced through the gate.
     create_generated_clock -name cfg_clk -source [get_ports core_clk] \
-        -divide_by 2 [get_pins u_cfg_gate/u_icg/GCLK]
+        -divide_by 2 [get_pins u_cfg_gate.u_icg/GCLK]
 } else {
     create_clock -name core_clk -period 10000 [get_ports core_clk]
 }
@@ -41,25 +44,36 @@ set_load -pin_load 4 [all_outputs]
 
 # Test controls
 if {$mode eq "func"} {
-    # The cfg_clk gate follows cfg_phase only while test_mode is low.
+    # Capture: every scan flop takes its functional input, every clock gate
+    # follows its enable, and cfg_clk follows cfg_phase.
     set_case_analysis 0 [get_ports test_mode]
-} else {
-    # Shift holds every clock gate open and every scan flop on its scan input.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Shift: every scan flop takes its scan input and every clock gate,
+    # the cfg_clk gate too, is held open.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+}
+
+# The layout leaves scan_en and test_mode free so that hold repair covers the
+# shift paths, but they only ever switch in shift, on its 10 ns clock. Their
+# setup is given ten core cycles there, and their hold stays at the launch edge.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
 }
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 
 set core_at [at_mean_arrival core_clk]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set cfg_at [at_mean_arrival cfg_clk]
 } else {
     set cfg_at $core_at
 }
 
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     # Headers
     set header_in [get_ports {hdr*}]
     set_input_delay {*}$core_at -max 376 $header_in
@@ -104,7 +118,7 @@ if {$mode eq "func"} {
 # given the mode's input budget like any other pin, and set_max_delay then
 # leaves 470 ps for the wire to that first flop whatever the clock latency.
 # No hold is checked on them.
-set reset_budget [expr {$mode eq "func" ? 470 : 3000}]
+set reset_budget [expr {$mode eq "shift" ? 3000 : 470}]
 set_input_delay {*}$core_at -max $reset_budget [get_ports core_rst_n]
 set_input_delay {*}$core_at -min 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_at -max $reset_budget [get_ports cfg_rst_n]
