@@ -24,11 +24,12 @@ export ADDITIONAL_LIBS = $(foreach macro,$(TABLE_MACROS),$(PLATFORM_DIR)/lib/NLD
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The platform sets this list outright, so it is overridden here. Beside the
-# platform's own cells, repair must not bring in flops that lack a scan twin
-# or SLVT flops, which synthesis also leaves out.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-    DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL
+# The platform sets this list outright, so it is overridden here. Repair may
+# size the scan flops that replace the synthesized ones, but never brings
+# in flops without a scan twin, nor SLVT flops, which synthesis also leaves
+# out.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
+    DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/mgt_lookup/floorplan.tcl
