@@ -63,7 +63,10 @@ lassign [macro_size [lindex $dense 0]] dense_width dense_height
 set row_left [expr {$core_left + $column_width}]
 set row_right [expr {$core_right - $column_width}]
 set channel [expr {($row_right - $row_left - 3 * $dense_width) / 3.0}]
-set dense_bottom [expr {$core_top - $dense_height}]
+# place_macro moves each macro onto the M4 track grid of its pins, so the
+# row is set down onto that grid first, or it would stick out of the core.
+set track [[[ord::get_db_tech] findLayer M4] getPitch]
+set dense_bottom [expr {floor(($core_top - $dense_height) * $dbu / $track) * $track / $dbu}]
 set x $row_left
 foreach inst $dense {
     set x [expr {$x + $channel}]
