@@ -26,10 +26,10 @@ foreach vt {R L SL} {
 flow_source $platform/setRC.tcl
 
 # Cells
-# Fractional drives are barred by the platform. Flops are limited to those with
-# a scan twin of the same pins (DFFHQN to SDFH), since scan is put in by
-# swapping masters after the floorplan, and SLVT flops are left out. Clock
-# gates come only from the RTL's wrappers, whose test enable is scan_en.
+# Fractional drives are barred, as in the platform. Flops are limited to
+# those with a scan twin (DFFHQN to SDFH), since scan flops replace them
+# after the floorplan, and SLVT flops are left out. Clock gates come only
+# from the RTL's wrappers, whose test enable is scan_en.
 set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
               SDF* ICG* DFF*_ASAP7_75t_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
