@@ -26,3 +26,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# Port budgets, derived from the top's in the specification's partition budget section
+[[timing.port]]
+name = ["hdr*"]
+modes = ["func"]
+input_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["tw*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["mask*", "perr*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
