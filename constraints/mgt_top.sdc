@@ -113,11 +113,8 @@ if {$mode ne "shift"} {
 }
 
 # Resets
-# core_rst_n and cfg_rst_n are asynchronous, and each feeds only the first of
-# the three flops in its synchronizer, which absorbs metastability. They are
-# given the mode's input budget like any other pin, and set_max_delay then
-# leaves 470 ps for the wire to that first flop whatever the clock latency.
-# No hold is checked on them.
+# core_rst_n and cfg_rst_n are asynchronous. They get the mode's input budget
+# like any other pin, so that every input has a delay.
 set reset_budget [expr {$mode eq "shift" ? 3000 : 470}]
 set_input_delay {*}$core_at -max $reset_budget [get_ports core_rst_n]
 set_input_delay {*}$core_at -min 0 [get_ports core_rst_n]
@@ -125,5 +122,11 @@ set_input_delay {*}$cfg_at -max $reset_budget [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_at -min 0 [get_ports cfg_rst_n]
 
 set resets [get_ports {core_rst_n cfg_rst_n}]
+
+# Each reset pin feeds only the first of the three flops in its synchronizer,
+# which absorbs metastability. The wire to that flop is bounded to 470 ps past
+# the input budget, whatever the clock latency.
 set_max_delay [expr {$reset_budget + 470}] -ignore_clock_latency -from $resets
+
+# The synchronizer takes the reset at any time, so no hold is checked on it.
 set_false_path -hold -from $resets
