@@ -3,7 +3,7 @@
 # gatesyn synthesizes the top with the four partitions as black boxes, and
 # laypnr places it in OpenROAD-flow-scripts with the partitions as hard
 # macros. Their abstract and timing views are written here, one corner a
-# laypnr session, from the partition's resized placement.
+# laypnr session at SS, TT and FF, from the partition's resized placement.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 
@@ -29,11 +29,12 @@ $(LOOKUP_VIEWS)/mgt_lookup.lef: $(wildcard $(LOOKUP_PLACED)) $(ROOT)/constraints
     $(ROOT)/flow/mgt_top/lookup_views.tcl
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(ROOT)/constraints/mgt_lookup.sdc > $(@D)/mgt_lookup.sdc
-	for corner in fast slow; do \
+	for corner in fast typical slow; do \
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	        DESIGN_CONFIG=$(ROOT)/flow/mgt_lookup/config.mk WORK_HOME=$(@D) \
 	        RESULTS_DIR=$(mgt_lookup_RESULTS) NUM_CORES=$(THREADS) \
 	        OPENROAD_EXE=/usr/local/bin/laypnr CORNERS=$$corner \
+	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	        LOOKUP_ODB=$(LOOKUP_PLACED) LOOKUP_VIEW_SDC=$(@D)/mgt_lookup.sdc \
 	        LOOKUP_VIEWS=$(@D) RUN_SCRIPT=$(ROOT)/flow/mgt_top/lookup_views.tcl \
 	        RUN_LOG_NAME_STEM=lookup_views_$$corner run || exit 1; \
