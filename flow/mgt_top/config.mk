@@ -49,8 +49,10 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
 # Placement
+# The strip is filled to a fixed density. A density from the block's low
+# overall use spread the top's logic into the header band.
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_L
-export PLACE_DENSITY_LB_ADDON = 0.2
+export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

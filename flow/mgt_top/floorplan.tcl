@@ -97,8 +97,9 @@ foreach {name orient} $ordered {
 # Unit regions
 # Each u_mask_out<p>, with the table-write and error-report registers of its
 # pipe, keeps to a band above that pipe and under the SRAMs. The registers
-# and link input keep to the west end of the strip above pipe 0, next to
-# their pins. Registers carry their unit's name after synthesis, so they are
+# and link input keep to the west end of the strip, next to their pins. The
+# placer keeps every other cell out of a region, so the west region takes
+# only half the width of pipe 0 and leaves room for the buffers of mask 0. Registers carry their unit's name after synthesis, so they are
 # found by name (with the database's escapes taken out), and the logic between
 # them follows by connectivity.
 proc add_region {name box patterns} {
@@ -131,5 +132,5 @@ for {set p 0} {$p < 4} {incr p} {
     add_region pipe$p [list $x0 $strip_y [expr {$x0 + $lookup_width}] $band_top] \
         [list "u_mask_out$p.*" "g_pipe\\\[$p\\\].*"]
 }
-add_region west [list $margin $band_top [expr {$margin + $lookup_width}] $core_y1] \
+add_region west [list $margin $band_top [expr {$margin + $lookup_width / 2}] $core_y1] \
     {u_regs.* u_link_in.* u_cfg_gate.* u_core_rst_sync.* u_cfg_rst_sync.*}
