@@ -165,7 +165,7 @@ activity of the testbench's workload run. These are estimates.
 Scan
 ====
 
-The block has full scan with 20 chains, all shifted on core_clk at up to
+The block has full scan with 22 chains, all shifted on core_clk at up to
 100 MHz with scan_en = 1 and test_mode = 1. Every clock gate's test enable is
 scan_en, except the cfg_clk gate, which test_mode holds open. The resets are
 synchronous, so the tester holds core_rst_n and cfg_rst_n high.
@@ -179,10 +179,10 @@ synchronous, so the tester holds core_rst_n and cfg_rst_n high.
      - Length
    * - scan_in[4p+3:4p], scan_out[4p+3:4p]
      - Chains 0 to 3 of partition u_lookup<p>, bit 4p+k to chain k
-     - About 600 flops each, equal within one flop
-   * - scan_in[19:16], scan_out[19:16]
-     - The top's own chains 0 to 3
-     - Equal within one flop, set by the top's flop count
+     - About 370 flops each, equal within one flop
+   * - scan_in[21:16], scan_out[21:16]
+     - The top's own chains 0 to 5
+     - About 610 flops each, equal within one flop
 
 Chains are stitched in layout, so the RTL ties scan_out to 0 and only the
 netlists carry the chains.

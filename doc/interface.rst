@@ -171,12 +171,12 @@ outputs pass one AND gate after theirs, see `Resets`_).
      - Holds the cfg_clk gate open
    * - scan_in
      - in
-     - 20
+     - 22
      - core_clk
-     - Chain inputs, [4p+3:4p] to pipe p, [19:16] to the top's own chains
+     - Chain inputs, [4p+3:4p] to pipe p, [21:16] to the top's own chains
    * - scan_out
      - out
-     - 20
+     - 22
      - core_clk
      - Chain outputs, same mapping, tied to 0 in the RTL
 

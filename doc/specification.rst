@@ -626,12 +626,14 @@ Each partition has 12 mW of macros and the top 9 mW.
 Scan
 ====
 
-Every level has full scan with four chains, so the block has 20, four in
-each pipe and four in the top's own logic. Chains are stitched by placement after the first
+Every level has full scan. Each pipe has four chains, and the top's own logic
+has six, because its 3,600 flops would make four chains of about 910, well
+over the 700 that keeps shift time in line with the pipes. The block
+therefore has 22 chains. Chains are stitched by placement after the first
 global placement, and the chains of one level differ in length by at most one
-flop. At about 2,400 flops a pipe's chains are about 600 flops long. Partition
+flop. At about 1,480 flops a pipe's chains are about 370 flops long. Partition
 chain k runs from scan_in[k] to scan_out[k], and at the block pins pipe p's
-chains use scan_in[4p+3:4p] and scan_out[4p+3:4p], while [19:16] are the top's.
+chains use scan_in[4p+3:4p] and scan_out[4p+3:4p], while [21:16] are the top's.
 Every clock gate has its test enable on scan_en, except u_cfg_gate, whose test
 enable is test_mode. Because every reset is synchronous, the scan multiplexer
 bypasses it during shift, and the tester holds both reset pins high.

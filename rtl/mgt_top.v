@@ -67,8 +67,8 @@ module mgt_top (
   // Scan
   input  wire         scan_en,
   input  wire         test_mode,
-  input  wire [19:0]  scan_in,
-  output wire [19:0]  scan_out
+  input  wire [21:0]  scan_in,
+  output wire [21:0]  scan_out
 );
 
   // Clocks and resets
@@ -521,6 +521,6 @@ module mgt_top (
   );
 
   // The top's own chains are stitched in layout.
-  assign scan_out[19:16] = 4'd0;
+  assign scan_out[21:16] = 6'd0;
 
 endmodule

@@ -2,6 +2,9 @@
 include = "signoff/mgt_top.limits.toml"
 design = "design.json"
 
+[vars]
+lookup_views = "build/mgt_top/lookup_views"
+
 [files]
 synth = "build/mgt_top/synth/mgt_top.v"
 
@@ -39,3 +42,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "asynchronous reset pins, each sampled by a three-flop synchronizer on its own clock"
+
+# The hardened partition, placed four times
+[[macro]]
+name = "mgt_lookup"
+lef = "$lookup_views/mgt_lookup.lef"
+lib = { slow = "$lookup_views/mgt_lookup_slow.lib", typical = "$lookup_views/mgt_lookup_typical.lib", fast = "$lookup_views/mgt_lookup_fast.lib" }

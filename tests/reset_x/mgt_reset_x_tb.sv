@@ -26,7 +26,7 @@ module mgt_reset_x_tb;
   logic [31:0] s_axi_wdata = 'x;
   logic [3:0] s_axi_wstrb = 'x;
   logic [11:0] s_axi_araddr = 'x;
-  logic [19:0] scan_in = 'x;
+  logic [21:0] scan_in = 'x;
 
   wire [3:0] mask_valid;
   wire [3:0][15:0] mask_tag;
@@ -41,7 +41,7 @@ module mgt_reset_x_tb;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
   wire irq;
-  wire [19:0] scan_out;
+  wire [21:0] scan_out;
 
   mgt_top dut (
     .core_clk      (core_clk),
