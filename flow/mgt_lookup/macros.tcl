@@ -56,13 +56,14 @@ foreach {side orientation names} {
 }
 
 # Dense row
-# The space between the columns is shared out evenly, a pin channel west of
-# each macro, so the last one ends at the east column.
+# The space between the columns is shared out evenly into four pin
+# channels: one west of each dense macro, and one east of the last for the
+# pins of the east column, which the dense row overlaps in height.
 set dense [lmap name {u_dense0 u_dense1 u_dense2} { find_macro fakeregfile_64x64 "$name.*" }]
 lassign [macro_size [lindex $dense 0]] dense_width dense_height
 set row_left [expr {$core_left + $column_width}]
 set row_right [expr {$core_right - $column_width}]
-set channel [expr {($row_right - $row_left - 3 * $dense_width) / 3.0}]
+set channel [expr {($row_right - $row_left - 3 * $dense_width) / 4.0}]
 # place_macro moves each macro onto the M4 track grid of its pins, so the
 # row is set down onto that grid first, or it would stick out of the core.
 set track [[[ord::get_db_tech] findLayer M4] getPitch]

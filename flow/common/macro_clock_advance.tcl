@@ -1,0 +1,198 @@
+# Macro clock branch
+# The macros get a small tree of their own: a buffer beside each macro's
+# clock pins, a branch buffer for each core edge that macros stand at, and a
+# root buffer fed from near the top of the register tree. Its three levels
+# put the macro pins ahead of the registers, which sit six or seven levels
+# down. The feed is the register tree net that brings the advance nearest
+# MACRO_CLOCK_ADVANCE ps at the fast corner. The macros' input hold keeps its
+# full value at FF while the tree shrinks, so the advance is set and checked
+# there, and it comes out larger at the slow corner.
+#
+# Needs the tree built, the macro pins taken off by macro_clock_detach.tcl
+# and the SDC read again with ::clock_tree_built set, for mean_clock_arrival.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set advance $::env(MACRO_CLOCK_ADVANCE)
+set least_advance $::env(MACRO_CLOCK_LEAST_ADVANCE)
+set clock_name [get_name [lindex [all_clocks] 0]]
+set clock_net [$block findNet [lindex $::macro_clock_pins 0 2]]
+
+# Midway between early and late rising arrival, in ps
+proc rising_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene $pin}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        utl::error FLW 942 "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# A buffer with its output net
+proc new_buffer {master_name name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 941 "no cell $master_name"
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    return $buffer
+}
+
+proc buffer_input {buffer} {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+}
+
+proc middle {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + double($inst_x) / [llength $insts]}]
+        set y [expr {$y + double($inst_y) / [llength $insts]}]
+    }
+    list $x $y
+}
+
+# Macros and their pins
+set macros [dict create]
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name term_name net_name
+    dict lappend macros $inst_name $term_name
+}
+
+# Buffers beside the pins
+# Each stands just outside the halo on the pin side of its macro and joins
+# the branch of the core edge nearest the macro.
+set core [$block getCoreArea]
+set branches [dict create]
+dict for {inst_name terms} $macros {
+    set inst [$block findInst $inst_name]
+    set pin_box [[$inst findITerm [lindex $terms 0]] getBBox]
+    set box [$inst getBBox]
+    if {abs([$pin_box xMin] - [$box xMin]) < abs([$pin_box xMax] - [$box xMax])} {
+        set x [expr {[$box xMin] - 3 * $dbu}]
+    } else {
+        set x [expr {[$box xMax] + 3 * $dbu}]
+    }
+    set buffer [new_buffer $::env(MACRO_CLOCK_BUFFER) \
+        macro_clock_[string map {. _} $inst_name] $x [$pin_box yMin]]
+    foreach term $terms {
+        [$inst findITerm $term] connect [$block findNet [$buffer getName]]
+    }
+
+    set gaps [list \
+        west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    dict lappend branches $edge $buffer
+}
+
+# Branches and root
+set branch_buffers {}
+dict for {edge buffers} $branches {
+    set branch [new_buffer $::env(MACRO_CLOCK_BUFFER) macro_clock_$edge {*}[middle $buffers]]
+    set net [$block findNet [$branch getName]]
+    foreach buffer $buffers {
+        [buffer_input $buffer] connect $net
+    }
+    lappend branch_buffers $branch
+}
+set root [new_buffer $::env(MACRO_CLOCK_ROOT_BUFFER) macro_clock_root {*}[middle $branch_buffers]]
+foreach branch $branch_buffers {
+    [buffer_input $branch] connect [$block findNet macro_clock_root]
+}
+
+# Advance of each macro on the mean register arrival, at one corner
+proc macro_advance {macros clock_name scene} {
+    set mean [mean_clock_arrival $clock_name $scene]
+    set advances [dict create]
+    dict for {inst_name terms} $macros {
+        set least 1e9
+        foreach term $terms {
+            set least [expr {min($least, $mean - [rising_arrival [get_pins $inst_name/$term] $scene])}]
+        }
+        dict set advances $inst_name $least
+    }
+    return $advances
+}
+
+# Feed
+# The nets of the register tree are tried from the port down, through
+# buffers only, so that nets behind clock gates are left out. The first
+# MACRO_CLOCK_FEED_TRIES are timed, and the one whose least advance meets the
+# floor and whose mean advance is nearest the aim is kept.
+set pending [list $clock_net]
+set tried 0
+set best ""
+set best_miss 1e9
+set root_input [buffer_input $root]
+while {[llength $pending] && $tried < $::env(MACRO_CLOCK_FEED_TRIES)} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+            && ![string match macro_clock_* [$inst getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+
+    $root_input disconnect
+    $root_input connect $net
+    estimate_parasitics -placement
+    set advances [dict values [macro_advance $macros $clock_name fast]]
+    set least [tcl::mathfunc::min {*}$advances]
+    set mean [expr {[tcl::mathop::+ {*}$advances] / [llength $advances]}]
+    set miss [expr {abs($mean - $advance) + ($least < $least_advance ? 1000 : 0)}]
+    puts [format "Macro clocks: fed from %-28s advance %.1f to %.1f ps (fast)" \
+        [$net getName] $least [tcl::mathfunc::max {*}$advances]]
+    if {$miss < $best_miss} {
+        set best $net
+        set best_miss $miss
+    }
+    incr tried
+}
+$root_input disconnect
+$root_input connect $best
+estimate_parasitics -placement
+
+# The repairs that follow leave the branch as it is.
+foreach inst [$block getInsts] {
+    if {[string match macro_clock_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        [$block findNet [$inst getName]] setDoNotTouch 1
+    }
+}
+
+# Advance at both corners
+set fast [macro_advance $macros $clock_name fast]
+set slow [macro_advance $macros $clock_name slow]
+puts "Macro clocks: fed from [$best getName], advance on the mean register arrival"
+puts [format "  %-20s %10s %10s" macro "fast (ps)" "slow (ps)"]
+set short {}
+dict for {inst_name terms} $macros {
+    puts [format "  %-20s %10.1f %10.1f" $inst_name [dict get $fast $inst_name] [dict get $slow $inst_name]]
+    if {[dict get $fast $inst_name] < $least_advance} {
+        lappend short $inst_name
+    }
+}
+if {[llength $short]} {
+    utl::error FLW 943 "macro clock advance under $least_advance ps at the fast corner: $short"
+}
