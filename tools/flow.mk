@@ -9,6 +9,7 @@ ROOT := $(abspath $(TOOLS_DIR)/..)
 BUILD ?= $(ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
+LAYOUT_THREADS ?= 8
 RTL = $(sort $(wildcard $(ROOT)/rtl/*.v))
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
@@ -23,11 +24,16 @@ $(1)_RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_EQCHECK = $(realpath $(BUILD))/$(1)/eqcheck
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-    NUM_CORES=$(THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
+    NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
     SYNTH_NETLIST_FILES=$$($(1)_SYNTH)/$(1).v \
     -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+$(1)_VIEWS = $(BUILD)/$(1)/views
+$(1)_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef)
 
-.PHONY: $(1)-synth $(1)-place $(1)-report $(1)-picture $(1)-eqcheck
+.PHONY: $(1)-synth $(1)-place $(1)-report $(1)-picture $(1)-eqcheck \
+    $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-picture $(1)-routed-views
 
 # Synthesis
 $(1)-synth: $$($(1)_SYNTH)/$(1).v
@@ -62,10 +68,42 @@ $(1)-picture: $(1)-place
 	    RUN_LOG_NAME_STEM=3_4_write_def run
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_RESULTS)/3_4_place_resized.def \
 	    PICTURE_FILE=$(BUILD)/$(1)/$(1)_placed.png \
-	    PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	        $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	        $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef)" \
+	    PICTURE_LEFS="$$($(1)_PICTURE_LEFS)" \
 	    openroad -no_splash -exit $(ROOT)/flow/common/picture.tcl
+
+# Clock tree, routing and the final database
+# Each stage goes on from the last one that make finds up to date.
+$(1)-cts: $(1)-place
+	$$($(1)_FLOW) $$($(1)_RESULTS)/4_cts.odb
+
+$(1)-grt: $(1)-cts
+	$$($(1)_FLOW) $$($(1)_RESULTS)/5_1_grt.odb
+
+$(1)-route: $(1)-grt
+	$$($(1)_FLOW) $$($(1)_RESULTS)/5_route.odb
+
+# 6_final.def and 6_final.v are written by laypnr, the GDS by KLayout.
+$(1)-final: $(1)-route
+	$$($(1)_FLOW) finish
+
+$(1)-routed-picture: $(1)-final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_RESULTS)/6_final.def \
+	    PICTURE_FILE=$(BUILD)/$(1)/$(1)_routed.png PICTURE_RESOLUTION=0.16 \
+	    PICTURE_LEFS="$$($(1)_PICTURE_LEFS)" \
+	    openroad -no_splash -exit $(ROOT)/flow/common/picture.tcl
+
+# Views of the routed level for the level above
+# One laypnr session a corner, or every view gets the slow clock-to-output.
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the SDC is read without set_driving_cell.
+$(1)-routed-views: $(1)-final
+	mkdir -p $$($(1)_VIEWS)
+	grep -v set_driving_cell $(ROOT)/constraints/$(1).sdc > $$($(1)_VIEWS)/$(1).sdc
+	for corner in fast typical slow; do \
+	    $$($(1)_FLOW) CORNERS=$$$$corner VIEW_SDC=$$($(1)_VIEWS)/$(1).sdc \
+	        VIEWS_DIR=$$($(1)_VIEWS) RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=6_views_$$$$corner run || exit 1; \
+	done
 
 # Equivalence
 # eqcheck refuses paths through links and inputs in its own folder, so it
