@@ -27,17 +27,18 @@ proc rising_arrival {pin scene} {
     expr {($early + $late) / 2.0}
 }
 
-# A buffer with its output net
+# A buffer with its output net, macro_clock_buffer_NAME driving macro_clock_NAME.
+# A netlist can't give a cell and a net one name.
 proc new_buffer {master_name name x y} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
         utl::error FLW 941 "no cell $master_name"
     }
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$name]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block macro_clock_$name]
     $net setSigType CLOCK
     foreach iterm [$buffer getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -45,6 +46,14 @@ proc new_buffer {master_name name x y} {
         }
     }
     return $buffer
+}
+
+proc buffer_output_net {buffer} {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
 }
 
 proc buffer_input {buffer} {
@@ -88,9 +97,9 @@ dict for {inst_name terms} $macros {
         set x [expr {[$box xMax] + 3 * $dbu}]
     }
     set buffer [new_buffer $::env(MACRO_CLOCK_BUFFER) \
-        macro_clock_[string map {. _} $inst_name] $x [$pin_box yMin]]
+        [string map {. _} $inst_name] $x [$pin_box yMin]]
     foreach term $terms {
-        [$inst findITerm $term] connect [$block findNet [$buffer getName]]
+        [$inst findITerm $term] connect [buffer_output_net $buffer]
     }
 
     set gaps [list \
@@ -103,16 +112,16 @@ dict for {inst_name terms} $macros {
 # Branches and root
 set branch_buffers {}
 dict for {edge buffers} $branches {
-    set branch [new_buffer $::env(MACRO_CLOCK_BUFFER) macro_clock_$edge {*}[middle $buffers]]
-    set net [$block findNet [$branch getName]]
+    set branch [new_buffer $::env(MACRO_CLOCK_BUFFER) $edge {*}[middle $buffers]]
+    set net [buffer_output_net $branch]
     foreach buffer $buffers {
         [buffer_input $buffer] connect $net
     }
     lappend branch_buffers $branch
 }
-set root [new_buffer $::env(MACRO_CLOCK_ROOT_BUFFER) macro_clock_root {*}[middle $branch_buffers]]
+set root [new_buffer $::env(MACRO_CLOCK_ROOT_BUFFER) root {*}[middle $branch_buffers]]
 foreach branch $branch_buffers {
-    [buffer_input $branch] connect [$block findNet macro_clock_root]
+    [buffer_input $branch] connect [buffer_output_net $root]
 }
 
 # Advance of each macro on the mean register arrival, at one corner
@@ -145,7 +154,7 @@ while {[llength $pending] && $tried < $::env(MACRO_CLOCK_FEED_TRIES)} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
-            && ![string match macro_clock_* [$inst getName]]} {
+            && ![string match macro_clock_buffer_* [$inst getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
@@ -175,9 +184,9 @@ estimate_parasitics -placement
 
 # The repairs that follow leave the branch as it is.
 foreach inst [$block getInsts] {
-    if {[string match macro_clock_* [$inst getName]]} {
+    if {[string match macro_clock_buffer_* [$inst getName]]} {
         $inst setDoNotTouch 1
-        [$block findNet [$inst getName]] setDoNotTouch 1
+        [buffer_output_net $inst] setDoNotTouch 1
     }
 }
 
