@@ -4,9 +4,22 @@
 # the strip's west half and back north through its east half, so that both
 # ends lie near the scan pins on the north edge. SDFH has only QN, so every
 # stage inverts the shifted data.
+#
+# Optional settings, for a level whose scan ports are not all its own:
+# SCAN_CHAIN_PORTS lists the indices of the scan_in/scan_out pairs to stitch
+# (default every scan_in), SCAN_CHAIN_LIMIT the longest chain (default 700),
+# and SCAN_CHAIN_EXCLUDE instance patterns kept out of every chain. A flop
+# kept out gets its own D on SI, so it captures D in shift as well.
 
 set block [ord::get_db_block]
 set chain_limit 700
+if {[info exists ::env(SCAN_CHAIN_LIMIT)]} {
+    set chain_limit $::env(SCAN_CHAIN_LIMIT)
+}
+set excluded {}
+if {[info exists ::env(SCAN_CHAIN_EXCLUDE)]} {
+    set excluded $::env(SCAN_CHAIN_EXCLUDE)
+}
 
 proc scan_port {kind index} {
     set bterm [[ord::get_db_block] findBTerm "$kind\[$index\]"]
@@ -54,8 +67,22 @@ proc remove_unloaded {net} {
 
 # Scan flops by place
 set flops {}
+set kept_out 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        set match 0
+        foreach pattern $excluded {
+            if {[string match $pattern $inst_name]} {
+                set match 1
+                break
+            }
+        }
+        if {$match} {
+            [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+            incr kept_out
+            continue
+        }
         if {![$inst isPlaced]} {
             utl::error FLW 922 "[$inst getName] is not placed, so the chains can't follow placement"
         }
@@ -64,24 +91,44 @@ foreach inst [$block getInsts] {
     }
 }
 
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-    incr chains
+if {[llength $excluded]} {
+    if {$kept_out == 0} {
+        utl::error FLW 924 "SCAN_CHAIN_EXCLUDE matches no scan flop: $excluded"
+    }
+    puts "Scan: $kept_out flops kept out of the chains"
 }
+
+if {[info exists ::env(SCAN_CHAIN_PORTS)]} {
+    set ports $::env(SCAN_CHAIN_PORTS)
+} else {
+    set ports {}
+    while {[$block findBTerm "scan_in\[[llength $ports]\]"] ne "NULL"} {
+        lappend ports [llength $ports]
+    }
+}
+set chains [llength $ports]
 set length [expr {int(ceil([llength $flops] / double($chains)))}]
 if {$length > $chain_limit} {
     utl::error FLW 923 "[llength $flops] scan flops need chains of $length, over $chain_limit"
 }
 
 # Stitching
+# The first chains take one flop more where the count doesn't divide, so
+# chains differ by one flop at most.
 set flops [lsort -integer -index 0 $flops]
+set base [expr {[llength $flops] / $chains}]
+set longer [expr {[llength $flops] % $chains}]
+set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set size [expr {$base + ($chain < $longer)}]
+    set strip [lrange $flops $first [expr {$first + $size - 1}]]
+    incr first $size
+    set port [lindex $ports $chain]
     set half [expr {[llength $strip] / 2}]
     set south [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
     set north [lsort -integer -index 1 [lrange $strip $half end]]
 
-    set input [scan_port scan_in $chain]
+    set input [scan_port scan_in $port]
     set net [$input getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block [$input getName]]
@@ -91,16 +138,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach flop [concat $south $north] {
         set inst [lindex $flop 2]
         [$inst findITerm SI] connect $net
-        set net [driven_net [$inst findITerm QN] scan_chain${chain}_$position]
+        set net [driven_net [$inst findITerm QN] scan_chain${port}_$position]
         incr position
     }
 
-    set output [scan_port scan_out $chain]
+    set output [scan_port scan_out $port]
     set old [$output getNet]
     $output disconnect
     $output connect $net
     if {$old ne "NULL"} {
         remove_unloaded $old
     }
-    puts "Scan: chain $chain holds [llength $strip] flops"
+    puts "Scan: chain $port holds [llength $strip] flops"
 }
