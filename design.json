@@ -81,7 +81,8 @@
     "fakeregfile_128x64",
     "fakeregfile_64x64",
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "mgt_lookup"
   ],
   "platform": "asap7",
   "flow": {
