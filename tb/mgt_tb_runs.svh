@@ -1,0 +1,1137 @@
+// The runs, one per +test name
+//
+// Loops that hold table commands or lookups carry unroll_disable, so that
+// they stay loops when the bench is built and the build stays quick.
+
+  task automatic read_value(input logic [11:0] address, output logic [31:0] data);
+    reg_read(address, data);
+  endtask
+
+  function automatic int first_half(input int group);
+    logic [15:0] entry;
+
+    entry = entry_of(group);
+    return entry[9:0];
+  endfunction
+
+  function automatic int dense_row_of(input int group);
+    logic [15:0] entry;
+
+    entry = entry_of(group);
+    return entry[5:0];
+  endfunction
+
+  task automatic wait_edges(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = '0;
+    wait_edges(12);
+  endtask
+
+  function automatic words_t ptr_words(input int word);
+    words_t data;
+
+    data = '{default: '0};
+    data[0] = img_ptr[word][31:0];
+    data[1] = img_ptr[word][63:32];
+    return data;
+  endfunction
+
+  function automatic words_t rec_words(input int word);
+    words_t data;
+
+    data = '{default: '0};
+    data[0] = img_rec[word][31:0];
+    data[1] = img_rec[word][63:32];
+    return data;
+  endfunction
+
+  function automatic words_t dense_words(input logic [191:0] row);
+    words_t data;
+
+    for (int j = 0; j < 6; j++) begin
+      /*verilator unroll_disable*/
+      data[j] = row[32 * j +: 32];
+    end
+    return data;
+  endfunction
+
+  function automatic logic [2:0] dense_parity(input logic [191:0] row);
+    return {^row[191:128], ^row[127:64], ^row[63:0]};
+  endfunction
+
+  // Results of the watched group: old or new only, never new then old, and
+  // equal in every pipe for one sample edge
+  function automatic void check_watch(input string what, input result_t old_result, input result_t new_result);
+    bit [PIPES-1:0] new_seen;
+    result_t first_at [longint];
+    int switches;
+
+    new_seen = '0;
+    switches = 0;
+    foreach (watch_log[i]) begin
+      if (watch_log[i].result != old_result && watch_log[i].result != new_result) begin
+        fail($sformatf("%s: pipe %0d edge %0d result is neither old nor new", what, watch_log[i].p, watch_log[i].s));
+      end
+      if (watch_log[i].result == new_result && !new_seen[watch_log[i].p]) begin
+        new_seen[watch_log[i].p] = 1'b1;
+        switches++;
+      end else if (watch_log[i].result == old_result && new_seen[watch_log[i].p]) begin
+        fail($sformatf("%s: pipe %0d went back to the old result at edge %0d", what, watch_log[i].p, watch_log[i].s));
+      end
+      if (first_at.exists(watch_log[i].s)) begin
+        if (first_at[watch_log[i].s] != watch_log[i].result) begin
+          fail($sformatf("%s: pipes differ for the lookups sampled at edge %0d", what, watch_log[i].s));
+        end
+      end else begin
+        first_at[watch_log[i].s] = watch_log[i].result;
+      end
+    end
+    if (switches != PIPES) begin
+      fail($sformatf("%s: only %0d pipes reached the new result", what, switches));
+    end
+    watch_log.delete();
+  endfunction
+
+  // Same group on every pipe in every cycle while one command runs
+  task automatic watched_command(input string what, input int group, input int opcode, input int address,
+                                 input words_t data);
+    result_t old_result;
+    result_t new_result;
+
+    old_result = val_new[group];
+    watch_group = group;
+    watch_log.delete();
+    watch_on = 1'b1;
+    traffic_groups.delete();
+    traffic_groups.push_back(group);
+    traffic_on = '1;
+    wait_edges(10);
+    table_command(opcode, address, data);
+    new_result = val_new[group];
+    wait_edges(20);
+    stop_traffic();
+    watch_on = 1'b0;
+    if (old_result == new_result) begin
+      fail($sformatf("%s: the command does not change group %0d", what, group));
+    end
+    check_watch(what, old_result, new_result);
+  endtask
+
+  // ------------------------------------------------------------------
+  task automatic run_formats();
+    result_t result;
+    words_t data;
+
+    watchdog_edges = 60000;
+    bring_up(2'b01);
+    run_case_commands("tests/cases/formats_cmd.hex");
+    read_case_lookups("tests/cases/formats_look.hex", 1'b0);
+    compare_with_cases(1'b0, "formats");
+    send_case_lookups(PIPES);
+
+    // Addresses above the table size wrap
+    data = '{default: '0};
+    data[0] = {make_entry(3, 1, 63), make_entry(0, 1, 0)};
+    data[1] = {make_entry(3, 1, 62), make_entry(1, 1, 1023)};
+    table_command(OP_PTR_WRITE, 256 + 255, data);
+    data[0] = 32'h0002_F001;
+    data[1] = 32'h0000_0000;
+    table_command(OP_REC_WRITE, 512 + 511, data);
+    table_command(OP_DENSE_WRITE, 64 + 63, dense_words({64'h1, 64'h0, 64'h8000_0000_0000_0001}));
+    table_read(OP_READ_PTR, 255);
+    if ({rdata_words[1], rdata_words[0]} !== img_ptr[255]) begin
+      fail($sformatf("READ_PTR 255: %h%h, expected %h", rdata_words[1], rdata_words[0], img_ptr[255]));
+    end
+    table_read(OP_READ_DENSE, 64 + 63);
+    if ({rdata_words[5], rdata_words[4], rdata_words[3], rdata_words[2], rdata_words[1], rdata_words[0]} !== img_dense[63] ||
+        rdata_words[6][2:0] !== dense_parity(img_dense[63])) begin
+      fail("READ_DENSE 127 did not return dense row 63");
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      for (int g = 1020; g < 1024; g++) begin
+        /*verilator unroll_disable*/
+        look(p, g, result);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  task automatic run_full_table();
+    watchdog_edges = 80000;
+    bring_up(2'b01);
+    run_case_commands("tests/cases/full_table_cmd.hex");
+    read_case_lookups("tests/cases/full_table_look.hex", 1'b0);
+    if (case_lookups.size() != GROUPS) begin
+      fail($sformatf("full table case has %0d lookups, expected %0d", case_lookups.size(), GROUPS));
+    end
+    compare_with_cases(1'b0, "full_table");
+    send_case_lookups(PIPES);
+  endtask
+
+  // ------------------------------------------------------------------
+  task automatic run_updates();
+    watchdog_edges = 80000;
+    bring_up(2'b01);
+    run_case_commands("tests/cases/updates_cmd.hex");
+    read_case_lookups("tests/cases/updates_look.hex", 1'b0);
+    compare_with_cases(1'b0, "updates before");
+    send_case_lookups(1);
+
+    read_case_lookups("tests/cases/updates_upd_look.hex", 1'b1);
+    compare_with_cases(1'b1, "updates old values");
+    traffic_groups.delete();
+    foreach (case_lookups[k]) begin
+      traffic_groups.push_back(case_lookups[k].group);
+    end
+    traffic_on = '1;
+    wait_edges(40);
+    seen_old = 0;
+    seen_new = 0;
+    run_case_commands("tests/cases/updates_upd_cmd.hex");
+    wait_edges(100);
+    stop_traffic();
+    compare_with_cases(1'b0, "updates new values");
+    send_case_lookups(PIPES);
+    $display("during the updates: %0d lookups saw the old value and %0d the new one", seen_old, seen_new);
+    if (seen_old == 0 || seen_new == 0) begin
+      fail("the update traffic did not overlap the updates");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  task automatic run_parity();
+    logic [31:0] data;
+    logic [31:0] repairs;
+    logic [31:0] repairs_before;
+    logic [15:0] tags [PIPES];
+    logic [15:0] tag;
+    result_t result;
+    int group;
+    int neighbour;
+    int word;
+    int bit_index;
+    int half;
+    int errors_seen;
+    logic [216:0] payload;
+    int runs [$];
+    int length;
+    int lost_groups [PIPES][4];
+
+    watchdog_edges = 120000;
+    bring_up(2'b11);
+    build_small_table();
+
+    // Copy injection into each table kind and each copy, walk paused
+    for (int kind = 0; kind < 3; kind++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        read_value(REG_REPAIRS, repairs_before);
+        case (kind)
+          0: begin
+            group = 4 * (1 + p) + (p % 2);
+            neighbour = group ^ 1;
+            word = group >> 2;
+            bit_index = group & 3;
+            arm_injection(p, 4'(1 << bit_index));
+            table_command(OP_PTR_WRITE, word, ptr_words(word));
+          end
+          1: begin
+            group = 4 * (5 + p) + 1;
+            neighbour = -1;
+            half = first_half(group) + (p % 2);
+            word = half >> 1;
+            bit_index = half & 1;
+            arm_injection(p, 4'(1 << bit_index));
+            table_command(OP_REC_WRITE, word, rec_words(word));
+          end
+          default: begin
+            group = 4 * (9 + p) + 2;
+            neighbour = -1;
+            word = dense_row_of(group);
+            bit_index = p % 3;
+            arm_injection(p, 4'(1 << bit_index));
+            table_command(OP_DENSE_WRITE, word, dense_words(img_dense[word]));
+          end
+        endcase
+        reg_expect(REG_INJECT, 32'h0, 32'h1, " (armed after the command)");
+
+        // One lookup per pipe in one cycle; in pipe p a second one, and the
+        // neighbour entry, follow
+        for (int q = 0; q < PIPES; q++) begin
+          /*verilator unroll_disable*/
+          tags[q] = send_lookup(q, group);
+        end
+        tag = send_lookup(p, group);
+        if (neighbour >= 0) begin
+          void'(send_lookup(p, neighbour));
+        end
+        for (int q = 0; q < PIPES; q++) begin
+          /*verilator unroll_disable*/
+          collect_lookup(q, tags[q], result);
+          if (result.err !== (q == p)) begin
+            fail($sformatf("kind %0d injected in copy %0d: pipe %0d group %0d err %0d", kind, p, q, group, result.err));
+          end
+        end
+        wait_edges(40);
+        read_value(REG_REPAIRS, repairs);
+        if (repairs != repairs_before + 1) begin
+          fail($sformatf("kind %0d copy %0d: REPAIRS %0d, expected %0d", kind, p, repairs, repairs_before + 1));
+        end
+        clear_err_ok();
+        for (int q = 0; q < PIPES; q++) begin
+          /*verilator unroll_disable*/
+          expect_lookup(q, group, 1'b0, "after repair");
+        end
+      end
+    end
+    reg_expect(REG_ERRLOG, 32'h0, 32'hFFFF_FFFF, " (no master error yet)");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, " (no master error yet)");
+
+    // Master injection: the master keeps the bad bit, the copies do not
+    word = first_half(5) >> 1;
+    arm_injection(4, 4'b0010);
+    table_command(OP_REC_WRITE, word, rec_words(word));
+    table_read(OP_READ_REC, word);
+    if ({rdata_words[1], rdata_words[0]} !== (img_rec[word] ^ 64'h8000_0000_0000_0000)) begin
+      fail($sformatf("READ_REC %0d after master injection: %h%h, expected %h", word, rdata_words[1],
+                     rdata_words[0], img_rec[word] ^ 64'h8000_0000_0000_0000));
+    end
+    word = dense_row_of(6);
+    arm_injection(4, 4'b0100);
+    table_command(OP_DENSE_WRITE, word, dense_words(img_dense[word]));
+    table_read(OP_READ_DENSE, word);
+    if (rdata_words[6][2:0] !== (dense_parity(img_dense[word]) ^ 3'b100)) begin
+      fail($sformatf("READ_DENSE %0d after master injection: parity %b", word, rdata_words[6][2:0]));
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 5, 1'b0, "copies after master injection");
+      expect_lookup(p, 6, 1'b0, "copies after master injection");
+    end
+    table_command(OP_REC_WRITE, first_half(5) >> 1, rec_words(first_half(5) >> 1));
+    table_command(OP_DENSE_WRITE, dense_row_of(6), dense_words(img_dense[dense_row_of(6)]));
+
+    // Master error found by a repair: group 80 has the illegal length, so
+    // each lookup reports pointer word 20, whose entry 1 is bad in the master
+    stage_from_image();
+    runs = '{0, 191};
+    length = run_list_payload(runs, payload);
+    stage_record(500, payload, length);
+    commit_stage();
+    arm_injection(4, 4'b0010);
+    stage_entry(80, {1'b0, 2'd1, 3'd7, 10'd0});
+    stage_entry(81, make_entry(1, length, 500));
+    commit_stage();
+    table_read(OP_READ_PTR, 20);
+    if ({rdata_words[1], rdata_words[0]} !== (img_ptr[20] ^ 64'h0000_0000_8000_0000)) begin
+      fail($sformatf("READ_PTR 20 after master injection: %h%h", rdata_words[1], rdata_words[0]));
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 81, 1'b0, "entry 1 in the copies");
+    end
+    if (irq !== 1'b0) begin
+      fail("irq high before any master error");
+    end
+    read_value(REG_REPAIRS, repairs_before);
+    expect_lookup(0, 80, 1'b1, "illegal length");
+    wait_edges(40);
+    reg_expect(REG_ERRLOG, 32'h8000_0014, 32'hFFFF_FFFF, " (master pointer word 20)");
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, " (master error)");
+    if (irq !== 1'b1) begin
+      fail("irq low after a master error with IRQ_ENABLE[0] set");
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 80, 1'b1, "illegal length");
+    end
+    wait_edges(40);
+    reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (no repair of a bad master word)");
+
+    // Reports for the listed word are dropped until it is written again
+    reg_write(REG_ERRLOG, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    wait_edges(6);
+    if (irq !== 1'b0) begin
+      fail("irq still high after IRQ_STATUS was cleared");
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 80, 1'b1, "illegal length");
+    end
+    wait_edges(40);
+    reg_expect(REG_ERRLOG, 32'h0, 32'hFFFF_FFFF, " (reports for a listed word are dropped)");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, " (reports for a listed word are dropped)");
+    reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (reports for a listed word are dropped)");
+
+    // A neighbouring write rewrites the whole word with good parity
+    stage_from_image();
+    stage_entry(82, make_entry(3, 1, 0));
+    commit_stage();
+    table_read(OP_READ_PTR, 20);
+    if ({rdata_words[1], rdata_words[0]} !== img_ptr[20]) begin
+      fail($sformatf("READ_PTR 20 after the neighbouring write: %h%h, expected %h", rdata_words[1],
+                     rdata_words[0], img_ptr[20]));
+    end
+    expect_lookup(2, 80, 1'b1, "illegal length");
+    wait_edges(40);
+    reg_expect(REG_REPAIRS, repairs_before + 1, 32'hFFFF_FFFF, " (the rewritten word is repaired again)");
+    reg_expect(REG_ERRLOG, 32'h0, 32'hFFFF_FFFF, " (master word good again)");
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 81, 1'b0, "after the neighbouring write");
+      expect_lookup(p, 82, 1'b0, "after the neighbouring write");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Sustained reports from eight illegal entries in four pipes while a
+    // driver command waits
+    stage_from_image();
+    for (int w = 24; w < 32; w++) begin
+      /*verilator unroll_disable*/
+      stage_entry(4 * w, {1'b0, 2'd2, 3'd7, 10'd0});
+    end
+    commit_stage();
+    traffic_groups.delete();
+    for (int w = 24; w < 32; w++) begin
+      /*verilator unroll_disable*/
+      traffic_groups.push_back(4 * w);
+    end
+    traffic_on = '1;
+    wait_edges(30);
+    read_value(REG_REPAIRS, repairs_before);
+    wait_edges(100);
+    read_value(REG_REPAIRS, repairs);
+    if (repairs < repairs_before + 8) begin
+      fail($sformatf("sustained reports: only %0d repairs in 100 cycles", repairs - repairs_before));
+    end
+    repairs_before = repairs;
+    stage_from_image();
+    stage_entry(160, make_entry(1, length, 500));
+    commit_stage();
+    read_value(REG_REPAIRS, repairs);
+    if (repairs == repairs_before) begin
+      fail("sustained reports: no repair while the command waited");
+    end
+    stop_traffic();
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 160, 1'b0, "command served under sustained reports");
+    end
+
+    // Sixteen bad copy words reported within four cycles: the queue takes
+    // eight, the rest are lost and reported again later
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        lost_groups[p][i] = 4 * (32 + 4 * p + i) + 1;
+      end
+    end
+    stage_from_image();
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        stage_entry(lost_groups[p][i], make_entry(1, length, 500));
+      end
+    end
+    commit_stage();
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        arm_injection(p, 4'b0010);
+        table_command(OP_PTR_WRITE, lost_groups[p][i] >> 2, ptr_words(lost_groups[p][i] >> 2));
+      end
+    end
+    read_value(REG_REPAIRS, repairs_before);
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        void'(send_lookup(p, lost_groups[p][i]));
+      end
+    end
+    wait_edges(14);
+    errors_seen = seen_errors;
+    wait_edges(150);
+    read_value(REG_REPAIRS, repairs);
+    if (repairs - repairs_before < 8 || repairs - repairs_before >= 16) begin
+      fail($sformatf("16 reports in 4 cycles gave %0d repairs, expected 8 to 15", repairs - repairs_before));
+    end
+    errors_seen = seen_errors;
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        void'(send_lookup(p, lost_groups[p][i]));
+      end
+    end
+    wait_edges(14);
+    if (seen_errors - errors_seen != 16 - (repairs - repairs_before)) begin
+      fail($sformatf("second round: %0d errors, expected %0d lost words", seen_errors - errors_seen,
+                     16 - (repairs - repairs_before)));
+    end
+    wait_edges(150);
+    reg_expect(REG_REPAIRS, repairs_before + 16, 32'hFFFF_FFFF, " (every lost word repaired)");
+    clear_err_ok();
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        expect_lookup(p, lost_groups[p][i], 1'b0, "after the lost reports");
+      end
+    end
+
+    // The walk, which has not run yet, starts at pointer word 0: it repairs
+    // a bad copy word without a report and finds a bad master word
+    read_value(REG_REPAIRS, repairs_before);
+    arm_injection(3, 4'b0001);
+    table_command(OP_PTR_WRITE, 1, ptr_words(1));
+    arm_injection(4, 4'b0010);
+    table_command(OP_PTR_WRITE, 2, ptr_words(2));
+    clear_err_ok();
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < 40; i++) begin
+      /*verilator unroll_disable*/
+      read_value(REG_ERRLOG, data);
+      if (data[31]) begin
+        break;
+      end
+      wait_edges(20);
+    end
+    reg_write(REG_CTRL, 32'h3);
+    if (data !== 32'h8000_0002) begin
+      fail($sformatf("walk: ERRLOG %h, expected pointer word 2", data));
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, " (walk found a master error)");
+    expect_lookup(3, 4, 1'b0, "copy word repaired by the walk");
+    reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (walk steps are not counted)");
+    table_command(OP_PTR_WRITE, 2, ptr_words(2));
+  endtask
+
+  // ------------------------------------------------------------------
+  task automatic run_collisions();
+    words_t data;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] repairs_before;
+    logic [15:0] tags [PIPES];
+    result_t result;
+    result_t old_result;
+    int word;
+    int row;
+    logic [191:0] dense_row;
+
+    watchdog_edges = 80000;
+    bring_up(2'b11);
+    build_small_table();
+
+    // Lookup and write of one row in one cycle, for each macro kind
+    data = ptr_words(0);
+    data[0][15:0] = entry_of(4);
+    watched_command("pointer rewrite", 0, OP_PTR_WRITE, 0, data);
+    word = first_half(7) >> 1;
+    data = rec_words(word);
+    data[first_half(7) % 2][19:4] = {8'd191, 8'd150};
+    watched_command("record rewrite", 7, OP_REC_WRITE, word, data);
+    row = dense_row_of(6);
+    dense_row = img_dense[row];
+    dense_row[64 +: 8] = ~dense_row[64 +: 8] ^ 8'h01;
+    watched_command("dense word 1 and its parity bit", 6, OP_DENSE_WRITE, row, dense_words(dense_row));
+
+    // AXI read and write at one cfg edge, then the read one edge later
+    reg_write(REG_WDATA + 12'd12, 32'h1111_1111);
+    fork
+      axi_write_request(exact_request(REG_WDATA + 12'd12, 32'h2222_2222, OKAY, '0, 0, 1'b0));
+      axi_read_request(exact_request(REG_WDATA + 12'd12, 32'h1111_1111, OKAY, '1, 0, 1'b0), read_data);
+    join
+    if (!(last_aw_edge == last_ar_edge && last_w_edge == last_ar_edge)) begin
+      fail($sformatf("read and write were taken at different cfg edges (aw %0d w %0d ar %0d)", last_aw_edge,
+                     last_w_edge, last_ar_edge));
+    end
+    fork
+      axi_write_request(exact_request(REG_WDATA + 12'd12, 32'h3333_3333, OKAY, '0, 0, 1'b0));
+      axi_read_request(exact_request(REG_WDATA + 12'd12, 32'h3333_3333, OKAY, '1, 1, 1'b0), read_data);
+    join
+    if (!(last_ar_edge > last_aw_edge && last_ar_edge > last_w_edge)) begin
+      fail("the delayed read was not taken after the write");
+    end
+    wdata_known[3] = 1'b0;
+
+    // Four pipes report in one cycle
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      arm_injection(p, 4'b0001);
+      table_command(OP_PTR_WRITE, 1 + p, ptr_words(1 + p));
+    end
+    read_value(REG_REPAIRS, repairs_before);
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      tags[p] = send_lookup(p, 4 * (1 + p));
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      collect_lookup(p, tags[p], result);
+      if (result.err !== 1'b1) begin
+        fail($sformatf("pipe %0d: injected pointer word %0d not seen", p, 1 + p));
+      end
+    end
+    wait_edges(60);
+    reg_expect(REG_REPAIRS, repairs_before + 4, 32'hFFFF_FFFF, " (four reports in one cycle)");
+    clear_err_ok();
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 4 * (1 + p), 1'b0, "after four reports");
+    end
+
+    // A command while the core side is in reset, then one during the
+    // synchronizing pass
+    data = ptr_words(0);
+    data[0][15:0] = entry_of(8);
+    write_data_words(OP_PTR_WRITE, data);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    do begin
+      read_status(value);
+    end while (!value[2]);
+    reg_write(REG_CMD, 32'(OP_PTR_WRITE), SLVERR);
+    wait_edges(4);
+    core_rst_n = 1'b1;
+    read_status(value);
+    if (!value[1] || value[0]) begin
+      fail($sformatf("STATUS %h after the core reset, expected syncing and not busy", value));
+    end
+    old_result = val_new[0];
+    table_command(OP_PTR_WRITE, 0, data, OKAY, 1'b0);
+    read_status(value);
+    if (!(value[0] && value[1])) begin
+      fail($sformatf("STATUS %h: command during the pass not held (expected busy and syncing)", value));
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      look(p, 0, result);
+      if (result != old_result) begin
+        fail($sformatf("pipe %0d: command during the pass took effect before the pass ended", p));
+      end
+    end
+    read_status(value);
+    if (!value[1]) begin
+      fail("synchronizing pass ended before the held-command check finished");
+    end
+    wait_idle(4000);
+    wait_edges(8);
+    reg_expect(REG_REPAIRS, 32'h0, 32'hFFFF_FFFF, " (cleared by the core reset)");
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 0, 1'b0, "held command done");
+    end
+
+    // Illegal commands and strobes
+    reg_expect(REG_CMD, 32'(OP_PTR_WRITE), 32'hFFFF_FFFF, " (last accepted command)");
+    reg_write(REG_CMD, 32'h0000_0008, SLVERR);
+    reg_write(REG_CMD, 32'h0000_0000, SLVERR);
+    reg_write(REG_CMD, 32'h0000_000F, SLVERR);
+    reg_write(REG_CMD, 32'(OP_CLEAR_ALL), SLVERR, 4'h1);
+    reg_expect(REG_CMD, 32'(OP_PTR_WRITE), 32'hFFFF_FFFF, " (unchanged by rejected commands)");
+    read_status(value);
+    if (value[0]) begin
+      fail("a rejected command set busy");
+    end
+
+    // A command while busy, with INJECT armed meanwhile
+    table_command(OP_CLEAR_ALL, 0, data, OKAY, 1'b0);
+    arm_injection(1, 4'b0001);
+    reg_write(REG_CMD, 32'(OP_PTR_WRITE) | (32'd3 << 16), SLVERR);
+    read_status(value);
+    if (!value[0]) begin
+      fail("CLEAR_ALL finished too early for the busy check");
+    end
+    reg_expect(REG_CMD, 32'(OP_CLEAR_ALL), 32'hFFFF_FFFF, " (after a command while busy)");
+    reg_expect(REG_INJECT, 32'h13, 32'hFF, " (kept by a rejected command)");
+    wait_idle(6000);
+    recompute_all();
+    reg_expect(REG_INJECT, 32'h13, 32'hFF, " (kept by CLEAR_ALL)");
+    data = '{default: '0};
+    data[0] = {make_entry(3, 1, 5), make_entry(0, 1, 0)};
+    table_command(OP_PTR_WRITE, 0, data);
+    reg_expect(REG_INJECT, 32'h0, 32'h1, " (cleared by the write command)");
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 0, p == 1, "injection after CLEAR_ALL");
+      expect_lookup(p, 1, 1'b0, "neighbour entry");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  task automatic run_links();
+    words_t data;
+
+    watchdog_edges = 60000;
+    cfg_parity = 0;
+    bring_up(2'b01);
+    build_small_table();
+    small_traffic();
+    for (int i = 0; i < 16; i++) begin
+      /*verilator unroll_disable*/
+      traffic_groups.push_back(2);
+    end
+    traffic_on = '1;
+
+    // Random link state every cycle
+    link_random = 1'b1;
+    wait_edges(400);
+    link_random = 1'b0;
+
+    // Single changes at known edges
+    link_up = '1;
+    wait_edges(12);
+    link_up = '0;
+    @(negedge core_clk);
+    link_up = '1;
+    wait_edges(12);
+    for (int k = 0; k < LINKS; k += 5) begin
+      /*verilator unroll_disable*/
+      link_up = '0;
+      link_up[k] = 1'b1;
+      @(negedge core_clk);
+    end
+    link_up = '1;
+
+    // An update with the other cfg phase
+    data = ptr_words(0);
+    data[0][15:0] = entry_of(2);
+    table_command(OP_PTR_WRITE, 0, data);
+    link_random = 1'b1;
+    wait_edges(100);
+    link_random = 1'b0;
+    link_up = '1;
+    stop_traffic();
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 0, 1'b0, "after the update");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  task automatic run_core_reset();
+    logic [31:0] value;
+    logic [191:0] old_row;
+    logic [191:0] new_row;
+    int row;
+    int word;
+    longint reset_edge;
+    result_t result;
+
+    watchdog_edges = 80000;
+    bring_up(2'b01);
+    build_small_table();
+    small_traffic();
+    traffic_on = '1;
+    wait_edges(50 + $urandom % 8);
+
+    // Core reset alone in mid-traffic, long enough to read STATUS inside it
+    core_rst_n = 1'b0;
+    do begin
+      read_status(value);
+    end while (!value[2]);
+    if (!value[1] || value[0]) begin
+      fail($sformatf("STATUS %h in core reset, expected syncing and not busy", value));
+    end
+    wait_edges($urandom % 4);
+    core_rst_n = 1'b1;
+    reset_edge = edge_no + 1;
+    read_status(value);
+    if (!value[1]) begin
+      fail("syncing not set after the core reset");
+    end
+    wait_sync_done();
+    reg_expect(REG_REPAIRS, 32'h0, 32'hFFFF_FFFF, " (cleared by the core reset)");
+    wait_edges(100);
+    $display("core reset released at edge %0d, headers dropped so far %0d", reset_edge, dropped_lookups);
+
+    // A short reset at the minimum length
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_edges(4);
+    core_rst_n = 1'b1;
+    wait_edges(30);
+    wait_sync_done();
+
+    // Core reset during a dense row write; the row is then old or new, never mixed
+    row = dense_row_of(10);
+    traffic_groups.delete();
+    for (int g = 0; g < 64; g++) begin
+      /*verilator unroll_disable*/
+      if (g != 10) begin
+        traffic_groups.push_back(g);
+      end
+    end
+    old_row = img_dense[row];
+    new_row = ~old_row;
+    table_command(OP_DENSE_WRITE, row, dense_words(new_row), OKAY, 1'b0);
+    core_rst_n = 1'b0;
+    wait_edges(6);
+    core_rst_n = 1'b1;
+    wait_sync_done();
+    read_status(value);
+    if (value[0] || !(value[5:4] == 2'd1 || value[5:4] == 2'd2)) begin
+      fail($sformatf("STATUS %h after a reset during a command", value));
+    end
+    table_read(OP_READ_DENSE, row);
+    if ({rdata_words[5], rdata_words[4], rdata_words[3], rdata_words[2], rdata_words[1], rdata_words[0]} === old_row) begin
+      img_dense[row] = old_row;
+    end else if ({rdata_words[5], rdata_words[4], rdata_words[3], rdata_words[2], rdata_words[1], rdata_words[0]} !== new_row) begin
+      fail("dense row half-written by the core reset");
+    end
+    if (rdata_words[6][2:0] !== dense_parity(img_dense[row])) begin
+      fail("dense row parity wrong after the core reset");
+    end
+    $display("dense write hit by the core reset: last_result %0d, row %s", value[5:4],
+             img_dense[row] === old_row ? "old" : "new");
+    window_groups.delete();
+    recompute_all();
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 10, 1'b0, "dense group after the reset");
+    end
+
+    // A bad master record word is copied by the pass and found by a repair
+    word = first_half(1) >> 1;
+    traffic_groups.delete();
+    for (int g = 0; g < 64; g++) begin
+      /*verilator unroll_disable*/
+      if (!group_uses(g, 1, word)) begin
+        traffic_groups.push_back(g);
+      end
+    end
+    arm_injection(4, 4'b0011);
+    table_command(OP_REC_WRITE, word, rec_words(word));
+    reg_write(REG_ERRLOG, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    for (int g = 0; g < 64; g++) begin
+      /*verilator unroll_disable*/
+      if (group_uses(g, 1, word)) begin
+        for (int p = 0; p < PIPES; p++) begin
+          /*verilator unroll_disable*/
+          err_ok[p][g] = 1'b1;
+        end
+      end
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_edges(5);
+    core_rst_n = 1'b1;
+    wait_sync_done();
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 1, 1'b1, "bad master word copied by the pass");
+    end
+    wait_edges(40);
+    reg_expect(REG_ERRLOG, 32'h8001_0000 | 32'(word), 32'hFFFF_FFFF, " (bad master record word)");
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, " (master error)");
+    reg_expect(REG_REPAIRS, 32'h0, 32'hFFFF_FFFF, " (a bad master word is not repaired)");
+    table_command(OP_REC_WRITE, word, rec_words(word));
+    clear_err_ok();
+    small_traffic();
+    wait_edges(20);
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 1, 1'b0, "after rewriting the master word");
+    end
+
+    // Core reset during CLEAR_ALL: abandoned, then a new CLEAR_ALL
+    stop_traffic();
+    table_command(OP_CLEAR_ALL, 0, '{default: '0}, OKAY, 1'b0);
+    wait_edges(100);
+    core_rst_n = 1'b0;
+    wait_edges(6);
+    core_rst_n = 1'b1;
+    read_status(value);
+    if (value[0] || value[5:4] != 2'd2) begin
+      fail($sformatf("STATUS %h after a reset during CLEAR_ALL, expected abandoned", value));
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, " (busy fell)");
+    wait_sync_done();
+    window_groups.delete();
+    table_command(OP_CLEAR_ALL, 0, '{default: '0});
+    recompute_all();
+    small_traffic();
+    traffic_on = '1;
+    wait_edges(100);
+    stop_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+  // cfg_rst_n falls so that A is "offset" cfg edges after the edge H at
+  // which the chosen channel would hand over; only offsets of -2 or more
+  // let that handshake through.
+  task automatic cfg_reset_at(input int channel, input int offset);
+    int handshakes_before;
+    int handshakes;
+    logic [31:0] read_data;
+    bit presented;
+
+    handshakes_before = channel == 0 ? aw_handshakes : channel == 1 ? w_handshakes : ar_handshakes;
+    presented = 1'b0;
+    for (int k = 0; k <= 4 + offset + 6; k++) begin
+      /*verilator unroll_disable*/
+      cfg_step();
+      if (k == 4 + offset) begin
+        cfg_rst_n = 1'b0;
+        axi_abort = 1'b1;
+      end
+      if (k == 4) begin
+        case (channel)
+          0: begin
+            s_axi_awvalid = 1'b1;
+            s_axi_awaddr = REG_IRQ_ENABLE;
+          end
+          1: begin
+            s_axi_wvalid = 1'b1;
+            s_axi_wdata = 32'h3;
+            s_axi_wstrb = 4'hF;
+          end
+          default: begin
+            s_axi_arvalid = 1'b1;
+            s_axi_araddr = REG_CTRL;
+          end
+        endcase
+        presented = 1'b1;
+      end else if (k > 4) begin
+        s_axi_awvalid = s_axi_awvalid && !s_axi_awready;
+        s_axi_wvalid = s_axi_wvalid && !s_axi_wready;
+        s_axi_arvalid = s_axi_arvalid && !s_axi_arready;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    handshakes = (channel == 0 ? aw_handshakes : channel == 1 ? w_handshakes : ar_handshakes) - handshakes_before;
+    if (handshakes != (offset >= -2 ? 1 : 0)) begin
+      fail($sformatf("channel %0d, reset %0d cfg edges after the handshake edge: %0d handshakes", channel,
+                     offset, handshakes));
+    end
+
+    // First cycle after the reset ends: a write and a read are served
+    cfg_step();
+    cfg_rst_n = 1'b1;
+    axi_abort = 1'b0;
+    irq_enable_shadow = 2'b00;
+    wdata_known = '0;
+    fork
+      axi_write_request(exact_request(REG_CTRL, 32'h1, OKAY, '0, 0, 1'b1));
+      axi_read_request(exact_request(REG_IRQ_ENABLE, 32'h0, OKAY, '1, 0, 1'b1), read_data);
+    join
+    reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, " (written right after the cfg reset)");
+  endtask
+
+  task automatic run_cfg_reset();
+    logic [31:0] value;
+    words_t data;
+
+    watchdog_edges = 60000;
+    bring_up(2'b01);
+    build_small_table();
+    arm_injection(0, 4'b0001);
+    table_command(OP_PTR_WRITE, 0, ptr_words(0));
+    expect_lookup(0, 0, 1'b1, "bad copy word before the cfg resets");
+    wait_edges(40);
+    clear_err_ok();
+    reg_expect(REG_REPAIRS, 32'h1, 32'hFFFF_FFFF, " (one repair)");
+    small_traffic();
+    traffic_on = '1;
+    reg_write(REG_INJECT, 32'h0000_0025);
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    reg_write(REG_CMD, 32'h0000_0009, SLVERR);
+
+    // Reset at each point of the AW, W and AR handshakes
+    for (int channel = 0; channel < 3; channel++) begin
+      /*verilator unroll_disable*/
+      for (int offset = -4; offset <= 2; offset++) begin
+        /*verilator unroll_disable*/
+        cfg_reset_at(channel, offset);
+      end
+    end
+    reg_expect(REG_INJECT, 32'h0, 32'hFFFF_FFFF, " (reset value)");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, " (reset value)");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, " (reset value)");
+    reg_expect(REG_ERRLOG, 32'h0, 32'hFFFF_FFFF, " (reset value)");
+    reg_expect(REG_CMD, 32'h0, 32'hFFFF_FFFF, " (reset value)");
+    reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, " (no command outstanding)");
+    reg_expect(REG_REPAIRS, 32'h1, 32'hFFFF_FFFF, " (kept through cfg resets)");
+
+    // A pointer write accepted just before a cfg reset goes on
+    data = ptr_words(0);
+    data[0][15:0] = entry_of(4);
+    table_command(OP_PTR_WRITE, 0, data, OKAY, 1'b0);
+    cfg_step();
+    cfg_rst_n = 1'b0;
+    repeat (5) cfg_step();
+    cfg_rst_n = 1'b1;
+    wdata_known = '0;
+    irq_enable_shadow = 2'b00;
+    wait_idle();
+    if (last_status[5:4] == 2'd2) begin
+      fail("a cfg reset abandoned a command");
+    end
+    reg_write(REG_CTRL, 32'h1);
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 0, 1'b0, "command across a cfg reset");
+    end
+
+    // CLEAR_ALL across a cfg reset; commands meanwhile get SLVERR
+    stop_traffic();
+    table_command(OP_CLEAR_ALL, 0, data, OKAY, 1'b0);
+    cfg_step();
+    cfg_rst_n = 1'b0;
+    repeat (5) cfg_step();
+    cfg_rst_n = 1'b1;
+    wdata_known = '0;
+    irq_enable_shadow = 2'b00;
+    read_status(value);
+    if (!value[0]) begin
+      fail("CLEAR_ALL not busy after the cfg reset");
+    end
+    reg_write(REG_CMD, 32'(OP_READ_PTR), SLVERR);
+    wait_idle(6000);
+    if (last_status[5:4] != 2'd1) begin
+      fail($sformatf("CLEAR_ALL across a cfg reset: last_result %0d", last_status[5:4]));
+    end
+    recompute_all();
+    reg_write(REG_CTRL, 32'h1);
+    traffic_on = '1;
+    wait_edges(100);
+    stop_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+  task automatic run_workload();
+    localparam int WINDOW = 3000;
+    longint window_start;
+    real per_cycle;
+
+    watchdog_edges = 60000;
+    bring_up(2'b01);
+    run_case_commands("tests/cases/workload_cmd.hex");
+    read_case_lookups("tests/cases/workload_look.hex", 1'b0);
+    compare_with_cases(1'b0, "workload");
+    traffic_groups.delete();
+    foreach (case_lookups[k]) begin
+      traffic_groups.push_back(case_lookups[k].group);
+    end
+    traffic_rate = 100;
+    traffic_on = '1;
+    wait_edges(20);
+    window_results = 0;
+    count_window = 1'b1;
+    window_start = edge_no;
+    wait_edges(WINDOW);
+    count_window = 1'b0;
+    stop_traffic();
+    per_cycle = real'(window_results) / real'(WINDOW);
+    $display("FIGURE lookups_per_cycle %0.2f", per_cycle);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (window_results != PIPES * WINDOW) begin
+      fail($sformatf("%0d results in %0d cycles, expected %0d", window_results, WINDOW, PIPES * WINDOW));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  task automatic run_idle();
+    logic [11:0] address;
+    logic [31:0] value;
+    words_t data;
+    int gap;
+
+    watchdog_edges = 40000;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_edges(12);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+
+    // Reset values
+    reg_expect(REG_ID, 32'h4D47_5401);
+    reg_expect(REG_ID | 12'h3, 32'h4D47_5401, 32'hFFFF_FFFF, " (address bits 1:0 ignored)");
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_CMD, 32'h0);
+    reg_expect(REG_INJECT, 32'h0);
+    reg_expect(REG_ERRLOG, 32'h0);
+    reg_expect(REG_REPAIRS, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFD, " (only syncing may be set)");
+    wait_edges(200);
+
+    // Unmapped offsets, read-only registers and strobes
+    for (int i = 0; i < 6; i++) begin
+      /*verilator unroll_disable*/
+      address = i == 0 ? 12'h028 : i == 1 ? 12'h02C : i == 2 ? 12'h04C : i == 3 ? 12'h064 : i == 4 ? 12'h800 : 12'hFFC;
+      reg_read(address, value, SLVERR);
+      if (value !== 32'h0) begin
+        fail($sformatf("unmapped offset %h read %h", address, value));
+      end
+      reg_write(address, 32'hFFFF_FFFF, SLVERR);
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_REPAIRS, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, 32'h4D47_5401, 32'hFFFF_FFFF, " (after a write)");
+    reg_expect(REG_REPAIRS, 32'h0, 32'hFFFF_FFFF, " (after a write)");
+    reg_write(REG_WDATA, 32'hFFFF_FFFF);
+    reg_write(REG_WDATA, 32'h1234_5678, OKAY, 4'b0101);
+    reg_expect(REG_WDATA, 32'hFF34_FF78, 32'hFFFF_FFFF, " (byte strobes)");
+    reg_write(REG_WDATA, 32'h0000_0000, OKAY, 4'b1000);
+    reg_expect(REG_WDATA, 32'h0034_FF78, 32'hFFFF_FFFF, " (byte strobes)");
+    reg_write(REG_CTRL, 32'hFFFF_FFFF, OKAY, 4'b0000);
+    reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, " (no strobes)");
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'h2, 32'hFFFF_FFFF, " (unlisted bits read 0)");
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_INJECT, 32'hFFFF_FF00);
+    reg_expect(REG_INJECT, 32'h0, 32'hFFFF_FFFF, " (unlisted bits read 0)");
+    wdata_known = '0;
+
+    // Command-done interrupt
+    wait_sync_done();
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    table_command(OP_CLEAR_ALL, 0, '{default: '0});
+    recompute_all();
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, " (command done)");
+    if (irq !== 1'b1) begin
+      fail("irq low after a command with IRQ_ENABLE[1] set");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h2, OKAY, 4'b0000);
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, " (W1C without strobes)");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, " (W1C)");
+    wait_edges(4);
+    if (irq !== 1'b0) begin
+      fail("irq high after IRQ_STATUS was cleared");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_CMD, 32'(OP_CLEAR_ALL), SLVERR, 4'b0111);
+    reg_expect(REG_CMD, 32'(OP_CLEAR_ALL), 32'hFFFF_FFFF, " (unchanged by a partial write)");
+
+    // Lookups with gaps: valid low in between and data zero
+    data = '{default: '0};
+    data[0] = {make_entry(3, 1, 0), make_entry(0, 1, 0)};
+    table_command(OP_DENSE_WRITE, 0, dense_words('1));
+    table_command(OP_PTR_WRITE, 0, data);
+    for (int i = 0; i < 200; i++) begin
+      /*verilator unroll_disable*/
+      void'(send_lookup($urandom % PIPES, 1 - (i % 2)));
+      gap = 1 + $urandom % 3;
+      wait_edges(gap);
+    end
+    wait_edges(300);
+  endtask
