@@ -334,9 +334,14 @@
     end
     cfg_rst_last = cfg_rst_n;
 
-    if (c >= cfg_judge_from) begin
-      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
-        fail("AXI ready or valid output unknown after reset");
+    // Ready outputs are cleared by the synchronizer itself, responses by
+    // the registers one cfg edge later.
+    if (c >= cfg_judge_from && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready})) begin
+      fail("AXI ready output unknown after reset");
+    end
+    if (c >= cfg_judge_from + 1) begin
+      if ($isunknown({s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata})) begin
+        fail("AXI response output unknown after reset");
       end
       if (in_cfg_reset(c, 3, 2) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
         fail($sformatf("cfg edge %0d: AXI ready high while the registers are in reset (aw %0d w %0d ar %0d)",

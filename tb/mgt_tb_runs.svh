@@ -742,8 +742,9 @@
     do begin
       read_status(value);
     end while (!value[2]);
-    if (!value[1] || value[0]) begin
-      fail($sformatf("STATUS %h in core reset, expected syncing and not busy", value));
+    read_status(value);
+    if (value[2:0] != 3'b110) begin
+      fail($sformatf("STATUS %h in core reset, expected core_reset and syncing, not busy", value));
     end
     wait_edges($urandom % 4);
     core_rst_n = 1'b1;
