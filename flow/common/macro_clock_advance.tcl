@@ -64,6 +64,19 @@ proc buffer_input {buffer} {
     }
 }
 
+# Where a net is driven: its port, else its driver
+proc driver_place {net} {
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+}
+
 proc middle {insts} {
     set x 0.0
     set y 0.0
@@ -124,6 +137,11 @@ foreach branch $branch_buffers {
     [buffer_input $branch] connect [buffer_output_net $root]
 }
 
+# Supplies, and legal places for the new buffers before they are timed. A
+# buffer whose pin channel has no rows can land some way from its macro.
+global_connect
+detailed_placement
+
 # Advance of each macro on the mean register arrival, at one corner
 proc macro_advance {macros clock_name scene} {
     set mean [mean_clock_arrival $clock_name $scene]
@@ -181,6 +199,32 @@ while {[llength $pending] && $tried < $::env(MACRO_CLOCK_FEED_TRIES)} {
 $root_input disconnect
 $root_input connect $best
 estimate_parasitics -placement
+
+# Register tree delay
+# Where even the earliest feed leaves a macro under the floor, the register
+# tree below the feed is delayed by one buffer at a time, up to three, placed
+# beside the feed's driver. The macros keep their feed, so each buffer adds
+# its own delay to the advance.
+set delays 0
+set least [tcl::mathfunc::min {*}[dict values [macro_advance $macros $clock_name fast]]]
+while {$least < $least_advance && $delays < 3} {
+    set delay [new_buffer $::env(MACRO_CLOCK_BUFFER) delay_$delays {*}[driver_place $best]]
+    set delay_input [buffer_input $delay]
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $root_input} {
+            $iterm disconnect
+            $iterm connect [buffer_output_net $delay]
+        }
+    }
+    $delay_input connect $best
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set least [tcl::mathfunc::min {*}[dict values [macro_advance $macros $clock_name fast]]]
+    incr delays
+    puts [format "Macro clocks: register tree delayed by %d buffers, least advance %.1f ps (fast)" \
+        $delays $least]
+}
 
 # The repairs that follow leave the branch as it is.
 foreach inst [$block getInsts] {
