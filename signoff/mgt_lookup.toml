@@ -4,6 +4,13 @@ design = "designs/mgt_lookup.json"
 
 [files]
 synth = "build/mgt_lookup/synth/mgt_lookup.v"
+def = "build/mgt_lookup/results/asap7/mgt_lookup/base/6_final.def"
+gds = "build/mgt_lookup/results/asap7/mgt_lookup/base/6_final.gds"
+
+# Activity from the testbench's sustained workload. IR is fed at the
+# partition's M6 supply pins, where the top's M7 straps meet it.
+[power]
+workload = "test=workload"
 
 [[mode]]
 name = "func"
@@ -20,6 +27,15 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# The top's master macros, which the testbench instantiates around the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
