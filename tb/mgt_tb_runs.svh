@@ -132,23 +132,41 @@
     compare_with_cases(1'b0, "formats");
     send_case_lookups(PIPES);
 
-    // Addresses above the table size wrap
+    // Addresses beyond the table are refused and start nothing
     data = '{default: '0};
     data[0] = {make_entry(3, 1, 63), make_entry(0, 1, 0)};
     data[1] = {make_entry(3, 1, 62), make_entry(1, 1, 1023)};
-    table_command(OP_PTR_WRITE, 256 + 255, data);
+    table_command(OP_PTR_WRITE, 256 + 255, data, SLVERR);
+    table_command(OP_READ_PTR, 256, data, SLVERR);
+    table_command(OP_DENSE_WRITE, 64 + 63, dense_words('1), SLVERR);
+    table_command(OP_READ_DENSE, 127, data, SLVERR);
+    reg_expect(REG_CMD, last_command, 32'hFFFF_FFFF, " (last accepted command)");
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      for (int g = 1020; g < 1024; g++) begin
+        /*verilator unroll_disable*/
+        look(p, g, result);
+      end
+    end
+
+    // The last word, half-word and row of each table
+    table_command(OP_PTR_WRITE, 255, data);
     data[0] = 32'h0002_F001;
     data[1] = 32'h0000_0000;
-    table_command(OP_REC_WRITE, 512 + 511, data);
-    table_command(OP_DENSE_WRITE, 64 + 63, dense_words({64'h1, 64'h0, 64'h8000_0000_0000_0001}));
+    table_command(OP_REC_WRITE, 511, data);
+    table_command(OP_DENSE_WRITE, 63, dense_words({64'h1, 64'h0, 64'h8000_0000_0000_0001}));
     table_read(OP_READ_PTR, 255);
     if ({rdata_words[1], rdata_words[0]} !== img_ptr[255]) begin
       fail($sformatf("READ_PTR 255: %h%h, expected %h", rdata_words[1], rdata_words[0], img_ptr[255]));
     end
-    table_read(OP_READ_DENSE, 64 + 63);
+    table_read(OP_READ_REC, 511);
+    if ({rdata_words[1], rdata_words[0]} !== img_rec[511]) begin
+      fail($sformatf("READ_REC 511: %h%h, expected %h", rdata_words[1], rdata_words[0], img_rec[511]));
+    end
+    table_read(OP_READ_DENSE, 63);
     if ({rdata_words[5], rdata_words[4], rdata_words[3], rdata_words[2], rdata_words[1], rdata_words[0]} !== img_dense[63] ||
         rdata_words[6][2:0] !== dense_parity(img_dense[63])) begin
-      fail("READ_DENSE 127 did not return dense row 63");
+      fail("READ_DENSE 63 did not return dense row 63");
     end
     for (int p = 0; p < PIPES; p++) begin
       /*verilator unroll_disable*/
@@ -628,19 +646,19 @@
     end
     wait_idle(4000);
     wait_edges(8);
-    reg_expect(REG_REPAIRS, 32'h0, 32'hFFFF_FFFF, " (cleared by the core reset)");
+    reg_expect(REG_REPAIRS, repairs_before + 4, 32'hFFFF_FFFF, " (kept through the core reset)");
     for (int p = 0; p < PIPES; p++) begin
       /*verilator unroll_disable*/
       expect_lookup(p, 0, 1'b0, "held command done");
     end
 
     // Illegal commands and strobes
-    reg_expect(REG_CMD, 32'(OP_PTR_WRITE), 32'hFFFF_FFFF, " (last accepted command)");
+    reg_expect(REG_CMD, last_command, 32'hFFFF_FFFF, " (last accepted command)");
     reg_write(REG_CMD, 32'h0000_0008, SLVERR);
     reg_write(REG_CMD, 32'h0000_0000, SLVERR);
     reg_write(REG_CMD, 32'h0000_000F, SLVERR);
     reg_write(REG_CMD, 32'(OP_CLEAR_ALL), SLVERR, 4'h1);
-    reg_expect(REG_CMD, 32'(OP_PTR_WRITE), 32'hFFFF_FFFF, " (unchanged by rejected commands)");
+    reg_expect(REG_CMD, last_command, 32'hFFFF_FFFF, " (unchanged by rejected commands)");
     read_status(value);
     if (value[0]) begin
       fail("a rejected command set busy");
@@ -729,10 +747,20 @@
     int word;
     longint reset_edge;
     result_t result;
+    logic [31:0] repairs_before;
 
     watchdog_edges = 80000;
     bring_up(2'b01);
     build_small_table();
+    arm_injection(1, 4'b0100);
+    table_command(OP_PTR_WRITE, 3, ptr_words(3));
+    expect_lookup(1, 14, 1'b1, "bad copy word before the core resets");
+    wait_edges(40);
+    clear_err_ok();
+    read_value(REG_REPAIRS, repairs_before);
+    if (repairs_before != 32'h1) begin
+      fail($sformatf("REPAIRS %0d after one repair", repairs_before));
+    end
     small_traffic();
     traffic_on = '1;
     wait_edges(50 + $urandom % 8);
@@ -754,7 +782,7 @@
       fail("syncing not set after the core reset");
     end
     wait_sync_done();
-    reg_expect(REG_REPAIRS, 32'h0, 32'hFFFF_FFFF, " (cleared by the core reset)");
+    reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (kept through the core reset)");
     wait_edges(100);
     $display("core reset released at edge %0d, headers dropped so far %0d", reset_edge, dropped_lookups);
 
@@ -838,7 +866,7 @@
     wait_edges(40);
     reg_expect(REG_ERRLOG, 32'h8001_0000 | 32'(word), 32'hFFFF_FFFF, " (bad master record word)");
     reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, " (master error)");
-    reg_expect(REG_REPAIRS, 32'h0, 32'hFFFF_FFFF, " (a bad master word is not repaired)");
+    reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (a bad master word is not repaired)");
     table_command(OP_REC_WRITE, word, rec_words(word));
     clear_err_ok();
     small_traffic();
@@ -878,16 +906,17 @@
     int handshakes_before;
     int handshakes;
     logic [31:0] read_data;
-    bit presented;
+    bit taken;
 
     handshakes_before = channel == 0 ? aw_handshakes : channel == 1 ? w_handshakes : ar_handshakes;
-    presented = 1'b0;
+    taken = 1'b0;
     for (int k = 0; k <= 4 + offset + 6; k++) begin
       /*verilator unroll_disable*/
       cfg_step();
       if (k == 4 + offset) begin
         cfg_rst_n = 1'b0;
         axi_abort = 1'b1;
+        inject_armed = 1'b0;
       end
       if (k == 4) begin
         case (channel)
@@ -905,12 +934,13 @@
             s_axi_araddr = REG_CTRL;
           end
         endcase
-        presented = 1'b1;
-      end else if (k > 4) begin
-        s_axi_awvalid = s_axi_awvalid && !s_axi_awready;
-        s_axi_wvalid = s_axi_wvalid && !s_axi_wready;
-        s_axi_arvalid = s_axi_arvalid && !s_axi_arready;
+      end else if (taken) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
       end
+      taken = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) ||
+              (s_axi_arvalid && s_axi_arready);
     end
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -967,7 +997,11 @@
     reg_expect(REG_ERRLOG, 32'h0, 32'hFFFF_FFFF, " (reset value)");
     reg_expect(REG_CMD, 32'h0, 32'hFFFF_FFFF, " (reset value)");
     reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, " (no command outstanding)");
-    reg_expect(REG_REPAIRS, 32'h1, 32'hFFFF_FFFF, " (kept through cfg resets)");
+    reg_expect(REG_REPAIRS, 32'h0, 32'hFFFF_FFFF, " (reset value)");
+    for (int i = 0; i < 6; i++) begin
+      /*verilator unroll_disable*/
+      reg_expect(REG_WDATA + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, " (reset value)");
+    end
 
     // A pointer write accepted just before a cfg reset goes on
     data = ptr_words(0);
@@ -975,6 +1009,7 @@
     table_command(OP_PTR_WRITE, 0, data, OKAY, 1'b0);
     cfg_step();
     cfg_rst_n = 1'b0;
+    inject_armed = 1'b0;
     repeat (5) cfg_step();
     cfg_rst_n = 1'b1;
     wdata_known = '0;
@@ -994,6 +1029,7 @@
     table_command(OP_CLEAR_ALL, 0, data, OKAY, 1'b0);
     cfg_step();
     cfg_rst_n = 1'b0;
+    inject_armed = 1'b0;
     repeat (5) cfg_step();
     cfg_rst_n = 1'b1;
     wdata_known = '0;
@@ -1071,6 +1107,10 @@
     reg_expect(REG_IRQ_STATUS, 32'h0);
     reg_expect(REG_IRQ_ENABLE, 32'h0);
     reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFD, " (only syncing may be set)");
+    for (int i = 0; i < 6; i++) begin
+      /*verilator unroll_disable*/
+      reg_expect(REG_WDATA + 12'(4 * i), 32'h0);
+    end
     wait_edges(200);
 
     // Unmapped offsets, read-only registers and strobes

@@ -14,6 +14,7 @@
   bit [5:0] wdata_known = '0;
   logic [31:0] rdata_words [7];
   logic [31:0] last_status = '0;
+  logic [31:0] last_command = '0;
   longint change_settled = 0;
   bit tables_clear = 1'b0;
 
@@ -209,6 +210,7 @@
           // image changes once the response is known.
           reg_write(REG_CMD, 32'(request.opcode) | (32'(request.address) << 16), request.expected);
           if (write_response == OKAY) begin
+            last_command = 32'(request.opcode) | (32'(request.address) << 16);
             apply_command(request.opcode, request.address, request.data);
             window_open(last_b_edge + 1);
             tables_clear = request.opcode == OP_CLEAR_ALL ||
