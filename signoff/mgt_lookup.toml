@@ -75,3 +75,8 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates are opened in shift by scan_en, so test_mode has no load here; the port keeps the partition's scan controls the same as the top's"
