@@ -168,6 +168,19 @@
         rdata_words[6][2:0] !== dense_parity(img_dense[63])) begin
       fail("READ_DENSE 63 did not return dense row 63");
     end
+
+    // Ignored fields set, and the length field 7 in the empty and dense formats
+    data = '{default: '0};
+    data[0] = {make_entry(3, 1, 10'h3C5), make_entry(0, 7, 10'h3FF)};
+    data[1] = {make_entry(3, 8, 5), make_entry(0, 8, 0)};
+    table_command(OP_PTR_WRITE, 254, data);
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      for (int g = 1016; g < 1020; g++) begin
+        /*verilator unroll_disable*/
+        look(p, g, result);
+      end
+    end
     for (int p = 0; p < PIPES; p++) begin
       /*verilator unroll_disable*/
       for (int g = 1020; g < 1024; g++) begin
@@ -238,6 +251,10 @@
     int runs [$];
     int length;
     int lost_groups [PIPES][4];
+    logic [15:0] lost_tags [PIPES][4];
+    longint walk_start;
+    longint walk_found;
+    logic [3:0] lost_in_cycle;
 
     watchdog_edges = 120000;
     bring_up(2'b11);
@@ -307,6 +324,21 @@
         end
       end
     end
+    // Reports are ignored while report_en is 0
+    reg_write(REG_CTRL, 32'h2);
+    read_value(REG_REPAIRS, repairs_before);
+    arm_injection(2, 4'b0001);
+    table_command(OP_PTR_WRITE, 6, ptr_words(6));
+    expect_lookup(2, 24, 1'b1, "reports off");
+    wait_edges(40);
+    expect_lookup(2, 24, 1'b1, "reports off, still bad");
+    reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (reports off)");
+    reg_write(REG_CTRL, 32'h3);
+    expect_lookup(2, 24, 1'b1, "reports on again");
+    wait_edges(40);
+    reg_expect(REG_REPAIRS, repairs_before + 1, 32'hFFFF_FFFF, " (reports on again)");
+    clear_err_ok();
+    expect_lookup(2, 24, 1'b0, "after the repair");
     reg_expect(REG_ERRLOG, 32'h0, 32'hFFFF_FFFF, " (no master error yet)");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, " (no master error yet)");
 
@@ -474,27 +506,50 @@
       /*verilator unroll_disable*/
       for (int p = 0; p < PIPES; p++) begin
         /*verilator unroll_disable*/
-        void'(send_lookup(p, lost_groups[p][i]));
+        lost_tags[p][i] = send_lookup(p, lost_groups[p][i]);
       end
     end
-    wait_edges(14);
-    errors_seen = seen_errors;
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        collect_lookup(p, lost_tags[p][i], result);
+        if (result.err !== 1'b1) begin
+          fail($sformatf("pipe %0d: injected pointer word %0d not seen", p, lost_groups[p][i] >> 2));
+        end
+      end
+    end
     wait_edges(150);
     read_value(REG_REPAIRS, repairs);
     if (repairs - repairs_before < 8 || repairs - repairs_before >= 16) begin
       fail($sformatf("16 reports in 4 cycles gave %0d repairs, expected 8 to 15", repairs - repairs_before));
     end
-    errors_seen = seen_errors;
     for (int i = 0; i < 4; i++) begin
       /*verilator unroll_disable*/
       for (int p = 0; p < PIPES; p++) begin
         /*verilator unroll_disable*/
-        void'(send_lookup(p, lost_groups[p][i]));
+        lost_tags[p][i] = send_lookup(p, lost_groups[p][i]);
       end
     end
-    wait_edges(14);
-    if (seen_errors - errors_seen != 16 - (repairs - repairs_before)) begin
-      fail($sformatf("second round: %0d errors, expected %0d lost words", seen_errors - errors_seen,
+    errors_seen = 0;
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      lost_in_cycle = '0;
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        collect_lookup(p, lost_tags[p][i], result);
+        lost_in_cycle[p] = result.err;
+        errors_seen += result.err;
+      end
+      // Reports of one cycle are taken in pipe order, so the dropped ones
+      // are the last pipes of that cycle
+      if (lost_in_cycle != 4'b0000 && lost_in_cycle != 4'b1000 && lost_in_cycle != 4'b1100 &&
+          lost_in_cycle != 4'b1110 && lost_in_cycle != 4'b1111) begin
+        fail($sformatf("cycle %0d of the burst: reports of pipes %b were lost, not the last ones", i, lost_in_cycle));
+      end
+    end
+    if (errors_seen != 16 - (repairs - repairs_before)) begin
+      fail($sformatf("second round: %0d errors, expected %0d lost words", errors_seen,
                      16 - (repairs - repairs_before)));
     end
     wait_edges(150);
@@ -517,19 +572,44 @@
     table_command(OP_PTR_WRITE, 2, ptr_words(2));
     clear_err_ok();
     reg_write(REG_CTRL, 32'h1);
-    for (int i = 0; i < 40; i++) begin
+    walk_start = last_b_edge;
+    for (int i = 0; i < 200; i++) begin
       /*verilator unroll_disable*/
       read_value(REG_ERRLOG, data);
       if (data[31]) begin
         break;
       end
-      wait_edges(20);
     end
+    walk_found = last_r_edge;
     reg_write(REG_CTRL, 32'h3);
     if (data !== 32'h8000_0002) begin
       fail($sformatf("walk: ERRLOG %h, expected pointer word 2", data));
     end
+
+    // Word 2 is the walk's third step, one every 64 edges
+    if (walk_found - walk_start < 2 * 64 || walk_found - walk_start > 3 * 64 + 40) begin
+      fail($sformatf("walk reached pointer word 2 %0d edges after it was enabled, expected 128 to 232",
+                     walk_found - walk_start));
+    end
     reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, " (walk found a master error)");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    arm_injection(4, 4'b0001);
+    table_command(OP_PTR_WRITE, 7, ptr_words(7));
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < 40; i++) begin
+      /*verilator unroll_disable*/
+      read_value(REG_IRQ_STATUS, data);
+      if (data[0]) begin
+        break;
+      end
+      wait_edges(20);
+    end
+    reg_write(REG_CTRL, 32'h3);
+    if (!data[0]) begin
+      fail("walk did not find the bad master pointer word 7");
+    end
+    reg_expect(REG_ERRLOG, 32'h8000_0002, 32'hFFFF_FFFF, " (keeps the first master error)");
+    table_command(OP_PTR_WRITE, 7, ptr_words(7));
     expect_lookup(3, 4, 1'b0, "copy word repaired by the walk");
     reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (walk steps are not counted)");
     table_command(OP_PTR_WRITE, 2, ptr_words(2));
@@ -608,6 +688,20 @@
     for (int p = 0; p < PIPES; p++) begin
       /*verilator unroll_disable*/
       expect_lookup(p, 4 * (1 + p), 1'b0, "after four reports");
+    end
+
+    // INJECT target 5 selects nothing
+    arm_injection(5, 4'b1111);
+    table_command(OP_PTR_WRITE, 5, ptr_words(5));
+    reg_expect(REG_INJECT, 32'h0, 32'h1, " (armed clears for target 5)");
+    table_read(OP_READ_PTR, 5);
+    if ({rdata_words[1], rdata_words[0]} !== img_ptr[5]) begin
+      fail("INJECT target 5 changed the master");
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(p, 20, 1'b0, "INJECT target 5");
+      expect_lookup(p, 21, 1'b0, "INJECT target 5");
     end
 
     // A command while the core side is in reset, then one during the
