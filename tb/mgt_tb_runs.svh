@@ -788,6 +788,7 @@
 
     watchdog_edges = 60000;
     cfg_parity = 0;
+    release_gap = 5;
     bring_up(2'b01);
     build_small_table();
     small_traffic();
@@ -842,8 +843,10 @@
     longint reset_edge;
     result_t result;
     logic [31:0] repairs_before;
+    int group;
 
     watchdog_edges = 80000;
+    release_gap = -7;
     bring_up(2'b01);
     build_small_table();
     arm_injection(1, 4'b0100);
@@ -926,48 +929,62 @@
       expect_lookup(p, 10, 1'b0, "dense group after the reset");
     end
 
-    // A bad master record word is copied by the pass and found by a repair
-    word = first_half(1) >> 1;
-    traffic_groups.delete();
-    for (int g = 0; g < 64; g++) begin
+    // A bad master record word, then a bad master dense word, is copied by
+    // the pass and found by a repair
+    for (int kind = 1; kind <= 2; kind++) begin
       /*verilator unroll_disable*/
-      if (!group_uses(g, 1, word)) begin
-        traffic_groups.push_back(g);
-      end
-    end
-    arm_injection(4, 4'b0011);
-    table_command(OP_REC_WRITE, word, rec_words(word));
-    reg_write(REG_ERRLOG, 32'h0);
-    reg_write(REG_IRQ_STATUS, 32'h3);
-    for (int g = 0; g < 64; g++) begin
-      /*verilator unroll_disable*/
-      if (group_uses(g, 1, word)) begin
-        for (int p = 0; p < PIPES; p++) begin
-          /*verilator unroll_disable*/
-          err_ok[p][g] = 1'b1;
+      group = kind == 1 ? 1 : 6;
+      word = kind == 1 ? first_half(group) >> 1 : dense_row_of(group);
+      traffic_groups.delete();
+      for (int g = 0; g < 64; g++) begin
+        /*verilator unroll_disable*/
+        if (!group_uses(g, kind, word)) begin
+          traffic_groups.push_back(g);
         end
       end
-    end
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    wait_edges(5);
-    core_rst_n = 1'b1;
-    wait_sync_done();
-    for (int p = 0; p < PIPES; p++) begin
-      /*verilator unroll_disable*/
-      expect_lookup(p, 1, 1'b1, "bad master word copied by the pass");
-    end
-    wait_edges(40);
-    reg_expect(REG_ERRLOG, 32'h8001_0000 | 32'(word), 32'hFFFF_FFFF, " (bad master record word)");
-    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, " (master error)");
-    reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (a bad master word is not repaired)");
-    table_command(OP_REC_WRITE, word, rec_words(word));
-    clear_err_ok();
-    small_traffic();
-    wait_edges(20);
-    for (int p = 0; p < PIPES; p++) begin
-      /*verilator unroll_disable*/
-      expect_lookup(p, 1, 1'b0, "after rewriting the master word");
+      if (kind == 1) begin
+        arm_injection(4, 4'b0011);
+        table_command(OP_REC_WRITE, word, rec_words(word));
+      end else begin
+        arm_injection(4, 4'b0100);
+        table_command(OP_DENSE_WRITE, word, dense_words(img_dense[word]));
+      end
+      reg_write(REG_ERRLOG, 32'h0);
+      reg_write(REG_IRQ_STATUS, 32'h3);
+      for (int g = 0; g < 64; g++) begin
+        /*verilator unroll_disable*/
+        if (group_uses(g, kind, word)) begin
+          for (int p = 0; p < PIPES; p++) begin
+            /*verilator unroll_disable*/
+            err_ok[p][g] = 1'b1;
+          end
+        end
+      end
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      wait_edges(5);
+      core_rst_n = 1'b1;
+      wait_sync_done();
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        expect_lookup(p, group, 1'b1, "bad master word copied by the pass");
+      end
+      wait_edges(40);
+      reg_expect(REG_ERRLOG, 32'h8000_0000 | (32'(kind) << 16) | 32'(word), 32'hFFFF_FFFF, " (bad master word)");
+      reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, " (master error)");
+      reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (a bad master word is not repaired)");
+      if (kind == 1) begin
+        table_command(OP_REC_WRITE, word, rec_words(word));
+      end else begin
+        table_command(OP_DENSE_WRITE, word, dense_words(img_dense[word]));
+      end
+      clear_err_ok();
+      small_traffic();
+      wait_edges(20);
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        expect_lookup(p, group, 1'b0, "after rewriting the master word");
+      end
     end
 
     // Core reset during CLEAR_ALL: abandoned, then a new CLEAR_ALL

@@ -736,15 +736,25 @@
     end
   endtask
 
-  // Power-up as the driver does it
+  // Power-up as the driver does it. The resets may be released in either
+  // order; release_gap is how many cycles the core reset outlasts the cfg one.
+  int release_gap = 0;
+
   task automatic bring_up(input logic [1:0] control);
     logic [31:0] data;
 
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     repeat (12) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
+    if (release_gap >= 0) begin
+      cfg_rst_n = 1'b1;
+      repeat (release_gap) @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end else begin
+      core_rst_n = 1'b1;
+      repeat (-release_gap) @(negedge core_clk);
+      cfg_rst_n = 1'b1;
+    end
     reg_expect(REG_ID, 32'h4D47_5401, 32'hFFFF_FFFF, " (ID)");
     wait_sync_done();
     table_command(OP_CLEAR_ALL, 0, '{default: '0});
