@@ -1,0 +1,15 @@
+run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
+mgt_lookup_cts1,2026-12-22,mgt_lookup,clock tree (stopped),,,,,,,on 8fdcc4d (uncommitted),one BUFx4 per macro on the register tree gave 1.6 to 51.3 ps of advance at FF and the stage stopped at the 40 ps floor
+mgt_lookup_route1,2026-12-22,mgt_lookup,detailed route,13.0,0,12.3,126 edges,98,1937,on 8fdcc4d (uncommitted),three pin channels in the dense row; router markers at the west pin edge of u_rec3; slack at global route
+mgt_lookup_route2,2026-12-22,mgt_lookup,gds,13.3,0,11.7,294 edges,0,1937,786718a,four pin channels; the flow's own extracted timing
+mgt_lookup_quick1,2026-12-22,mgt_lookup,sign-off (slack electrical clocks),36.7,0,10.1,294 edges,0,1937,786718a,PASS
+mgt_lookup_full1,2026-12-22,mgt_lookup,sign-off (stopped),,,,294 edges,0,1937,786718a,final netlist unreadable: a cell and a net both named macro_clock_east
+mgt_lookup_full2,2026-12-22,mgt_lookup,sign-off (stopped),,,,294 edges,0,1937,2f5fad1,testbench build lacked the top's master macro models
+mgt_lookup_full3,2026-12-22,mgt_lookup,sign-off,36.7,0,10.1,294 edges,0,1937,2f5fad1,FAIL: every layout check passed; bench coverage mutants gatesim structure power ir record failed
+mgt_lookup_pdn1,2026-12-22,mgt_lookup,detailed route,15.6,0,15.3,482 edges,28,1926,on 2f5fad1 (uncommitted),M5 straps at 2.7 um with the stock offset hemmed in the pins of u_ptr1; slack at global route
+mgt_lookup_route3,2026-12-22,mgt_lookup,gds,36.6,0,11.3,253 edges,0,1918,726034a,M5 at 2.7 um centred between the macro pin edges; own IR estimate 0.45%
+mgt_lookup_full4,2026-12-22,mgt_lookup,sign-off,45.4,0,11.4,253 edges,0,1918,9ef5436,FAIL: every layout check passed; the testbench changed during the run so power and ir did not build
+mgt_lookup_power1,2026-12-22,mgt_lookup,sign-off (power ir),,,,253 edges,0,1918,9ef5436,PASS at 0.694% IR drop against 0.7%; the worst points are the dense macros
+mgt_lookup_route4,2026-12-22,mgt_lookup,gds,30.1,0,7.3,798 edges,0,1935,06d8422,M6 at 2.7 um as well; one buffer delays the register tree for the macro advance
+mgt_lookup_power2,2026-12-22,mgt_lookup,sign-off (power ir slack electrical clocks),47.2,0,6.3,798 edges,0,1935,06d8422,PASS at 0.541% IR drop
+mgt_lookup_hold15,2026-12-22,mgt_lookup,detailed route,15.6,0,15.1,743 edges,194,1940,on 06d8422 (uncommitted),HOLD_SLACK_MARGIN 15 added 638 hold buffers and the router did not close; the margin stays at 10
