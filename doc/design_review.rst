@@ -2,12 +2,12 @@
 Sacele-MGT design review
 =========================
 
-Before any design work, the plan was read by reviewers who had no part in it
-and saw only the plan and the block's targets. They worked concrete cases
-through it and reported only faults they could show. R1 to R13 come from that
-review. S1 to S4 were found in a second reading of the fixed plan. Every fix
-is part of *Sacele-MGT specification* and *Sacele-MGT interface*. The last
-column names the testbench run or the check that covers each case.
+The plan was reviewed against the block's targets before design work began.
+Each finding is a concrete case worked through the plan that fails, and each
+was fixed in the plan. R1 to R13 come from the first review and S1 to S4 from
+a second reading of the fixed plan. Every fix is part of *Sacele-MGT
+specification* and *Sacele-MGT interface*. The last column names the
+testbench run or the check that covers the case.
 
 .. list-table::
    :header-rows: 1
