@@ -56,11 +56,24 @@ if {$mode eq "func"} {
 }
 
 # The layout leaves scan_en and test_mode free so that hold repair covers the
-# shift paths, but they only ever switch in shift, on its 10 ns clock. Their
-# setup is given ten core cycles there, and their hold stays at the launch edge.
+# shift paths, but they, the scan inputs and the scan outputs only ever carry
+# data in shift, on its 10 ns clock. Their setup is given ten core cycles
+# there, and their hold stays at the launch edge.
 if {$mode eq "flow"} {
-    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-    set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode scan_in*}]
+    set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode scan_in*}]
+    set_multicycle_path -setup 10 -to [get_ports scan_out*]
+    set_multicycle_path -hold -end 9 -to [get_ports scan_out*]
+}
+
+# In capture, scan_in reaches only the SI pins of the first flops of each
+# chain, which the scan multiplexer ignores, and scan_out is read by nobody.
+# The partitions' timing models were written with scan_en free and still carry
+# these arcs, about 240 um from the west pins for u_lookup3. Their setup is
+# not checked in func, and shift times them at 10 ns. Hold stays checked.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Port budgets count from the mean clock arrival at the registers.
@@ -114,12 +127,16 @@ if {$mode ne "shift"} {
 
 # Resets
 # core_rst_n and cfg_rst_n are asynchronous. They get the mode's input budget
-# like any other pin, so that every input has a delay.
+# like any other pin, so that every input has a delay. It counts from the
+# clock edge itself, not from the mean register arrival, because the bound
+# below ignores clock latency and would otherwise count the tree once more
+# on the launch side alone.
 set reset_budget [expr {$mode eq "shift" ? 3000 : 470}]
-set_input_delay {*}$core_at -max $reset_budget [get_ports core_rst_n]
-set_input_delay {*}$core_at -min 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_at -max $reset_budget [get_ports cfg_rst_n]
-set_input_delay {*}$cfg_at -min 0 [get_ports cfg_rst_n]
+set cfg_clock [expr {$mode eq "shift" ? "core_clk" : "cfg_clk"}]
+set_input_delay -clock core_clk -max $reset_budget [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock $cfg_clock -max $reset_budget [get_ports cfg_rst_n]
+set_input_delay -clock $cfg_clock -min 0 [get_ports cfg_rst_n]
 
 set resets [get_ports {core_rst_n cfg_rst_n}]
 

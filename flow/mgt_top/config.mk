@@ -30,10 +30,11 @@ export CORNERS      = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LOOKUP_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LOOKUP_FAST_LIB)
 
-# The platform sets this list outright. Repair must also leave out flops
-# without a scan twin and SLVT flops, as synthesis does.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-    DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL
+# The platform sets this list outright. Repair may size the scan flops, but
+# never brings in flops without a scan twin, nor SLVT flops, which synthesis
+# also leaves out.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
+    DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 
 # Floorplan
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/outline.tcl
@@ -56,11 +57,50 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Scan
+# The top stitches only its own six chains. scan_in[15:0] already run into
+# the partitions. The reset synchronizers stay out of every chain, because a
+# chain through their first stage would feed a register into it.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MGT_ROOT)/flow/common/scan_chains.tcl
+export SCAN_CHAIN_PORTS   = 16 17 18 19 20 21
+export SCAN_CHAIN_EXCLUDE = u_core_rst_sync.* u_cfg_rst_sync.*
 
-# Reports
-# The platform gives M8 and M9 no resistance, which stops the flow's own
-# drop analysis on a grid that reaches them.
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+# Clock tree
+# Clock wires are priced on M5. The partitions' clock pins are sinks whose
+# models carry their own tree's latency, which the builder balances against.
+# The master SRAMs are taken off the clock before the tree and hung on the
+# register tree after it, at least 40 ps ahead of their registers at FF.
+# The tree's nets keep the default width. With the doubled rule, the global
+# router dropped it on crowded nets, and the registers were clocked some
+# 30 ps later than the tree had been built for.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export CTS_ARGS = -max_skew 20 -apply_ndr none \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(MGT_ROOT)/flow/common/macro_clock_detach.tcl
+export POST_CTS_TCL = $(MGT_ROOT)/flow/common/clock_tree_finish.tcl
+
+export MACRO_CLOCK_MASTERS       = fakeram*
+export MACRO_CLOCK_BUFFER        = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_FEED_TRIES    = 12
+export MACRO_CLOCK_ADVANCE       = 50
+export MACRO_CLOCK_LEAST_ADVANCE = 40
+
+# Hold is repaired at both corners with ordinary buffers, since the kit's
+# hold cells are barred with the other fractional drives. The global-route
+# stage keeps no margin (global_route.tcl), and the routed repair keeps 5 ps.
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+
+# Finishing
+# The partitions' GDS is merged in. The master SRAMs have no layout in the kit.
+LOOKUP_GDS ?= $(MGT_ROOT)/build/mgt_lookup/results/asap7/mgt_lookup/base/6_final.gds
+export ADDITIONAL_GDS  = $(LOOKUP_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -28,45 +28,37 @@ foreach name $lookups {
 }
 
 # Master SRAMs
-# They stand in a row at the centre of the strip, flush with the north edge
-# of the core. Every pin sits on the macro's west side, so ptr, rec0 and rec1
-# face west into a pin channel, and the dense macro, which has 521 pins, is
-# mirrored to face east into the open strip.
+# They stand in a row flush with the north and east edges of the core, with
+# every pin side facing west: the dense macro first, into the open strip
+# where the table controller sits, then ptr, rec0 and rec1, each with a pin
+# channel on its west side. A macro blocks M1 to M4 over most of the strip's
+# height, so the row is kept out of the middle of the strip, where the link
+# status, table-write and register buses to the east pipes all cross. In the
+# middle the row left about 1,070 tracks for some 1,400 nets.
 set sram_gap [expr {2 * $row_halo_x}]
-set srams {}
-foreach name [instances_of fakeram_256x64] {
-    lappend srams $name R0
-}
-foreach name [instances_of fakeram7_64x256] {
-    lappend srams $name MY
-}
-set order {u_master_ptr u_master_rec0 u_master_rec1 u_master_dense}
+set order {u_master_dense u_master_ptr u_master_rec0 u_master_rec1}
 set ordered {}
 foreach unit $order {
-    foreach {name orient} $srams {
+    foreach name [concat [instances_of fakeram_256x64] [instances_of fakeram7_64x256]] {
         if {[string match "*$unit.*" $name]} {
-            lappend ordered $name $orient
+            lappend ordered $name
         }
     }
 }
-if {[llength $ordered] != 8} {
-    error "floorplan.tcl: expected the four master SRAMs, found [expr {[llength $ordered] / 2}]"
+if {[llength $ordered] != 4} {
+    error "floorplan.tcl: expected the four master SRAMs, found [llength $ordered]"
 }
 
-set row_width 0
-foreach {name orient} $ordered {
-    set master [[$block findInst $name] getMaster]
-    set row_width [expr {$row_width + [$master getWidth] / double($dbu) + $sram_gap}]
-}
-set x [expr {($margin + $core_x1 - $row_width) / 2 + $sram_gap}]
+set x $core_x1
 set sram_bottom $core_y1
-foreach {name orient} $ordered {
+foreach name [lreverse $ordered] {
     set master [[$block findInst $name] getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    place_macro -macro_name $name -location [list $x [expr {$core_y1 - $height}]] -orientation $orient
+    set x [expr {floor(($x - $width) / $site_width + 1e-6) * $site_width}]
+    place_macro -macro_name $name -location [list $x [expr {$core_y1 - $height}]] -orientation R0
     set sram_bottom [expr {min($sram_bottom, $core_y1 - $height)}]
-    set x [expr {$x + $width + $sram_gap}]
+    set x [expr {$x - $sram_gap}]
 }
 
 foreach inst [$block getInsts] {
@@ -77,19 +69,27 @@ foreach inst [$block getInsts] {
 
 # Channels
 # Placement is kept out of the channels between partitions and between the
-# SRAMs. They hold no rows after the row halo either, and are for wires alone.
+# SRAMs. They hold no rows after the row halo either, and are for wires
+# alone. The dense macro's 521 pins face the open strip, where the
+# controller's cells crowd up to them, so a soft blockage beyond its row halo
+# keeps the global placer back by one more channel width. It is soft because
+# the rows and their end cells run up to the halo.
 for {set p 0} {$p < 3} {incr p} {
     set x0 [expr {[lindex $lookup_x $p] + $lookup_width}]
     create_blockage -region [list $x0 $lookup_y [expr {$x0 + $channel}] $strip_y]
 }
 set previous {}
-foreach {name orient} $ordered {
+foreach name $ordered {
     set box [[$block findInst $name] getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
     if {$previous ne ""} {
         set x0 [expr {[$previous xMax] / double($dbu)}]
-        set x1 [expr {[$box xMin] / double($dbu)}]
         set y0 [expr {max([$previous yMin], [$box yMin]) / double($dbu)}]
         create_blockage -region [list $x0 $y0 $x1 $core_y1]
+    } else {
+        set x1 [expr {$x1 - $row_halo_x}]
+        set y0 [expr {[$box yMin] / double($dbu) - $row_halo_y}]
+        create_blockage -soft -region [list [expr {$x1 - 2 * $sram_gap}] $y0 $x1 $core_y1]
     }
     set previous $box
 }
@@ -123,7 +123,44 @@ proc add_region {name box patterns} {
     if {$count == 0} {
         error "floorplan.tcl: region $name matches no instance"
     }
-    puts "Region $name: $count instances in {$box}"
+
+    # A gate whose outputs feed only the region's cells joins it too. The
+    # placer would otherwise push the link AND of every mask bit out of the
+    # region, into the 5 um gap between two bands.
+    set members [dict create]
+    foreach inst [$group getInsts] {
+        dict set members [$inst getName] 1
+    }
+    set gates 0
+    foreach inst [$group getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set gate [$driver getInst]
+                if {[dict exists $members [$gate getName]] || [$gate getGroup] ne "NULL"
+                    || [[$gate getMaster] isBlock] || [[$gate getMaster] isSequential]} continue
+                set inside 1
+                foreach output [$gate getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    if {[llength [[$output getNet] getBTerms]]} {
+                        set inside 0
+                    }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                            set inside 0
+                        }
+                    }
+                }
+                if {$inside} {
+                    $group addInst $gate
+                    dict set members [$gate getName] 1
+                    incr gates
+                }
+            }
+        }
+    }
+    puts "Region $name: $count instances and $gates gates in {$box}"
 }
 
 set band_top [expr {$sram_bottom - $row_halo_y}]

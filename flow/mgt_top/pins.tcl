@@ -39,8 +39,16 @@ for {set p 0} {$p < 4} {incr p} {
 
 # West edge
 # Everything else enters beside the north strip: the clock, resets, link
-# status, AXI4-Lite and scan.
+# status, AXI4-Lite and scan. Scan has 22 chains in and out, [15:0] for the
+# partitions and [21:16] for the top's own six.
 set west_low [expr {$strip_y + 1}]
 set west_high [expr {$core_y1 - 1}]
 set west [port_names {core_clk cfg_phase core_rst_n cfg_rst_n link_up* s_axi_* irq scan_en test_mode scan_in* scan_out*}]
+for {set chain 0} {$chain < 22} {incr chain} {
+    foreach kind {scan_in scan_out} {
+        if {"$kind\[$chain\]" ni $west} {
+            error "pins.tcl: no port $kind\[$chain\] for the west edge"
+        }
+    }
+}
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $west_low $west_high] -pin_names $west
