@@ -13,3 +13,5 @@ mgt_lookup_power1,2026-12-22,mgt_lookup,sign-off (power ir),,,,253 edges,0,1918,
 mgt_lookup_route4,2026-12-22,mgt_lookup,gds,30.1,0,7.3,798 edges,0,1935,06d8422,M6 at 2.7 um as well; one buffer delays the register tree for the macro advance
 mgt_lookup_power2,2026-12-22,mgt_lookup,sign-off (power ir slack electrical clocks),47.2,0,6.3,798 edges,0,1935,06d8422,PASS at 0.541% IR drop
 mgt_lookup_hold15,2026-12-22,mgt_lookup,detailed route,15.6,0,15.1,743 edges,194,1940,on 06d8422 (uncommitted),HOLD_SLACK_MARGIN 15 added 638 hold buffers and the router did not close; the margin stays at 10
+mgt_lookup_full5,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1935,06d8422,FAIL only on record: 27 checks passed; IR drop 0.541%
+mgt_lookup_record,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1935,06d8422,SIGNOFF PASS with --record; figures in runs/signoff.csv
