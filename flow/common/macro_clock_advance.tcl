@@ -1,15 +1,6 @@
-# Macro clock branch
-# The macros get a small tree of their own: a buffer beside each macro's
-# clock pins, a branch buffer for each core edge that macros stand at, and a
-# root buffer fed from near the top of the register tree. Its three levels
-# put the macro pins ahead of the registers, which sit six or seven levels
-# down. The feed is the register tree net that brings the advance nearest
-# MACRO_CLOCK_ADVANCE ps at the fast corner. The macros' input hold keeps its
-# full value at FF while the tree shrinks, so the advance is set and checked
-# there, and it comes out larger at the slow corner.
-#
-# Needs the tree built, the macro pins taken off by macro_clock_detach.tcl
-# and the SDC read again with ::clock_tree_built set, for mean_clock_arrival.
+# Macro clock branch, ahead of the register tree
+# Runs after macro_clock_detach.tcl and the tree, with the SDC read again
+# and ::clock_tree_built set, since it times with mean_clock_arrival.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -160,7 +151,9 @@ proc macro_advance {macros clock_name scene} {
 # The nets of the register tree are tried from the port down, through
 # buffers only, so that nets behind clock gates are left out. The first
 # MACRO_CLOCK_FEED_TRIES are timed, and the one whose least advance meets the
-# floor and whose mean advance is nearest the aim is kept.
+# floor and whose mean advance is nearest the aim is kept. The advance is
+# judged at FF, where the tree shrinks while the macros' input hold keeps
+# its full value.
 set pending [list $clock_net]
 set tried 0
 set best ""

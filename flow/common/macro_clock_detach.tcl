@@ -1,8 +1,8 @@
-# Macro clock pins off the clock net
-# The tree builder would give the macros a macro tree of their own, clocked
-# well apart from the registers. Their clock pins are taken off here and hung
-# back on the register tree once it stands (macro_clock_advance.tcl).
+# Macro clock pins off the clock net, before the tree
 
+# The tree builder would give the macros a macro tree of their own, clocked
+# well apart from the registers. Their clock pins are taken off here and
+# get a branch of their own once the register tree stands.
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
 
