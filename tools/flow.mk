@@ -18,6 +18,17 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_
 comma := ,
 space := $(subst ,, )
 
+# Checksum stamp: $(1) the stamp, $(2) the files it stands for
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@cd / && sha256sum $(2) | sed 's|  .*/|  |' > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 define level_rules
 $(1)_SYNTH = $(BUILD)/$(1)/synth
 $(1)_RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -38,7 +49,7 @@ $(1)_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # Synthesis
 $(1)-synth: $$($(1)_SYNTH)/$(1).v
 
-$$($(1)_SYNTH)/$(1).v: $(RTL) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl
+$$($(1)_SYNTH)/$(1).v: $(BUILD)/$(1)/stamps/synth.sha
 	mkdir -p $$(@D)
 	cd $(ROOT) && gatesyn $(TOOLS_DIR)/synth.tcl $(1) constraints/$(1).sdc $$(@D) $(THREADS) \
 	    $(RTL) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
@@ -48,12 +59,16 @@ $$($(1)_SYNTH)/$(1).v: $(RTL) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tc
 # Any change of the netlist, settings or hooks starts the layout again. make
 # is told to take the copied netlist as given (-o), which also keeps it from
 # seeing that netlist change, so the older stages are removed here.
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SYNTH)/$(1).v $(ROOT)/constraints/$(1).sdc \
-    $(wildcard $(ROOT)/flow/$(1)/*) $(wildcard $(ROOT)/flow/common/*)
+$$($(1)_RESULTS)/1_2_yosys.v: $(BUILD)/$(1)/stamps/layout.sha
 	mkdir -p $$(@D)
 	rm -f $$(@D)/1_* $$(@D)/2_* $$(@D)/3_* $$(@D)/4_* $$(@D)/5_* $$(@D)/6_*
 	cp $$($(1)_SYNTH)/$(1).v $$@
 	cp $(ROOT)/constraints/$(1).sdc $$(@D)/1_2_yosys.sdc
+
+# Stages are redone when their inputs' content changes, not their dates: each
+# stamp holds the inputs' checksums and is rewritten only when they differ.
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/synth.sha,$(RTL) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/layout.sha,$$($(1)_SYNTH)/$(1).v $(ROOT)/constraints/$(1).sdc $(wildcard $(ROOT)/flow/$(1)/*) $(wildcard $(ROOT)/flow/common/*)))
 
 $(1)-place: $$($(1)_RESULTS)/1_2_yosys.v
 	$$($(1)_FLOW) $$($(1)_RESULTS)/3_4_place_resized.odb
