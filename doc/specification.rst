@@ -121,7 +121,9 @@ Lookup pipe
 
 A header sampled at edge E0 leaves the block pins as a mask loaded at E8, so
 the latency is 9 core cycles against the specification's limit of 12. The
-pipe never stalls and takes one lookup per cycle.
+pipe never stalls and takes one lookup per cycle. The testbench's workload
+run measures 4 lookups per core cycle over the four pipes and a latency of 9
+cycles (run mgt_lookup_record).
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +174,15 @@ into the bitmap expander, where each of the 24 leaf-byte slots depends on a
 prefix count of the summary bits. We cut it into three stages. E4 holds only
 the rotate behind the macro read, E5 the prefix counts, and E6 the leaf
 select. With the macro's typical view (clock to output 218 ps, 240 ps with
-the 10% derate) and the clock advance below, E3 to E4 leaves about 720 ps for
-two levels of 4:1 rotate. That figure is an estimate.
+the 10% derate) and the clock advance measured on the routed partition (at
+least 93 ps at SS, see `Macro clock advance`_), E3 to E4 leaves about 740 ps
+for two levels of 4:1 rotate. That figure is an estimate.
 
 Each stage's data registers are clock-gated by that stage's valid bit, and
 the tag and valid travel with the data. Only control state has a reset
 (valid bits, state machines, counters, error flags). The kit's scan flops
 have no asynchronous reset, so a synchronous reset costs a gate on D, and a
-pipe holds about 2,400 flops. A register that has a reset also has the reset
+pipe holds 1,479 flops. A register that has a reset also has the reset
 in its gate enable, because a gated register would otherwise never see it.
 The output registers (E7 in the pipe, E8 in the top) load every cycle with
 the data ANDed with valid, so the data outputs are zero while valid is low
@@ -191,10 +194,13 @@ perr port, one report per lookup, and the first error in the order pointer,
 record half-words, dense words wins. A lookup of an empty group returns a
 zero mask with valid set and no error.
 
-Run decoders set most of the pipe's area, about 590 cells each. N_RUN may be
-set from 6 to 12 to bring the pipe nearest 22,000 cells. Trial synthesis put
-every legal value below that estimate, so N_RUN is 12, which also keeps the
-most groups out of the dense store.
+Run decoders set most of the pipe's area, about 590 cells each in trial
+synthesis. N_RUN may be set from 6 to 12 to bring the pipe nearest 22,000
+cells. Every legal value came out far below that estimate, so N_RUN is 12,
+which also keeps the most groups out of the dense store. At N_RUN = 12 the
+pipe synthesizes to 12,571 cells (run mgt_lookup_record) with 1,479 flops and
+1,524 um2 of standard cells, and the routed partition holds 1,884 um2 of
+cells (same run).
 
 Top
 ===
@@ -225,9 +231,9 @@ Top
        and ANDed with that pipe's mask
    * - u_cfg_gate (mgt_clock_gate)
      - Clock gate that makes cfg_clk
-   * - u_core_rst_sync, u_cfg_rst_sync (mgt_reset_sync), u_rst_part
-     - Reset synchronizers, and the register of the core reset for the
-       partitions
+   * - u_core_rst_sync, u_cfg_rst_sync (mgt_reset_sync), partition_rst_n
+     - Reset synchronizers, and the register that passes the core reset on
+       to the partitions
    * - u_lookup0 to u_lookup3 (mgt_lookup)
      - The four pipes
 
@@ -261,7 +267,8 @@ u_table runs these operations, one at a time and never split:
    * - Table read
      - One master word as stored, into the read result
    * - Clear all
-     - Zero to every master word and all 960 copy words
+     - Zero to all 960 copy words, one a cycle, and to every master word
+       alongside in the first 256 cycles. 961 core cycles from its start
    * - Repair, walk step
      - Read one master word, check its parity, write it to the four copies
        when good
@@ -275,15 +282,17 @@ operation is never split, a repair cannot write back a word that a driver
 command has just replaced. The repair either runs first and is then
 overwritten, or runs second and copies the new master word.
 
-When a command is accepted, u_table copies the opcode, address, the six data
-words and the injection setting into its holding register, and only then
-does u_regs send the OKAY response. STATUS.busy means that a driver command
-is outstanding and nothing else, so a command that waits behind repairs or
-the synchronizing pass keeps busy high and a new command gets SLVERR. The
-driver may rewrite the data registers as soon as it has the OKAY. A command
-written during the synchronizing pass is accepted and held until the pass
-ends, because it could otherwise write a word that the pass then overwrites
-with a stale master value, or read one the pass has not yet copied.
+When u_regs accepts a command, it toggles a request at that cfg edge, and
+u_table copies the opcode, address, the six data words and the injection
+setting into its holding register at the next core edge. That is before the
+driver can take the OKAY response at the following cfg edge. STATUS.busy
+means that a driver command is outstanding and nothing else, so a command
+that waits behind repairs or the synchronizing pass keeps busy high and a new
+command gets SLVERR. The driver may rewrite the data registers as soon as it
+has the OKAY. A command written during the synchronizing pass is accepted and
+held until the pass ends, because it could otherwise write a word that the
+pass then overwrites with a stale master value, or read one the pass has not
+yet copied.
 
 Scrubber
 --------
@@ -339,10 +348,11 @@ Core reset alone
 Let A be the first core_clk edge that samples core_rst_n low and R the first
 that samples it high again. core_rst_n must be low for at least 4 edges. The
 synchronizer output is low after edges A+2 to R+1, so the top's logic resets
-at edges A+3 to R+2. u_rst_part registers the synchronized reset once more,
-and each partition registers its rst_n once more, so the partitions' logic
-resets at edges A+5 to R+4. These two register stages let the reset reach the
-partitions as an ordinary registered crossing.
+at edges A+3 to R+2. The register partition_rst_n in mgt_top takes the
+synchronized reset once more, and each partition registers its rst_n once
+more, so the partitions' logic resets at edges A+5 to R+4. These two register
+stages let the reset reach the partitions as an ordinary registered
+crossing.
 
 At the pins, a header sampled at edge R+5 or later is accepted, headers
 sampled at edges A-5 to R+4 are dropped and never answered, and a header
@@ -353,13 +363,20 @@ a driver that sends headers just after releasing the reset must know which
 are lost.
 
 u_table abandons its operation between two words, so no word is
-half-written, and STATUS.last_result reads abandoned. Because the partitions
-leave reset two cycles after the top, a write that the master took may be
-lost in a copy, and such a copy word is stale with good parity, which no
-check can find. After every core reset the scrubber therefore runs the
-synchronizing pass, which copies all 960 words from the master to the
-copies, and STATUS.syncing reads 1 until it ends. The pass takes about 1,000
-cycles.
+half-written. STATUS.last_result then reads abandoned, and IRQ_STATUS[1] is
+set as for a finished command. The reset also empties the scrubber's queue
+and bad-master list and sends the walk back to pointer word 0.
+
+Because the partitions leave reset two cycles after the top, a write that the
+master took may be lost in a copy, and such a copy word is stale with good
+parity, which no check can find. After every core reset the scrubber
+therefore runs the synchronizing pass, which copies all 960 words from the
+master to the copies, one a cycle, and STATUS.syncing reads 1 until it ends
+about 960 core cycles after the top leaves reset. The pass copies each word
+as stored, parity bits included, without checking it. After power-up the
+master holds random contents, and a checking pass would log an error for
+almost every word. A bad master word is found later instead, when a lookup
+reports its copy or the walk reaches it.
 
 Configuration reset alone
 -------------------------
@@ -377,17 +394,20 @@ Lookups and a command already accepted by u_table go on through a cfg reset.
 busy and the last result live in u_table, so after the reset the driver still
 sees the command outstanding and a new command gets SLVERR until it
 finishes. A cfg reset returns CTRL to zero, which stops error reports and the
-walk until the driver enables them again. A command issued while the core
-side is in reset completes with SLVERR.
+walk until the driver enables them again. It also clears REPAIRS and ERRLOG.
+These sit on core_clk in the scrubber but follow the cfg reset alone, so a
+core reset keeps them. A command issued while the core side is in reset
+completes with SLVERR.
 
 Clocking
 ========
 
 core_clk enters at the west end of the north strip. Its period is
 941.18 ps (53.125 Gbaud / 50). The top's tree drives the four partition clock
-pins, the top's registers, the master macros and the cfg_clk gate, and is
-balanced against the insertion delay that each partition's timing view
-reports.
+pins, the top's registers and the cfg_clk gate, and is balanced against the
+insertion delay that each partition's timing view reports. The master macros
+are taken off the tree and clocked ahead of it, as the partition's macros are
+(see `Macro clock advance`_).
 
 cfg_clk is core_clk passed through u_cfg_gate, the clock-gate wrapper
 (ICGx1_ASAP7_75t_R). The gate's enable is the cfg_phase pin, which the chip's
@@ -396,8 +416,8 @@ block on cfg_clk. A core_clk edge at which the gate has latched cfg_phase high
 is a cfg_clk rising edge, so our cfg_clk is in phase with the chip's. The
 constraints declare cfg_clk as a divide-by-2 generated clock on the gate
 output (1,882.36 ps), and the crossings are timed as single-cycle paths in
-both directions. The gate sits beside the clock entry, and the cfg_clk tree is
-built to the same insertion delay as the core_clk registers. The gate's test
+both directions, so any difference between the two trees' insertion delays
+is timed like any other skew. The gate sits beside the clock entry. Its test
 enable is test_mode, so in test mode cfg_clk is core_clk itself. Every flop
 then shifts on one tree, and the shift mode has a single clock at 10 ns.
 
@@ -427,9 +447,9 @@ Memories
      - fakeram7_64x256, 33.25 x 46.8
      - mgt_sram_sp_64x256
 
-These are the 40 macros. A read and a write of the same row at one edge
-return the old word. The wrappers guarantee this, and our simulation models
-behave so. The macros have a single typical timing view (clock to
+These are the 40 macros. The design relies on a read and a write of the same
+row at one edge returning the old word, and our simulation models of the
+macros behave so. The macros have a single typical timing view (clock to
 output 218 ps, setup and hold 50 ps), which sign-off derates by 10%. Every
 figure that rests on it is an estimate. The pins sit on M4 along the macro's
 left edge, and the macros block M1 to M4.
@@ -440,17 +460,32 @@ Macro clock advance
 The single view keeps the macro's 50 ps input hold at FF, 55 ps with the
 derate, and hold uncertainty adds 8 ps. A flop next to the macro launches its
 address at FF in about 20 ps, so without help each macro input would need
-about 40 ps of delay, several buffers on each of about 150 inputs. Instead,
-the macro clock pins are placed ahead of the registers around them, by at
-least 40 ps at FF. Tree delay at FF is about 0.58 of its value at SS, while
-the macro's hold does not shrink, so the advance is about 40 / 0.58 = 70 ps
-at SS. The paths into the macros start at registers beside them and use well
-under half the period, so setup can afford 70 ps, and the read paths gain
-it. We still keep room for one or two buffers on each macro input, in the
-pin channel beside the macro. The kit's hold cells (HB1xp67 to HB4xp67) are
-among the cells that the kit update bans, so hold cannot rely on them. The
-same rule holds for the master macros in the top. These figures are
-estimates until the first clock tree.
+about 40 ps of delay, several buffers on each of about 150 inputs. The kit's
+hold cells (HB1xp67 to HB4xp67) are among the cells that the kit update bans,
+so hold cannot rely on them. Instead, the macro clock pins are clocked at
+least 40 ps ahead of the mean register arrival at FF. The paths into the
+macros start at registers beside them and use well under half the period, so
+setup can afford the advance, and the read paths gain it.
+
+After the register tree is built, the nine macros of a partition get a clock
+branch of their own, three buffers deep: a BUFx12f beside each macro's clock
+pins, a BUFx12f for each core edge that macros stand at (west, east and
+north), and a BUFx16f root. The first twelve nets from the clock port down
+are each timed as the root's feed, and the one whose least advance stays
+above 40 ps at FF and whose mean is nearest 50 ps is kept. Where even the
+clock port leaves a macro short, the register tree is delayed at its root by
+one buffer at a time. On the final partition the root hangs on the clock
+port, and one buffer delays the register tree. A single buffer per macro fed
+from the register tree had given only 1.6 to 51.3 ps at FF (run
+mgt_lookup_cts1, record *Lookup partition: first clock trees*).
+
+On the routed partition with extracted wires the advance is 54 to 63 ps at FF
+and 93 to 105 ps at SS, and sign-off's hold slack at FF is +6.3 ps (run
+mgt_lookup_record). The plan had expected about 70 ps at SS, taking tree delay
+at FF as 0.58 of SS, but the branch's wires scale less between the corners
+than the tree's buffers do. The top hangs its four master macros on the same
+kind of branch, and its figures wait for the top's sign-off run. Every
+figure here rests on the typical-only macro view and is an estimate.
 
 Floorplan
 =========
@@ -459,76 +494,98 @@ Partition
 ---------
 
 The partition outline is 1:2 (width to height) and starts at 56%
-utilization, counted as cell area plus macro area over core area. Until the
-first synthesis fixes it, we take about 2,400 um2 of cells for 22,000 cells.
-The macros take 6 x 8.36 x 33.6 + 3 x 8.36 x 28.0 = 1,685 + 702 = 2,388 um2.
-The core is then (2,400 + 2,388) / 0.56 = 8,550 um2, which at 1:2 is
-65.4 x 130.8 um.
+utilization, counted as cell area plus macro area over core area. The
+floorplan script measures both in the synthesized netlist, counting each flop
+at the size of the scan flop that replaces it: 1,680.5 um2 of cells and
+6 x 8.36 x 33.6 + 3 x 8.36 x 28.0 = 2,387.6 um2 of macros. The core is then
+(1,680.5 + 2,387.6) / 0.56 = 7,264 um2. Its width, sqrt(7,264 / 2) = 60.27 um
+rounded up to whole sites, is 60.318 um, and twice that rounded up to whole
+pairs of rows gives a height of 120.960 um. The rounding leaves the starting
+utilization at 4,068.1 / 7,296.1 = 55.8%. Four rows (1.08 um) all round for
+the pins and the edge of the grid make the die 62.478 x 123.120 um.
 
 Data flows from south to north. The pointer macros and record banks stand in
-two columns flush with the west and east edges, starting at the south edge in
-read order: ptr0, rec0, rec1 in the west column, mirrored so that their pins
-face east, and ptr1, rec2, rec3 in the east column with their pins facing
-west. A column is 3 x 33.6 = 100.8 um of macro, and with 1 um halos about
-106 um, which fits in 130.8 um. A column of all four kinds of macro would be
-128.8 um before any halo and would not fit. The three dense macros stand in a
-row along the north edge between the columns, pins facing west, next to the
-output select that uses their rows. Each macro has a 1 um halo, widened to a
-2 um pin channel on its pin side. The columns with their channels take
-2 x 10.4 um, which leaves 44.7 um between them, and the dense row needs
-3 x 11.4 = 34.1 um of it. This fits for every N_RUN from 6 to 12. Even at
-1,400 um2 of cells the core is 58.2 um wide and leaves 37.4 um.
+two columns flush with the west and east core edges, starting at the south
+edge in read order: ptr0, rec0, rec1 in the west column, mirrored so that
+their pins face east, and ptr1, rec2, rec3 in the east column with their
+pins facing west. Stacked macros are ten M4 tracks (0.48 um) apart, so a
+column is 3 x 33.6 + 2 x 0.48 = 101.8 um tall. A column of all four kinds of
+macro would be 128.8 um before any gap and would not fit in 121 um. Rows stop
+2 um short of every macro, which leaves each column macro a 2 um pin channel.
 
-Headers enter at the middle of the south edge, and the logic fills the band
-between the columns. The clock, reset, mask, table-write, error-report and
-scan pins are on M5 along the north edge (about 310 pins over 65 um), and the
-header pins are on M5 along the south edge. The partition routes on M1 to M6.
+The three dense macros stand in a row against the north core edge between
+the columns, pins facing west, next to the output select that uses their
+rows. The row overlaps the columns by 8.8 um in height, so the
+60.318 - 2 x 8.36 = 43.6 um between the columns is shared into four pin
+channels of (43.6 - 3 x 8.36) / 4 = 4.63 um. There is one west of each dense
+macro and one east of u_dense2 for the pins of u_rec3, which face it. Soft
+blockages keep the placer out of the channels between the dense macros. With
+only three channels, u_dense2 stood against the pins of u_rec3 and the router
+left 98 markers there (record *Lookup partition: first routing*).
+
+The logic fills the band between the columns below the dense row. Headers
+enter on M5 in the middle 30% of the south edge, under the ingress
+registers. core_clk is at the middle of the north edge, and the reset, mask,
+table-write, error-report and scan pins (about 310) take the rest of it, also
+on M5. Signals route on M2 to M6.
 
 Block
 -----
 
-The four partitions stand in a row along the south edge of the block with
-5 um plain channels between them and a 5 um band of rows along the south edge
-for the header port buffers. A strip along the north holds the top's logic
-and the four master macros. The strip must clear the 46.8 um master dense
-macro with its halos and keep rows for the top's registers, which makes it
-about 55 um tall. With about 1.7 um of margin at the west and east edges and
-1.1 um at the south and north, the block is then about
-4 x 65.4 + 3 x 5 + 3.4 = 280 um wide and 5 + 130.8 + 55 + 2.2 = 193 um tall.
+The four partitions stand in a row along the south edge of the block. Their
+pitch is 62.478 + 5 um rounded up to the M5 track pitch (0.048 um), so that
+every copy's pins land on the top's tracks, and the plain channels between
+them are 5.01 um. Under them is a band of 19 rows (5.13 um) and a 0.54 um
+halo for the header port buffers. A strip along the north holds the top's
+logic and the four master macros. It is 55.08 um tall, enough for the
+46.8 um master dense macro with its halo and, under the macros, a band about
+7.7 um tall above each pipe. With a 2.16 um margin all round, the block is
+2 x 2.16 + 4 x 62.478 + 3 x 5.01 = 269.3 um wide, after rounding to whole
+sites, and 2.16 + 5.13 + 0.54 + 123.12 + 55.08 + 2.16 = 188.2 um tall.
 
-The master macros sit at the middle of the strip against its north edge,
-pins facing the table controller between them, so the table-write buses to
-the two outer pipes are the longest at about 110 um and those to the inner
-pipes are shorter. Below the macros the strip keeps rows across its whole
-width. The registers and u_link_in sit at the west end, near their pins, and
-each u_mask_out<p> sits above its pipe. The masks of pipes 1 and 2 reach their
-north pins over the master macros on M5 to M7, since the macros block only M1
-to M4.
+The master macros stand in a row flush with the north and east core edges,
+every pin side facing west: u_master_dense, then u_master_ptr, u_master_rec0
+and u_master_rec1, with 5.4 um channels between them for wires only. The
+table controller is placed in the open strip west of the row, facing the
+dense macro's 521 pins, and a soft blockage one channel wide west of the
+dense macro keeps the placer back from them. The row first stood in the
+middle of the strip. There it blocked M1 to M4 across the link status,
+table-write and register buses to the east pipes, and the top's global route
+could not finish.
 
-The top's own cells are about 14,000, about 1,530 um2 at the pipe's density.
-With 3,663 um2 of master macros in a strip of about 15,400 um2, the strip's
-height is set by the dense master macro and not by area.
+The registers, u_link_in, u_cfg_gate and the reset synchronizers keep to a
+region at the west end of the strip, next to their pins, half a pipe wide.
+Each u_mask_out<p> keeps to the band above its pipe, with that pipe's
+table-write and error-report registers and the gates that feed only them.
+The masks of pipes 2 and 3 reach their north pins over the master macros on
+M5 to M7, since the macros block only M1 to M4.
+
+The top's own logic synthesizes to about 11,100 cells with 3,637 flops and
+about 1,680 um2 of cells (no run of the top is recorded yet). With 3,663 um2
+of master macros in a strip of 265 x 55.1 = 14,600 um2, the strip's height is
+set by the dense master macro and not by area.
 
 Aspect ratio
 ------------
 
-The block's aspect is about 280 / 193 = 1.45:1 against the specification's
+The block's aspect is 269.3 / 188.2 = 1.43:1 against the specification's
 target of about 2:1, and it is reported as a miss. The target cannot be met
 with the arrangement the specification fixes. Four 1:2 partitions in a row
-with their channels are already 276.6 x 130.8 um, 2.1:1, before the strip is
-added. The strip must clear the master dense macro, so the block is at least
-about 186 um tall, and even with 10 um channels, the widest the specification
-allows, it is at most 295 um wide, about 1.59:1. At 2:1 a block 280 um wide
-would be 140 um tall, which leaves about 2 um for the strip.
+with their channels are already 264.9 x 123.1 um, 2.15:1, before the header
+band and the strip are added. The strip must clear the master dense macro, so
+the block is at least about 180 um tall, and even with 10 um channels, the
+widest the specification allows, it is at most 284 um wide, about 1.58:1. At
+2:1 a block 269.3 um wide would be 134.6 um tall, which leaves about 1.5 um
+for the strip.
 
 Pins and layers
 ---------------
 
 Headers enter at the south edge under their pipe, the masks leave at the
 north edge above their pipe, and the clock, cfg_phase, resets, AXI4-Lite,
-irq, link status and scan pins are on the west edge at the end of the strip.
-North and south pins are on M5 and west pins on M4 and M6. The partitions
-route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+irq, link status and scan pins are on the west edge beside the strip.
+North and south pins are on M5 and west pins on M4. The partitions route on
+M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 
 Port budgets
 ============
@@ -536,30 +593,58 @@ Port budgets
 Budgets count from the mean clock arrival at the registers. Every minimum
 delay is 0, every input is driven by BUFx2_ASAP7_75t_R and every output
 drives 4 fF. The top's budgets are the specification's and are listed in
-*Sacele-MGT integration notes*. The partition's are derived from them here
-and confirmed by flat timing of the block.
+*Sacele-MGT integration notes*. The partition's are derived from them here.
 
-The header pins drive the partition's E0 flops directly, through the south
-band. We give the band a buffer and about 10 um of wire, about 20 ps at SS,
-rounded up to 24 ps, so the partition sees its header inputs at
-376 + 24 = 400 ps. That leaves it 941 - 400 - 28 = 513 ps, less setup, from
-its south pins to the E0 flops.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
 
-Every other partition port is registered on both sides of the boundary, so
-its path lies wholly inside the block. The partition's E7 register drives the
-mask a short way to its north pins, while the top still has to carry it up
-to about 55 um across the strip, through the link AND, to the E8 register.
-The same holds in the other direction for the table-write buses, which run up
-to 110 um from the controller. We give the top 60% of the period. The
-partition's mask and error outputs get an output delay of 565 ps, and its
-rst_n and table-write inputs an input delay of 565 ps. Inside the partition
-that leaves 941 - 565 - 28 = 348 ps from the register to the pin or from the
-pin to the register, which is about three times what a register and one
-buffer need.
+   * - Partition ports
+     - Mode
+     - Budget (ps)
+     - Left inside the partition (ps)
+   * - hdr_valid, hdr_group, hdr_tag (in)
+     - func
+     - 410
+     - 503, less setup
+   * - tw_*, rst_n (in)
+     - func
+     - 550
+     - 363, less setup
+   * - mask_*, perr_* (out)
+     - func
+     - 470
+     - 443
+   * - scan_en, test_mode, scan_in (in), scan_out (out)
+     - func
+     - 470
+     - 443
+   * - every port, in and out
+     - shift
+     - 3,000
+     -
 
-In shift mode every top port has 3,000 ps in and out of the 10 ns period.
-The partition's scan and test ports get 3,500 ps, which leaves 500 ps for the
-top's wires. scan_en and test_mode are held constant in functional mode.
+The header pins drive the partition's E0 flops through the top's port buffer
+and the header band, about 34 ps at SS. The partition therefore sees its
+header inputs at 376 + 34 = 410 ps, which leaves it 941 - 410 - 28 = 503 ps,
+less setup, from its south pins to the E0 flops.
+
+Every other functional port is registered on both sides of the boundary, so
+its path lies wholly inside the block. The mask and the error report end at
+registers in the band just above the pipe, behind the top's port buffer and,
+for the mask, the link AND. We give the top half the period, 470 ps, which
+leaves the partition 941 - 470 - 28 = 443 ps from its E7 register to the pin.
+The table-write registers also stand above their pipe, but rst_n comes from
+the single register partition_rst_n, which feeds all four partitions through
+up to about 170 um of buffered wire. These inputs get 550 ps in the top, and
+the partition keeps 941 - 550 - 28 = 363 ps, less setup, for its input buffer
+and its input registers, about three times what they need. The scan and test
+ports get 470 ps in functional mode, where they carry no data.
+
+In shift mode every port of both levels has 3,000 ps in and out of the 10 ns
+period. scan_en and test_mode are held constant in functional mode. Flat
+timing of the block will check these budgets across the boundary. It is
+pending until the top's sign-off run ends.
 
 Power
 =====
@@ -567,9 +652,18 @@ Power
 Grid
 ----
 
-Each partition has rails on M1 and M2, straps on M5 and M6, and its supply
-pins on M6. The M5 straps also meet the macros' M4 supply pins. The top adds
-straps on M7, M8 and M9 over the whole block, and the M7 straps meet the
+Each partition has rails on M1 and M2, straps on M5 and M6 at a 2.7 um
+pitch, and its supply pins on M6. The M5 straps also meet the macros' M4
+supply pins. At the platform's 5.4 um, the rows that end beside a macro ran up
+to 5 um from an M5 strap over rails only 18 nm wide, and then the dense
+macros drew their current through too few M6 straps, so both pitches were
+halved (record *Lookup partition: power grid*). The M5 strap pairs are
+centred in the widest gap between the macros' pin edges, taken modulo the
+pitch, because a pair right beside a pin edge hems the pins in.
+
+The top has rails on M1 and M2 and straps on M5 and M6 at 5.4 um in the strip
+and the header band. Straps on M7 (10.8 um pitch), M8 and M9 (8 um) cover the
+whole block, the M9 straps are its supply pins, and the M7 straps meet the
 partitions' M6 pins.
 
 IR drop
@@ -581,7 +675,10 @@ TT corner used for IR), and the drops of the two levels add. We share it as
 draws its current from M6 pins that the top's M7 straps meet all over it, so
 its own drop runs only from those pins down to the rails, a few microns away.
 The top carries the whole block's current from the bumps across the M9 and
-M8 mesh and down to M7, and so takes most of the limit.
+M8 mesh and down to M7, and so takes most of the limit. On the final
+partition, sign-off measures 0.541% (3.79 mV) against its 0.7% (run
+mgt_lookup_record). The top's IR check is pending until its sign-off run
+ends.
 
 The top's analysis is fed at the bumps. Each rail has its own 50 um lattice
 of bumps, with VDD bumps at multiples of 50 um from the block origin and VSS
@@ -621,36 +718,52 @@ testbench's workload run.
      - 1
      - 3
 
-Each partition has 12 mW of macros and the top 9 mW.
+Each partition has 12 mW of macros and the top 9 mW. Sign-off also counts the
+macros' Liberty internal power, and puts the whole partition at 66.6 mW (run
+mgt_lookup_record), of which the macros take about 64.6 mW (run
+mgt_lookup_power1, on an earlier layout). These figures are estimates too.
 
 Scan
 ====
 
 Every level has full scan. Each pipe has four chains, and the top's own logic
-has six, because its 3,600 flops would make four chains of about 910, well
-over the 700 that keeps shift time in line with the pipes. The block
+has six, because its 3,637 flops would make four chains of about 910, well
+over the limit of 700 that keeps shift time in line with the pipes. The block
 therefore has 22 chains. Chains are stitched by placement after the first
 global placement, and the chains of one level differ in length by at most one
-flop. At about 1,480 flops a pipe's chains are about 370 flops long. Partition
-chain k runs from scan_in[k] to scan_out[k], and at the block pins pipe p's
-chains use scan_in[4p+3:4p] and scan_out[4p+3:4p], while [21:16] are the top's.
-Every clock gate has its test enable on scan_en, except u_cfg_gate, whose test
-enable is test_mode. Because every reset is synchronous, the scan multiplexer
-bypasses it during shift, and the tester holds both reset pins high.
+flop. A pipe's 1,479 flops make chains of 369 and 370 flops. The six flops of
+the two reset synchronizers are kept out of every chain, because a chain
+through their first stage would feed a register into it, so the top's chains
+hold 605 and 606 flops.
+
+Partition chain k runs from scan_in[k] to scan_out[k], and at the block pins
+pipe p's chains use scan_in[4p+3:4p] and scan_out[4p+3:4p], while [21:16] are
+the top's. Every clock gate has its test enable on scan_en, except
+u_cfg_gate, whose test enable is test_mode. Because every reset is
+synchronous, the scan multiplexer bypasses it during shift, and the tester
+holds both reset pins high.
 
 Cells and kit update
 ====================
 
 The SLVT share stays at or below 28% of standard cells at every level,
-counting every instance apart from fill, tap and decap cells.
+counting every instance apart from fill, tap and decap cells. The routed
+partition has 1.4% (run mgt_lookup_route2).
 
 Timing is judged at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainties (28 ps setup, 8 ps hold), and hold also at FF. The frozen design
-is closed on the kit as installed. The kit update then bans every
+uncertainties (28 ps setup, 8 ps hold), and hold also at FF. We close the
+frozen design first on the kit as installed. The kit update then bans every
 fractional-drive cell (the xp33, xp5 and xp67 variants) in all three Vts and
 every SLVT flop, and raises M1 to M5 wire capacitance by 12% in both layer RC
 and extraction. The ECO that follows keeps the outline, the pins and the
-macro placement. It loses the smallest drive of many gates, the kit's hold
-buffers and the one-site filler (FILLERxp5), so its placement must leave no
-one-site gap. The frozen design therefore keeps spare room and slack, and we
-aim at about 70% final partition utilization after the upsizing.
+macro placement.
+
+Synthesis and the layout flow already leave out every fractional-drive cell
+and SLVT flop, and hold is repaired with ordinary buffers, so the routed
+partition holds no banned cell apart from fill (record *Lookup partition:
+first routing*). The one-site filler
+(FILLERxp5) is banned too, and the final partition still has 979 one-site
+gaps that only it can fill (run mgt_lookup_route4), which the ECO must close.
+The slower wires cost timing. The final partition has +47.2 ps of setup slack
+at SS and +6.3 ps of hold slack at FF, at 59.2% utilization (run
+mgt_lookup_record), and that is the room the ECO starts from.
