@@ -292,8 +292,8 @@ first to last, both included, are set. A run whose first link is greater
 than its last link sets nothing, and link numbers from 192 to 255 set
 nothing. Only runs 0 to min(c, N_RUN)-1 are decoded, where N_RUN is the
 number of run decoders in a pipe, 12 in this design. A run past the end of
-the record reads as first 0, last 0 and sets link 0. A record of L half-words holds at most (31L-4)/16 runs, so
-seven half-words hold 13.
+the record reads as first 0, last 0 and sets link 0. A record of L
+half-words holds at most (31L-4)/16 runs, so seven half-words hold 13.
 
 Example: links 0 to 47 as one run give payload 0x0002_F001 (count 1, first 0,
 last 0x2F). Its parity bit is 0, so the half-word is 0x0002_F001 and the
@@ -408,11 +408,10 @@ addresses. Address bits [1:0] are ignored.
      - 0 (cfg)
      - Interrupt enables
 
-"(cfg)" means the value is set by the cfg reset and "(core)" by the core
-reset. RDATA is not reset and is defined only once a read command has
-finished. Every bit that the field
-tables below do not list reads as 0 and ignores writes. Any other offset is
-unmapped.
+"(cfg)" means the value is set by the cfg reset alone, and a core reset keeps
+it. RDATA is not reset and is defined only once a read command has finished.
+Every bit that the field tables below do not list reads as 0 and ignores
+writes. Any other offset is unmapped.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -643,11 +642,12 @@ follows.
    * - Otherwise
      - OKAY and busy
 
-Before the OKAY response the block copies the command, its data and the
-INJECT setting into a holding register, so the driver may rewrite WDATA and
-INJECT as soon as the response arrives. CMD then reads back the accepted
-command. busy stays 1 until the command has finished, and last_result then
-reads 1. A read command's RDATA is valid once busy reads 0 with last_result 1.
+Before the OKAY response can be taken, the block copies the command, its data
+and the INJECT setting into a holding register, so the driver may rewrite
+WDATA and INJECT as soon as the response arrives. CMD then reads back the
+accepted command. busy stays 1 until the command has finished, and last_result
+then reads 1. A read command's RDATA is valid once busy reads 0 with
+last_result 1.
 
 A command never takes effect in part. A write command changes whole 64-bit
 words (a dense row is three words), and every word reaches the master and
@@ -662,7 +662,9 @@ cycles, so such a lookup can see some of the row's 64-link words new and the
 others old. Repair and CLEAR_ALL writes follow the same rule.
 
 Without repairs waiting and outside a synchronizing pass, a command finishes
-within 64 edges of acceptance, and CLEAR_ALL within 2,048.
+within 64 edges of acceptance. CLEAR_ALL runs for 961 edges, in which it
+writes the 960 copy words one an edge and every master word alongside, and
+finishes within 1,000 edges of acceptance.
 
 Updates by the driver
 ---------------------
@@ -736,18 +738,20 @@ through pointer words 0 to 255, record words 0 to 511 and then dense rows 0 to
 63 (words 0, 1 and 2 of each row), and starts again. A full round takes
 61,440 edges. The walk finds master errors as a repair does and is not
 counted in REPAIRS. A walk step on a word that is on the bad-master list
-writes no copy, and whether it reports the error again is free. A core reset sends it
-back to pointer word 0, and walk_pause keeps its place.
+writes no copy, and whether it reports the error again is free. A core reset
+sends it back to pointer word 0, and walk_pause keeps its place.
 
 Synchronizing pass
 ------------------
 
 After every core reset the controller copies every master word to all four
 copies (256 pointer words, 512 record words and 192 dense words). The pass
-copies words as stored, parity bits included, without checking them, so a
-bad master word stays visible as an error in every copy. It ends within
-2,048 edges after the reset ends (edge R below), and STATUS.syncing then
-reads 0.
+copies words as stored, parity bits included, without checking them. The
+master holds random contents after power-up, and the pass must not log them.
+A bad master word therefore reaches every copy as it is, and is found later,
+when a lookup reports it or the walk reaches it. The pass copies one word an
+edge and ends within 1,000 edges after the reset ends (edge R below), and
+STATUS.syncing then reads 0.
 
 Resets
 ======
@@ -776,16 +780,17 @@ are exact, and an asynchronous change may move A or R by one edge.
 mask<p>_valid is low after every edge from A+3 to R+12. The first accepted
 header, sampled at R+5, is answered at edge R+13.
 
-A core reset abandons the driver command in progress between two words, so
-no word is half-written, and last_result reads 2. A CMD write that arrives
-while STATUS.core_reset is 1 gets SLVERR. A CMD write performed within a few
-cycles of the start of the reset gets either SLVERR or OKAY followed by
-abandonment (last_result 2). The reset empties the scrubber's queue and its
-bad-master list and sends the walk back to its start. After it, the
-synchronizing pass makes every copy equal to the master, since a write that
-reached the master may have missed a copy. Until the pass ends, a lookup of a
-word that was being written when the reset came may return its old value.
-Table contents are kept, and so are the values of the registers on cfg_clk.
+A core reset abandons the driver command in progress between two words, so no
+word is half-written. last_result then reads 2, and IRQ_STATUS[1] is set as
+for a finished command. A CMD write that arrives while STATUS.core_reset is 1
+gets SLVERR. A CMD write performed within a few cycles of the start of the
+reset gets either SLVERR or OKAY followed by abandonment (last_result 2). The
+reset empties the scrubber's queue and its bad-master list and sends the walk
+back to its start. After it, the synchronizing pass makes every copy equal to
+the master, since a write that reached the master may have missed a copy.
+Until the pass ends, a lookup of a word that was being written when the reset
+came may return its old value. Table contents are kept, and so is every
+register marked (cfg) in the register table, ERRLOG and REPAIRS included.
 
 Configuration reset
 -------------------
