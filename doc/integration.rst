@@ -2,7 +2,7 @@
 Sacele-MGT integration notes
 =============================
 
-Sacele-MGT is a hard block of about 280 x 193 um with four lookup
+Sacele-MGT is a hard block of 269.3 x 188.2 um with four lookup
 partitions along its south edge and the top's logic and master SRAMs in a
 strip along its north edge. Headers come in at the south, masks go out at the
 north, and everything else is on the west edge. These notes give what chip
@@ -14,7 +14,8 @@ Clocks
 
 core_clk is the only clock pin (1.0625 GHz, 941.18 ps). It enters at the west
 edge at the end of the north strip, and the block's tree is balanced inside.
-The Liberty view gives the insertion delay from the pin to the registers.
+The block's Liberty view will give the insertion delay from the pin to the
+registers.
 
 cfg_clk is made inside, by a clock gate on core_clk whose enable is the
 cfg_phase pin. The chip's clock controller must drive cfg_phase exactly as it
@@ -42,7 +43,7 @@ through both.
 If R is the first core_clk edge at which core_rst_n is sampled high, the
 first header accepted is the one sampled at edge R+5. Headers sampled from
 five edges before the reset is first sampled until edge R+4 are dropped.
-After a core reset the block spends about 1,000 core cycles copying its
+After a core reset the block spends about 960 core cycles copying its
 tables to the partitions, and lookups of a word that was being written when
 the reset came may return the old word until then. During a cfg reset the
 AXI ready outputs are held low, and a response pending at the reset is lost.
@@ -137,9 +138,9 @@ Pins and layers
      - M5
    * - West
      - core_clk, cfg_phase, core_rst_n, cfg_rst_n, link_up, s_axi_*, irq,
-       scan_en, test_mode, scan_in, scan_out (345 pins), along the north
+       scan_en, test_mode, scan_in, scan_out (349 pins), beside the north
        strip
-     - M4, M6
+     - M4
 
 The block routes signals on M1 to M7, and M8 and M9 carry its power only.
 The outline, pins and macro placement are the same in the frozen and
@@ -160,7 +161,9 @@ partition and 2.3% to the top, measured from the bumps. Drop in the chip's
 package and bumps is not included. The analysis takes each SRAM at the
 specification's figure (128x64 register file 1.5 mW, 64x64 1.0 mW, 256x64
 2.0 mW, 64x256 3.0 mW, 57 mW for the 40 macros) and the cells at the
-activity of the testbench's workload run. These are estimates.
+activity of the testbench's workload run. These are estimates. The partition
+measures 0.541% on its final layout (run mgt_lookup_record). The top's figure,
+and so the block's, waits for the top's sign-off run.
 
 Scan
 ====
@@ -179,20 +182,23 @@ synchronous, so the tester holds core_rst_n and cfg_rst_n high.
      - Length
    * - scan_in[4p+3:4p], scan_out[4p+3:4p]
      - Chains 0 to 3 of partition u_lookup<p>, bit 4p+k to chain k
-     - About 370 flops each, equal within one flop
+     - 369 or 370 flops
    * - scan_in[21:16], scan_out[21:16]
      - The top's own chains 0 to 5
-     - About 610 flops each, equal within one flop
+     - 605 or 606 flops
 
 Chains are stitched in layout, so the RTL ties scan_out to 0 and only the
-netlists carry the chains.
+netlists carry the chains. The six flops of the two reset synchronizers are
+in no chain.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout, for the frozen
-database on the kit as installed and for the ECO'd database on the updated
-kit. The README says where they are written.
+These views are handed over for the frozen database on the kit as installed
+and for the ECO'd database on the updated kit. So far the build writes the
+GDS, netlist and SPEF of each level and the partition's LEF and Liberty on
+the kit as installed. The block's own LEF and Liberty and the ECO'd database
+are not yet built.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +227,8 @@ The pin orders and the run records are handed over with them.
 Kit update
 ==========
 
-The block is first closed on the ASAP7 kit as installed, and that database
-is frozen. The foundry's yield review then updates the kit in two ways,
+We close the block first on the ASAP7 kit as installed and freeze that
+database. The foundry's yield review then updates the kit in two ways,
 applied by script at build time:
 
 * every fractional-drive cell (the xp33, xp5 and xp67 variants) is banned in
@@ -230,12 +236,13 @@ applied by script at build time:
 * wire capacitance on M1 to M5 rises by 12%, in both the layer RC and the
   extraction.
 
-The ECO'd database holds no banned instance at any level and keeps the
+The ECO'd database must hold no banned instance at any level and keeps the
 outline, pins and macro placement of the frozen one, so the chip floorplan
-does not change. What changes for integration is its timing and power. The
-ECO upsizes the smallest gates, replaces the kit's hold buffers (HB1xp67 to
-HB4xp67) and SLVT flops with larger or slower cells, and wires are slower,
-so the Liberty view, the SPEF and the insertion delay all change. The
-ECO'd views must therefore be used only with the updated kit, and the frozen
-views only with the kit as installed. The SLVT share stays at or below 28% of
-cells at every level in both.
+does not change. What changes for integration is its timing and power.
+Synthesis and the layout flow already leave out the fractional-drive cells
+and SLVT flops, so the ECO's work is mainly to refill the one-site gaps that
+only the banned FILLERxp5 could fill and to repair timing on the slower
+wires. The Liberty view, the SPEF and the insertion delay all change.
+The ECO'd views must therefore be used only with the updated kit, and the
+frozen views only with the kit as installed. The SLVT share stays at or below
+28% of cells at every level in both.
