@@ -7,7 +7,15 @@ Each finding is a concrete case worked through the plan that fails, and each
 was fixed in the plan. R1 to R13 come from the first review and S1 to S4 from
 a second reading of the fixed plan. Every fix is part of *Sacele-MGT
 specification* and *Sacele-MGT interface*. The last column names the
-testbench run or the check that covers the case.
+testbench run (formats to idle), the landing check (floorplan-check,
+mgt_lookup-check, early-top, reset-sim, function-lookup and function-top for
+the mutants) or the sign-off run that covers the case.
+
+All ten testbench runs, the partition's mutants and every layout check of
+the partition passed in its sign-off (run mgt_lookup_record). The top's
+sign-off has not yet run to the end, so the cases that rest on the top's
+hold, IR drop, crossings, mutants or on flat timing of the block are still
+open, as the last column says.
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +33,17 @@ testbench run or the check that covers the case.
      - high
      - Columns of ptr and two record banks (100.8 um plus halos), and the
        three dense macros in a row along the north edge between them.
-     - CI floorplan script (macro legality, utilization), at every N_RUN
-       tried
+     - floorplan-check (macro places, keep-outs, utilization) and
+       mgt_lookup-check (illegal macros), at N_RUN = 12 only
    * - R2
      - A 40 ps macro clock advance set at SS shrinks to about 23 ps at FF,
        while the single macro view keeps its 50 ps hold, leaving about
        -10 ps on an address from a scan flop.
      - high
-     - Advance of at least 40 ps at FF (about 70 ps at SS), and room for one
-       or two buffers on each macro input.
-     - Sign-off hold at FF, partition and top, and flat timing
+     - A clock branch of its own for the macros, at least 40 ps ahead of
+       the registers at FF.
+     - Partition hold at FF, +6.3 ps with 54 to 63 ps of advance
+       (mgt_lookup_record). Top hold and flat timing open
    * - R3
      - With VDD and VSS bumps alternating on one 50 um lattice, each rail had
        one bump per 5,000 um2, and the top's share of the IR limit was too
@@ -43,22 +52,24 @@ testbench run or the check that covers the case.
      - high
      - 0.7% in the partition and 2.3% in the top, each rail on its own
        50 um lattice, each bump fed over its pad.
-     - ir check at both levels
+     - Partition ir, 0.541% (mgt_lookup_record). Top ir open
    * - R4
      - A reset on every flop costs about 2,400 gates on D in a pipe (about
        9%), pushing out about two run decoders, and most of those resets
        cannot be observed.
      - medium
      - Reset only control state and the output registers.
-     - Cell count at first synthesis, mutants
+     - Synthesis, 12,571 cells (mgt_lookup_record). Mutants in
+       function-lookup (passed in mgt_lookup_record) and function-top
    * - R5
      - Four 1:2 partitions in a row are already 2.1:1, and the north strip
        must clear the 46.8 um master dense macro, so the block cannot reach
        2:1.
      - medium
      - None within the arrangement the specification fixes. The aspect
-       (about 1.45:1) is reported as a miss with this cause.
-     - CI floorplan script, which reports the aspect
+       (1.43:1) is reported as a miss with this cause.
+     - The top's outline script prints the aspect. Open in CI, whose
+       floorplan-check runs on the partition only
    * - R6
      - A lookup in cycle n and none in n+1 left lookup n's 209 bits on the
        mask outputs in cycle n+10 with valid low, and gated registers never
@@ -66,7 +77,7 @@ testbench run or the check that covers the case.
      - high
      - Output registers load every cycle with the data ANDed with valid, and
        a register with a reset has it in its gate enable too.
-     - idle, four-state reset simulation
+     - idle, reset-sim
    * - R7
      - With records addressed by word the store held 512 records plus 64
        dense rows, so only 576 of 1,024 groups could be non-empty.
@@ -85,7 +96,7 @@ testbench run or the check that covers the case.
        for a waiting command, duplicate reports dropped, reports for a bad
        master word dropped until it is written, reports off until the driver
        enables them after clear-all.
-     - parity
+     - parity, updates
    * - R9
      - Parity injection could land on a background walk write, which the
        walk then repaired, so the test saw nothing.
@@ -132,15 +143,15 @@ testbench run or the check that covers the case.
      - high
      - Three-flop synchronizers on each reset, fully synchronous, and the
        ready outputs cleared by the synchronized reset flop.
-     - four-state reset simulation, sign-off setup and hold, core_reset,
-       cfg_reset
+     - reset-sim, core_reset, cfg_reset, early-top (reset constraints),
+       partition setup and hold (mgt_lookup_record). Top crossings open
    * - S2
      - A driver command served during the synchronizing pass could read a
        copy word not yet synchronized, or be overwritten by the pass with a
        stale value.
      - high
      - Commands are accepted during the pass and held until it ends.
-     - core_reset
+     - core_reset, collisions
    * - S3
      - A command waiting behind a repair could be written with the next
        command's data, since the driver saw it as finished and rewrote the
