@@ -481,9 +481,9 @@ mgt_lookup_cts1, record *Lookup partition: first clock trees*).
 
 On the routed partition with extracted wires the advance is 54 to 63 ps at FF
 and 93 to 105 ps at SS, and sign-off's hold slack at FF is +6.3 ps (run
-mgt_lookup_record). The plan had expected about 70 ps at SS, taking tree delay
-at FF as 0.58 of SS, but the branch's wires scale less between the corners
-than the tree's buffers do. The top hangs its four master macros on the same
+mgt_lookup_record). We had expected about 70 ps at SS, taking tree delay at
+FF as 0.58 of SS, but the branch's wires scale less between the corners than
+the tree's buffers do. The top hangs its four master macros on the same
 kind of branch, and its figures wait for the top's sign-off run. Every
 figure here rests on the typical-only macro view and is an estimate.
 
