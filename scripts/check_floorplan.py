@@ -24,13 +24,14 @@ TARGETS = {
         "sides": [(r"hdr_", "south"), (r".", "north")],
     },
     "mgt_top": {
-        "aspect": 2.0, "max_layer": "M7", "chains": 4, "first_chain": 16,
+        "aspect": 2.0, "max_layer": "M7", "chains": 6, "first_chain": 16,
         "sides": [(r"hdr\d_", "south"), (r"mask\d_", "north"), (r".", "west")],
     },
 }
 ASPECT_TOLERANCE = 0.03
 UTILIZATION_TOLERANCE = 0.03
 CHAIN_LIMIT = 700
+SYNCHRONIZER = re.compile(r"_rst_sync\.stage\d")
 PIN_CHANNEL = 2.0
 EDGE_TOLERANCE = 0.1
 CHANNEL_LIMIT = 10.0
@@ -474,8 +475,13 @@ def check_scan(design, masters, target, partitions):
     report(max(lengths) <= CHAIN_LIMIT, "scan_chain_length", f"longest {max(lengths)} flops (at most {CHAIN_LIMIT})")
     report(max(lengths) - min(lengths) <= 1, "scan_chain_balance",
            f"lengths differ by {max(lengths) - min(lengths)} flops (at most 1)")
-    missing = sorted(flops - chained)
-    report(not missing, "scan_flops_chained", f"{len(flops) - len(missing)} of {len(flops)} on a chain {missing[:3]}")
+    # Reset synchronizer stages stay off the chains, so that no chain starts
+    # or ends on a synchronizer's first stage.
+    synchronizers = {name for name in flops if SYNCHRONIZER.search(name)}
+    missing = sorted(flops - chained - synchronizers)
+    report(not missing and not (synchronizers & chained), "scan_flops_chained",
+           f"{len(flops) - len(missing) - len(synchronizers)} of {len(flops)} on a chain, "
+           f"{len(synchronizers)} synchronizer stages off the chains {missing[:3]}")
 
     if partitions:
         wrong = []
