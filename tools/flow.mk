@@ -18,9 +18,10 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_
 comma := ,
 space := $(subst ,, )
 
-# Checksum stamp: $(1) the stamp, $(2) the files it stands for
+# Checksum stamp: $(1) the stamp, $(2) the files it stands for, $(3) those
+# of them that are built here and must be made first
 define content_stamp
-$(1): FORCE
+$(1): FORCE $(3)
 	@mkdir -p $$(@D)
 	@cd / && sha256sum $(2) | sed 's|  .*/|  |' > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
@@ -68,7 +69,7 @@ $$($(1)_RESULTS)/1_2_yosys.v: $(BUILD)/$(1)/stamps/layout.sha
 # Stages are redone when their inputs' content changes, not their dates: each
 # stamp holds the inputs' checksums and is rewritten only when they differ.
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/synth.sha,$(RTL) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl))
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/layout.sha,$$($(1)_SYNTH)/$(1).v $(ROOT)/constraints/$(1).sdc $(wildcard $(ROOT)/flow/$(1)/*) $(wildcard $(ROOT)/flow/common/*)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/layout.sha,$$($(1)_SYNTH)/$(1).v $(ROOT)/constraints/$(1).sdc $(wildcard $(ROOT)/flow/$(1)/*) $(wildcard $(ROOT)/flow/common/*),$$($(1)_SYNTH)/$(1).v))
 
 $(1)-place: $$($(1)_RESULTS)/1_2_yosys.v
 	$$($(1)_FLOW) $$($(1)_RESULTS)/3_4_place_resized.odb
