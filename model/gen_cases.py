@@ -222,6 +222,18 @@ def build_formats(n_run):
     run_record(many[:12], 12, 7, counted)
     run_record(many, 15, 7, counted)
 
+    # Each decoder alone. Run i covers every link, link 0 only or link 191
+    # only, while the runs before it set nothing (first > last), so a fault in
+    # any one link's compare of decoder i changes the mask. The last record
+    # of each set counts only i runs and holds a full run in slot i.
+    empty_run = (LINKS - 1, 0)
+    for slot in range(n_run):
+        length = run_list_length(slot + 1)
+        for run, expected in (((0, LINKS - 1), run_mask(0, LINKS - 1)), ((0, 0), run_mask(0, 0)),
+                              ((LINKS - 1, LINKS - 1), run_mask(LINKS - 1, LINKS - 1))):
+            run_record([empty_run] * slot + [run], slot + 1, length, expected)
+        run_record([empty_run] * slot + [(0, LINKS - 1)], slot, length, 0)
+
     # The count asks for three runs but the record is one half-word long. Run 1
     # takes its last link's top bits from beyond the record, which must read as
     # zero, and run 2 lies wholly beyond it and reads as links 0 to 0.
