@@ -48,8 +48,8 @@ module mgt_tb;
   // Scan, held off
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [19:0] scan_in = '0;
-  wire [19:0] scan_out;
+  logic [21:0] scan_in = '0;
+  wire [21:0] scan_out;
 
   mgt_top dut (
     .core_clk      (core_clk),

@@ -14,6 +14,7 @@
     bit allow_old;
     bit allow_new;
     bit allow_err;
+    bit allow_mix;
   } lookup_t;
 
   typedef struct {
@@ -35,6 +36,13 @@
   longint t_close [GROUPS];
   bit err_ok [PIPES][GROUPS];
   int window_groups [$];
+
+  // A dense row rewritten in place reaches the copies one 64-link word per
+  // cycle, so inside its window each word may be old or new on its own.
+  bit mix_ok [GROUPS];
+
+  // Groups whose results a run judges itself from the watch log
+  bit deferred [GROUPS];
 
   // Lookups in flight, headers to send, results seen
   lookup_t pending [PIPES][$];
@@ -78,6 +86,7 @@
     int p;
     longint s;
     result_t result;
+    int group;
   } watch_t;
 
   bit watch_on = 1'b0;
@@ -226,6 +235,7 @@
       end
     end
     window_groups.push_back(group);
+    mix_ok[group] = 1'b0;
     val_old[group] = val_new[group];
     t_open[group] = NEVER;
     t_close[group] = NEVER;
@@ -306,6 +316,7 @@
         record.allow_old = edge_no < t_close[g];
         record.allow_new = edge_no >= t_open[g];
         record.allow_err = err_ok[p][g];
+        record.allow_mix = mix_ok[g] && edge_no >= t_open[g] && edge_no < t_close[g];
         pending[p].push_back(record);
       end
     end
@@ -403,6 +414,24 @@
     return !err_now && links_now == (expected.links & link_state);
   endfunction
 
+  function automatic bit words_mixed(input lookup_t record, input logic [191:0] links_now, input logic err_now,
+                                     input logic [191:0] link_state);
+    logic [191:0] old_links;
+    logic [191:0] new_links;
+
+    if (!record.allow_mix || err_now || record.old_result.err || record.new_result.err) begin
+      return 1'b0;
+    end
+    old_links = record.old_result.links & link_state;
+    new_links = record.new_result.links & link_state;
+    for (int k = 0; k < 3; k++) begin
+      if (links_now[64 * k +: 64] != old_links[64 * k +: 64] && links_now[64 * k +: 64] != new_links[64 * k +: 64]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_pipe(input int p);
     lookup_t record;
     longint expected_s;
@@ -410,6 +439,7 @@
     bit new_ok;
     bit old_ok;
     bit err_seen_ok;
+    bit mixed_ok;
 
     expected_s = edge_no - 8;
     if ($isunknown({mask_valid[p], mask_tag[p], mask_links[p], mask_err[p]})) begin
@@ -464,7 +494,8 @@
     new_ok = record.allow_new && result_matches(record.new_result, mask_links[p], mask_err[p], link_state);
     old_ok = record.allow_old && result_matches(record.old_result, mask_links[p], mask_err[p], link_state);
     err_seen_ok = record.allow_err && mask_err[p] && mask_links[p] == '0;
-    if (mask_tag[p] != record.tag || !(new_ok || old_ok || err_seen_ok)) begin
+    mixed_ok = words_mixed(record, mask_links[p], mask_err[p], link_state);
+    if (mask_tag[p] != record.tag || !(new_ok || old_ok || err_seen_ok || mixed_ok || deferred[record.group])) begin
       fail($sformatf("pipe %0d group %0d sampled at edge %0d: got tag %h err %0d links %h, expected tag %h err %0d links %h%s",
                      p, record.group, record.s, mask_tag[p], mask_err[p], mask_links[p], record.tag,
                      record.new_result.err, record.new_result.links & link_state,
@@ -482,8 +513,8 @@
       seen_errors++;
     end
     captured[p * 65536 + mask_tag[p]] = {mask_err[p], mask_links[p]};
-    if (watch_on && record.group == watch_group) begin
-      watch_log.push_back('{p, record.s, {mask_err[p], mask_links[p]}});
+    if ((watch_on && record.group == watch_group) || deferred[record.group]) begin
+      watch_log.push_back('{p, record.s, {mask_err[p], mask_links[p]}, int'(record.group)});
     end
   endfunction
 

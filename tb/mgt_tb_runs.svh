@@ -62,6 +62,63 @@
     return {^row[191:128], ^row[127:64], ^row[63:0]};
   endfunction
 
+  // Random dense row whose three words have the given parity bits
+  function automatic logic [191:0] row_with_parity(input logic [2:0] parity);
+    logic [191:0] row;
+
+    for (int k = 0; k < 3; k++) begin
+      /*verilator unroll_disable*/
+      row[64 * k +: 64] = {$urandom, $urandom};
+      row[64 * k] = row[64 * k] ^ (^row[64 * k +: 64]) ^ parity[k];
+    end
+    return row;
+  endfunction
+
+  // Room in the bench's image that no pointer entry uses
+  function automatic int free_halves(input int length, input int from);
+    bit used;
+
+    for (int first = from; first + length <= 1024; first++) begin
+      /*verilator unroll_disable*/
+      used = 1'b0;
+      for (int g = 0; g < GROUPS && !used; g++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < length; j++) begin
+          /*verilator unroll_disable*/
+          used |= group_uses_half(g, first + j);
+        end
+      end
+      if (!used) begin
+        return first;
+      end
+    end
+    fail("no free record space");
+    return 0;
+  endfunction
+
+  function automatic int empty_group(input int from);
+    for (int g = from; g < GROUPS; g++) begin
+      /*verilator unroll_disable*/
+      if (entry_of(g) == 16'h0000) begin
+        return g;
+      end
+    end
+    fail("no empty group");
+    return 0;
+  endfunction
+
+  // Every lookup of a list of groups on every pipe
+  task automatic look_everywhere(input int groups [$]);
+    foreach (groups[i]) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        void'(send_lookup(p, groups[i]));
+      end
+    end
+    drain_requests();
+  endtask
+
   // Results of the watched group: old or new only, never new then old, and
   // equal in every pipe for one sample edge
   function automatic void check_watch(input string what, input result_t old_result, input result_t new_result);
@@ -124,6 +181,11 @@
   task automatic run_formats();
     result_t result;
     words_t data;
+    logic [216:0] payload;
+    int runs [$];
+    int groups [$];
+    int first;
+    int length;
 
     watchdog_edges = 60000;
     bring_up(2'b01);
@@ -188,6 +250,28 @@
         look(p, g, result);
       end
     end
+
+    // Twelve runs, of which only the last sets links 5 to 130, and twelve
+    // whose last run (130 to 140) starts above 127 and has no run above it
+    stage_from_image();
+    first = free_halves(14, 512);
+    for (int k = 0; k < 2; k++) begin
+      /*verilator unroll_disable*/
+      runs.delete();
+      for (int i = 0; i < N_RUN - 1; i++) begin
+        /*verilator unroll_disable*/
+        runs.push_back(k == 0 ? 150 + 4 * i : 2 * i);
+        runs.push_back(k == 0 ? 151 + 4 * i : 2 * i);
+      end
+      runs.push_back(k == 0 ? 5 : 130);
+      runs.push_back(k == 0 ? 130 : 140);
+      length = run_list_payload(runs, payload);
+      stage_record(first + 7 * k, payload, length);
+      groups.push_back(empty_group(k == 0 ? 512 : groups[0] + 1));
+      stage_entry(groups[k], make_entry(1, length, first + 7 * k));
+    end
+    commit_stage();
+    look_everywhere(groups);
   endtask
 
   // ------------------------------------------------------------------
@@ -255,6 +339,7 @@
     longint walk_start;
     longint walk_found;
     logic [3:0] lost_in_cycle;
+    words_t data_first;
 
     watchdog_edges = 120000;
     bring_up(2'b11);
@@ -475,6 +560,14 @@
       expect_lookup(p, 160, 1'b0, "command served under sustained reports");
     end
 
+    // Write commands waiting behind repairs keep their own data
+    data_first = '{default: '0};
+    data_first[0] = {make_entry(3, 1, 30), make_entry(1, length, 500)};
+    data_first[1] = {16'h0000, make_entry(2, 1, 0)};
+    repairs_then_command(OP_DENSE_WRITE, 30, dense_words(row_with_parity(3'b011)), 1'b1);
+    repairs_then_command(OP_PTR_WRITE, 60, data_first, 1'b0);
+    look_everywhere('{240, 241, 242, 243});
+
     // Sixteen bad copy words reported within four cycles: the queue takes
     // eight, the rest are lost and reported again later
     for (int p = 0; p < PIPES; p++) begin
@@ -615,6 +708,93 @@
     table_command(OP_PTR_WRITE, 2, ptr_words(2));
   endtask
 
+  // Eight copy words made bad and reported in two cycles fill the repair
+  // queue, and a write command is issued behind them. Right after its OKAY
+  // the driver rewrites WDATA with other data and arms INJECT for the
+  // master. The master and every copy must then hold the first data. A
+  // command waits for one repair at most, so only a dense row write is sure
+  // to be outstanding still when STATUS is read at the rewrite's edge.
+  task automatic repairs_then_command(input int opcode, input int address, input words_t data,
+                                      input bit still_busy);
+    logic [31:0] command;
+    logic [31:0] status;
+    logic [31:0] repairs_before;
+    logic [31:0] repairs;
+    words_t other;
+    int groups [$];
+
+    stage_from_image();
+    for (int w = 52; w < 60; w++) begin
+      /*verilator unroll_disable*/
+      stage_entry(4 * w + 1, make_entry(3, 1, w - 52));
+    end
+    commit_stage();
+    for (int w = 52; w < 60; w++) begin
+      /*verilator unroll_disable*/
+      arm_injection(w % 4, 4'b0010);
+      table_command(OP_PTR_WRITE, w, ptr_words(w));
+    end
+    write_data_words(opcode, data);
+    wait_idle();
+    read_value(REG_REPAIRS, repairs_before);
+    for (int w = 52; w < 60; w++) begin
+      /*verilator unroll_disable*/
+      void'(send_lookup(w % 4, 4 * w + 1));
+    end
+    wait_edges(12);
+
+    command = 32'(opcode) | (32'(address) << 16);
+    axi_write_request(exact_request(REG_CMD, command, OKAY, '0, 0, 1'b0));
+    last_command = command;
+    apply_command(opcode, address, data);
+    window_open(last_b_edge + 1);
+    for (int i = 0; i < 6; i++) begin
+      /*verilator unroll_disable*/
+      other[i] = ~data[i];
+    end
+    fork
+      axi_write_request(exact_request(REG_WDATA, other[0], OKAY, '0, 0, 1'b0));
+      axi_read_request(exact_request(REG_STATUS, 32'h0, OKAY, 32'h0, 0, 1'b0), status);
+    join
+    if (still_busy && !status[0]) begin
+      fail($sformatf("command %0d behind repairs: STATUS %h at its OKAY, not busy", opcode, status));
+    end
+    for (int i = 1; i < words_used(opcode); i++) begin
+      /*verilator unroll_disable*/
+      reg_write(REG_WDATA + 12'(4 * i), other[i]);
+    end
+    reg_write(REG_INJECT, 32'h0000_00F9);
+    for (int i = 0; i < words_used(opcode); i++) begin
+      /*verilator unroll_disable*/
+      wdata_cache[i] = other[i];
+    end
+    wait_idle();
+
+    wait_edges(60);
+    read_value(REG_REPAIRS, repairs);
+    if (repairs != repairs_before + 8) begin
+      fail($sformatf("command %0d behind repairs: %0d repairs, expected 8", opcode, repairs - repairs_before));
+    end
+    reg_expect(REG_INJECT, 32'h0000_00F9, 32'hFFFF_FFFF, " (armed after the held command)");
+    reg_write(REG_INJECT, 32'h0);
+    clear_err_ok();
+    table_read(opcode == OP_PTR_WRITE ? OP_READ_PTR : OP_READ_DENSE, address);
+    if (opcode == OP_PTR_WRITE && {rdata_words[1], rdata_words[0]} !== img_ptr[address]) begin
+      fail($sformatf("pointer word %0d written behind repairs: master %h%h, expected %h", address,
+                     rdata_words[1], rdata_words[0], img_ptr[address]));
+    end
+    if (opcode == OP_DENSE_WRITE &&
+        ({rdata_words[5], rdata_words[4], rdata_words[3], rdata_words[2], rdata_words[1], rdata_words[0]} !== img_dense[address] ||
+         rdata_words[6][2:0] !== dense_parity(img_dense[address]))) begin
+      fail($sformatf("dense row %0d written behind repairs: the master holds other data", address));
+    end
+    for (int w = 52; w < 60; w++) begin
+      /*verilator unroll_disable*/
+      groups.push_back(4 * w + 1);
+    end
+    look_everywhere(groups);
+  endtask
+
   // ------------------------------------------------------------------
   task automatic run_collisions();
     words_t data;
@@ -727,6 +907,12 @@
     if (!(value[0] && value[1])) begin
       fail($sformatf("STATUS %h: command during the pass not held (expected busy and syncing)", value));
     end
+
+    // The held command keeps its data when WDATA is rewritten meanwhile
+    reg_write(REG_WDATA, ~data[0]);
+    reg_write(REG_WDATA + 12'd4, ~data[1]);
+    wdata_cache[0] = ~data[0];
+    wdata_cache[1] = ~data[1];
     for (int p = 0; p < PIPES; p++) begin
       /*verilator unroll_disable*/
       look(p, 0, result);
@@ -744,6 +930,10 @@
     for (int p = 0; p < PIPES; p++) begin
       /*verilator unroll_disable*/
       expect_lookup(p, 0, 1'b0, "held command done");
+    end
+    table_read(OP_READ_PTR, 0);
+    if ({rdata_words[1], rdata_words[0]} !== img_ptr[0]) begin
+      fail($sformatf("held pointer write: master %h%h, expected %h", rdata_words[1], rdata_words[0], img_ptr[0]));
     end
 
     // Illegal commands and strobes
@@ -780,6 +970,38 @@
       expect_lookup(p, 0, p == 1, "injection after CLEAR_ALL");
       expect_lookup(p, 1, 1'b0, "neighbour entry");
     end
+    dense_row_sweep();
+  endtask
+
+  // Every dense row is loaded in ascending order with parity bits 010 or
+  // 101, then rewritten in descending order with the inverse while every
+  // pipe looks it up in every cycle. A parity bit written into the wrong row,
+  // or never written, is then wrong after one of the two passes, and one
+  // taken from the row's other words shows up while the row is written.
+  task automatic dense_row_sweep();
+    int groups [$];
+
+    stage_from_image();
+    for (int r = 0; r < 64; r++) begin
+      /*verilator unroll_disable*/
+      stage_entry(64 + r, make_entry(3, 1, r));
+      stage_dense[r] = row_with_parity(r % 2 == 0 ? 3'b010 : 3'b101);
+      groups.push_back(64 + r);
+    end
+    commit_stage();
+    look_everywhere(groups);
+
+    for (int r = 63; r >= 0; r--) begin
+      /*verilator unroll_disable*/
+      traffic_groups.delete();
+      traffic_groups.push_back(64 + r);
+      traffic_on = '1;
+      wait_edges(4);
+      table_command(OP_DENSE_WRITE, r, dense_words(row_with_parity(r % 2 == 0 ? 3'b101 : 3'b010)));
+      traffic_on = '0;
+    end
+    wait_edges(12);
+    look_everywhere(groups);
   endtask
 
   // ------------------------------------------------------------------
@@ -1007,29 +1229,237 @@
     traffic_on = '1;
     wait_edges(100);
     stop_traffic();
+
+    reset_edge_headers();
+    reset_during_dense_write();
+  endtask
+
+  // Headers sampled at exactly A-6, A-5, R+4 and R+5 of one core reset. The
+  // first and the last are answered and the other two never are.
+  task automatic reset_edge_headers();
+    logic [15:0] tags [4][PIPES];
+    longint a_edge;
+    longint r_edge;
+
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      tags[0][p] = send_lookup(p, p);
+    end
+    @(negedge core_clk);
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      tags[1][p] = send_lookup(p, p);
+    end
+    wait_edges(6);
+    core_rst_n = 1'b0;
+    a_edge = edge_no + 1;
+    wait_edges(5);
+    core_rst_n = 1'b1;
+    r_edge = edge_no + 1;
+    wait_edges(3);
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      tags[2][p] = send_lookup(p, p);
+    end
+    @(negedge core_clk);
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      tags[3][p] = send_lookup(p, p);
+    end
+    wait_edges(20);
+
+    if (core_a[core_a.size() - 1] != a_edge || core_r[core_r.size() - 1] != r_edge) begin
+      fail($sformatf("reset edges A %0d R %0d, meant %0d and %0d", core_a[core_a.size() - 1],
+                     core_r[core_r.size() - 1], a_edge, r_edge));
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        if (captured.exists(p * 65536 + tags[i][p]) != (i == 0 || i == 3)) begin
+          fail($sformatf("pipe %0d: header at %s %s", p, i == 0 ? "A-6" : i == 1 ? "A-5" : i == 2 ? "R+4" : "R+5",
+                         i == 0 || i == 3 ? "not answered" : "answered"));
+        end
+      end
+    end
+    wait_sync_done();
+  endtask
+
+  // A dense row write with core_rst_n falling at every quarter phase from
+  // four edges before the CMD handshake to eleven after it. Group 201
+  // points at the row throughout and group 200 at another row. Once the
+  // core side is out of reset, a pointer write moves group 200 onto the row
+  // while the synchronizing pass still runs. The row must end wholly old or
+  // wholly new in the master and every copy, and no lookup of group 200 may
+  // see any other row than its old one or the master's. At least one reset
+  // must have left the copies of a new row stale, or the held pointer
+  // write was not put to the test.
+  task automatic reset_during_dense_write();
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [191:0] old_row;
+    logic [191:0] new_row;
+    logic [191:0] master_row;
+    logic [191:0] other_row;
+    logic [191:0] links;
+    words_t pointers;
+    int row;
+    int other;
+    int stale_results;
+    longint released;
+    longint settled;
+    bit [PIPES-1:0] moved;
+
+    stage_from_image();
+    stage_dense[40] = row_with_parity(3'b001);
+    stage_dense[41] = row_with_parity(3'b110);
+    stage_entry(200, make_entry(3, 1, 40));
+    stage_entry(201, make_entry(3, 1, 41));
+    commit_stage();
+    other = 40;
+    row = 41;
+    stale_results = 0;
+
+    for (int j = 0; j < 30; j++) begin
+      /*verilator unroll_disable*/
+      pointers = ptr_words(50);
+      pointers[0][31:16] = make_entry(3, 1, row);
+      table_command(OP_PTR_WRITE, 50, pointers);
+      other_row = img_dense[other];
+      old_row = img_dense[row];
+      new_row = ~old_row;
+      write_data_words(OP_DENSE_WRITE, dense_words(new_row));
+      wait_idle();
+
+      deferred[200] = 1'b1;
+      deferred[201] = 1'b1;
+      watch_log.delete();
+      traffic_groups = '{200, 201};
+      traffic_on = '1;
+      wait_edges(8);
+      cfg_step();
+      fork
+        axi_write_request(exact_request(REG_CMD, 32'(OP_DENSE_WRITE) | (32'(row) << 16), ANY_RESPONSE, '0, 2, 1'b1));
+        begin
+          #(period_ns * (2 * j + 1) / 4.0);
+          core_rst_n = 1'b0;
+        end
+      join
+      response = write_response;
+      if (response == OKAY) begin
+        last_command = 32'(OP_DENSE_WRITE) | (32'(row) << 16);
+        apply_command(OP_DENSE_WRITE, row, dense_words(new_row));
+        window_open(last_b_edge + 1);
+      end
+      wait_edges(6);
+      core_rst_n = 1'b1;
+      released = edge_no + 1;
+
+      // Pointer write as soon as the core side is out of reset
+      do begin
+        read_status(value);
+      end while (value[2]);
+      if (value[0] || !value[1] || (response == OKAY && value[5:4] == 2'd0)) begin
+        fail($sformatf("phase %0d: STATUS %h after the core reset", j, value));
+      end
+      pointers = ptr_words(50);
+      pointers[0][15:0] = make_entry(3, 1, row);
+      table_command(OP_PTR_WRITE, 50, pointers, OKAY, 1'b0);
+      read_status(value);
+      if (!(value[0] && value[1])) begin
+        fail($sformatf("phase %0d: STATUS %h, the pointer write was not held by the pass", j, value));
+      end
+      wait_idle();
+      wait_sync_done();
+      settled = last_r_edge + 8;
+      wait_edges(40);
+      traffic_on = '0;
+      wait_edges(12);
+      deferred[200] = 1'b0;
+      deferred[201] = 1'b0;
+
+      // The master row, then every result against it
+      table_read(OP_READ_DENSE, row);
+      master_row = {rdata_words[5], rdata_words[4], rdata_words[3], rdata_words[2], rdata_words[1], rdata_words[0]};
+      if (master_row !== old_row && master_row !== new_row) begin
+        fail($sformatf("phase %0d: dense row %0d half-written in the master", j, row));
+      end
+      if (rdata_words[6][2:0] !== dense_parity(master_row)) begin
+        fail($sformatf("phase %0d: dense row %0d parity %b in the master", j, row, rdata_words[6][2:0]));
+      end
+      moved = '0;
+      foreach (watch_log[i]) begin
+        /*verilator unroll_disable*/
+        links = watch_log[i].result.links;
+        if (watch_log[i].result.err) begin
+          fail($sformatf("phase %0d: pipe %0d group %0d sampled at %0d got an error", j, watch_log[i].p,
+                         watch_log[i].group, watch_log[i].s));
+        end else if (watch_log[i].group == 200) begin
+          if (links == master_row) begin
+            moved[watch_log[i].p] = 1'b1;
+          end else if (links != other_row || moved[watch_log[i].p]) begin
+            fail($sformatf("phase %0d: pipe %0d group 200 sampled at %0d saw neither its old row nor the master's",
+                           j, watch_log[i].p, watch_log[i].s));
+          end
+        end else begin
+          for (int k = 0; k < 3; k++) begin
+            /*verilator unroll_disable*/
+            if (links[64 * k +: 64] != old_row[64 * k +: 64] && links[64 * k +: 64] != new_row[64 * k +: 64]) begin
+              fail($sformatf("phase %0d: pipe %0d group 201 sampled at %0d, word %0d neither old nor new", j,
+                             watch_log[i].p, watch_log[i].s, k));
+            end
+          end
+          if (watch_log[i].s >= settled && links != master_row) begin
+            fail($sformatf("phase %0d: pipe %0d group 201 sampled at %0d differs from the master after the pass",
+                           j, watch_log[i].p, watch_log[i].s));
+          end
+          if (master_row === new_row && watch_log[i].s >= released + 5 && links != new_row) begin
+            stale_results++;
+          end
+        end
+      end
+      if (moved != '1) begin
+        fail($sformatf("phase %0d: pipes %b never saw group 200 on the master's row", j, moved));
+      end
+      watch_log.delete();
+      img_dense[row] = master_row;
+      window_groups.delete();
+      recompute_all();
+      other = row;
+      row = 81 - row;
+    end
+    $display("dense write under core resets: %0d lookups saw stale copies of the new row", stale_results);
+    if (stale_results == 0) begin
+      fail("no core reset left stale copies of a new dense row");
+    end
   endtask
 
   // ------------------------------------------------------------------
-  // cfg_rst_n falls so that A is "offset" cfg edges after the edge H at
-  // which the chosen channel would hand over; only offsets of -2 or more
-  // let that handshake through.
-  task automatic cfg_reset_at(input int channel, input int offset);
+  // cfg_rst_n falls "offset" cfg steps after the step that presents the
+  // chosen channel, at one of four phases of the cfg period: before the cfg
+  // edge, after it, after the falling edge between and after the core edge
+  // between. The handshake at cfg edge H may complete only when H <= A+2.
+  task automatic cfg_reset_at(input int channel, input int offset, input int phase);
     int handshakes_before;
     int handshakes;
     logic [31:0] read_data;
     bit taken;
+    longint handshake_edge;
+    longint a_edge;
 
     handshakes_before = channel == 0 ? aw_handshakes : channel == 1 ? w_handshakes : ar_handshakes;
     taken = 1'b0;
+    handshake_edge = 0;
     for (int k = 0; k <= 4 + offset + 6; k++) begin
       /*verilator unroll_disable*/
       cfg_step();
-      if (k == 4 + offset) begin
+      if (k == 4 + offset && phase == 0) begin
         cfg_rst_n = 1'b0;
         axi_abort = 1'b1;
         inject_armed = 1'b0;
       end
       if (k == 4) begin
+        handshake_edge = cfg_edge_no + 1;
         case (channel)
           0: begin
             s_axi_awvalid = 1'b1;
@@ -1052,14 +1482,25 @@
       end
       taken = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) ||
               (s_axi_arvalid && s_axi_arready);
+      if (k == 4 + offset && phase != 0) begin
+        #(period_ns * (2 * phase + 1) / 4.0);
+        cfg_rst_n = 1'b0;
+        axi_abort = 1'b1;
+        inject_armed = 1'b0;
+      end
     end
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
     handshakes = (channel == 0 ? aw_handshakes : channel == 1 ? w_handshakes : ar_handshakes) - handshakes_before;
-    if (handshakes != (offset >= -2 ? 1 : 0)) begin
-      fail($sformatf("channel %0d, reset %0d cfg edges after the handshake edge: %0d handshakes", channel,
-                     offset, handshakes));
+    a_edge = cfg_a[cfg_a.size() - 1];
+    if (a_edge != handshake_edge + offset + (phase == 0 ? 0 : 1)) begin
+      fail($sformatf("channel %0d offset %0d phase %0d: reset taken at cfg edge %0d, meant %0d", channel, offset,
+                     phase, a_edge, handshake_edge + offset + (phase == 0 ? 0 : 1)));
+    end
+    if (handshakes != (handshake_edge <= a_edge + 2 ? 1 : 0)) begin
+      fail($sformatf("channel %0d, reset at cfg edge %0d, handshake edge %0d: %0d handshakes", channel,
+                     a_edge, handshake_edge, handshakes));
     end
 
     // First cycle after the reset ends: a write and a read are served
@@ -1073,6 +1514,39 @@
       axi_read_request(exact_request(REG_IRQ_ENABLE, 32'h0, OKAY, '1, 0, 1'b1), read_data);
     join
     reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, " (written right after the cfg reset)");
+  endtask
+
+  // A dense row write answered with OKAY, then cfg_rst_n falling at each
+  // quarter phase of the four core cycles that follow. The write goes on and
+  // the row is new in the master and in every copy.
+  task automatic cfg_reset_during_write();
+    logic [191:0] new_row;
+    int row;
+
+    row = dense_row_of(6);
+    for (int j = 0; j < 8; j++) begin
+      /*verilator unroll_disable*/
+      new_row = row_with_parity(3'(j));
+      table_command(OP_DENSE_WRITE, row, dense_words(new_row), OKAY, 1'b0);
+      #(period_ns * (2 * j + 1) / 4.0);
+      cfg_rst_n = 1'b0;
+      inject_armed = 1'b0;
+      repeat (5) cfg_step();
+      cfg_rst_n = 1'b1;
+      wdata_known = '0;
+      irq_enable_shadow = 2'b00;
+      wait_idle();
+      if (last_status[5:4] == 2'd2) begin
+        fail($sformatf("phase %0d: a cfg reset abandoned a dense row write", j));
+      end
+      table_read(OP_READ_DENSE, row);
+      if ({rdata_words[5], rdata_words[4], rdata_words[3], rdata_words[2], rdata_words[1], rdata_words[0]} !== new_row ||
+          rdata_words[6][2:0] !== dense_parity(new_row)) begin
+        fail($sformatf("phase %0d: dense row %0d not written whole across a cfg reset", j, row));
+      end
+      look_everywhere('{6});
+    end
+    reg_write(REG_CTRL, 32'h1);
   endtask
 
   task automatic run_cfg_reset();
@@ -1099,7 +1573,10 @@
       /*verilator unroll_disable*/
       for (int offset = -4; offset <= 2; offset++) begin
         /*verilator unroll_disable*/
-        cfg_reset_at(channel, offset);
+        for (int phase = 0; phase < 4; phase++) begin
+          /*verilator unroll_disable*/
+          cfg_reset_at(channel, offset, phase);
+        end
       end
     end
     reg_expect(REG_INJECT, 32'h0, 32'hFFFF_FFFF, " (reset value)");
@@ -1134,6 +1611,7 @@
       /*verilator unroll_disable*/
       expect_lookup(p, 0, 1'b0, "command across a cfg reset");
     end
+    cfg_reset_during_write();
 
     // CLEAR_ALL across a cfg reset; commands meanwhile get SLVERR
     stop_traffic();

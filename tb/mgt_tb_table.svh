@@ -74,6 +74,7 @@
         for (int g = 0; g < GROUPS; g++) begin
           if (group_uses(g, 2, word)) begin
             window_add(g);
+            mix_ok[g] = 1'b1;
           end
         end
         img_dense[word] = {data[5], data[4], data[3], data[2], data[1], data[0]};

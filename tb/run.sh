@@ -3,7 +3,7 @@
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-BUILD=$ROOT/build/bench/verilator
+BUILD=${BENCH_BUILD:-$ROOT/build/bench/verilator}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PERIOD_NS=${PERIOD_NS:-0.94118}
 RUNS=${*:-"formats full_table updates parity collisions links core_reset cfg_reset workload idle"}
