@@ -56,24 +56,24 @@ if {$mode eq "func"} {
 }
 
 # The layout leaves scan_en and test_mode free so that hold repair covers the
-# shift paths, but they, the scan inputs and the scan outputs only ever carry
-# data in shift, on its 10 ns clock. Their setup is given ten core cycles
-# there, and their hold stays at the launch edge.
+# shift paths, but they only ever switch in shift, on its 10 ns clock. Their
+# setup is given ten core cycles there, and their hold stays at the launch edge.
 if {$mode eq "flow"} {
-    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode scan_in*}]
-    set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode scan_in*}]
-    set_multicycle_path -setup 10 -to [get_ports scan_out*]
-    set_multicycle_path -hold -end 9 -to [get_ports scan_out*]
+    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
 }
 
-# In capture, scan_in reaches only the SI pins of the first flops of each
-# chain, which the scan multiplexer ignores, and scan_out is read by nobody.
-# The partitions' timing models were written with scan_en free and still carry
-# these arcs, about 240 um from the west pins for u_lookup3. Their setup is
-# not checked in func, and shift times them at 10 ns. Hold stays checked.
-if {$mode eq "func"} {
-    set_false_path -setup -from [get_ports scan_in*]
-    set_false_path -setup -to [get_ports scan_out*]
+# The scan inputs and outputs carry data only in shift as well. In capture,
+# scan_in reaches only SI pins, which the scan multiplexer ignores, and
+# scan_out is read by nobody, but the partitions' timing models were written
+# with scan_en free and still carry these arcs, about 240 um from the west
+# pins for u_lookup3. They get the same ten cycles outside shift, which times
+# them at 10 ns.
+if {$mode ne "shift"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_in*]
+    set_multicycle_path -hold -end 9 -from [get_ports scan_in*]
+    set_multicycle_path -setup 10 -to [get_ports scan_out*]
+    set_multicycle_path -hold -end 9 -to [get_ports scan_out*]
 }
 
 # Port budgets count from the mean clock arrival at the registers.

@@ -101,6 +101,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # Finishing
 # The partitions' GDS is merged in. The master SRAMs have no layout in the kit.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
 LOOKUP_GDS ?= $(MGT_ROOT)/build/mgt_lookup/results/asap7/mgt_lookup/base/6_final.gds
 export ADDITIONAL_GDS  = $(LOOKUP_GDS)
 export GDS_ALLOW_EMPTY = fake.*
