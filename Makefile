@@ -88,3 +88,73 @@ slvt-check-test:
 
 reset-sim:
 	bash tools/reset_sim.sh
+
+# Flat timing across the hierarchy
+# Both levels' netlists and parasitics from their full sign-off runs, the
+# partition's read four times, in one session for each mode and corner.
+FLAT_DIR = $(BUILD)/flat_timing
+FLAT_TOP = $(BUILD)/signoff/mgt_top_full
+FLAT_LOOKUP = $(BUILD)/signoff/mgt_lookup_full
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/mgt_top.sdc \
+	        FLAT_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	        FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef.spef \
+	        FLAT_LOOKUP_NETLIST=$(FLAT_LOOKUP)/layout/final.v FLAT_LOOKUP_SPEF=$(FLAT_LOOKUP)/parasitics/$$spef.spef \
+	            sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
+	        grep -h "^Flat timing .*ps" $(FLAT_DIR)/$${mode}_$$corner.log || tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; \
+	    done; \
+	done
+	! grep -L "^Flat timing .*: PASS" $(FLAT_DIR)/func_slow.log $(FLAT_DIR)/func_fast.log \
+	    $(FLAT_DIR)/shift_slow.log $(FLAT_DIR)/shift_fast.log | grep .
+
+# Scan shift through every chain of the routed levels
+.PHONY: scan-sim
+scan-sim:
+	bash tools/scan_sim.sh mgt_lookup
+	bash tools/scan_sim.sh mgt_lookup --bad
+	bash tools/scan_sim.sh mgt_top
+	bash tools/scan_sim.sh mgt_top --bad
+
+# Targets that sign-off does not measure, on the routed levels
+.PHONY: targets-check
+targets-check:
+	$(PYTHON) scripts/check_floorplan.py mgt_lookup $(mgt_lookup_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py mgt_top $(TOP_RESULTS)/6_final.def \
+	    LOOKUP_VIEWS=$(BUILD)/mgt_lookup/views
+	$(PYTHON) scripts/slvt_share.py $(mgt_lookup_RESULTS)/6_final.def
+	$(PYTHON) scripts/slvt_share.py $(TOP_RESULTS)/6_final.def
+
+# Whole sign-off: every level from a clean checkout to GDS, the partition
+# first, since the top's levels check reads the partition's own run
+.PHONY: signoff signoff-lookup signoff-top
+signoff-lookup: mgt_lookup-final mgt_lookup-routed-views
+	signoff run signoff/mgt_lookup.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_lookup_full
+
+signoff-top: signoff-lookup mgt_top-final
+	signoff run signoff/mgt_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_top_full
+
+signoff:
+	$(MAKE) -k signoff-top reset-sim scan-sim flat-timing targets-check handoff
+
+# Hand-off views of the routed levels
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final
+	mkdir -p $(HANDOFF)/mgt_lookup $(HANDOFF)/mgt_top
+	cp $(mgt_lookup_RESULTS)/6_final.gds $(HANDOFF)/mgt_lookup/mgt_lookup.gds
+	cp $(mgt_lookup_RESULTS)/6_final.v $(HANDOFF)/mgt_lookup/mgt_lookup.v
+	cp $(mgt_lookup_RESULTS)/6_final.spef $(HANDOFF)/mgt_lookup/mgt_lookup.spef
+	cp $(BUILD)/mgt_lookup/views/mgt_lookup.lef $(BUILD)/mgt_lookup/views/mgt_lookup_*.lib \
+	    $(HANDOFF)/mgt_lookup/
+	cp constraints/mgt_lookup.sdc $(HANDOFF)/mgt_lookup/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mgt_top/mgt_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mgt_top/mgt_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mgt_top/mgt_top.spef
+	cp constraints/mgt_top.sdc $(HANDOFF)/mgt_top/
+	cp flow/mgt_lookup/pins.tcl flow/mgt_top/pins.tcl $(HANDOFF)/
