@@ -187,7 +187,7 @@
     int first;
     int length;
 
-    watchdog_edges = 60000;
+    watchdog_edges = 200000;
     bring_up(2'b01);
     run_case_commands("tests/cases/formats_cmd.hex");
     read_case_lookups("tests/cases/formats_look.hex", 1'b0);
@@ -272,6 +272,72 @@
     end
     commit_stage();
     look_everywhere(groups);
+    decoder_sweep();
+  endtask
+
+  // Each run decoder alone, behind empty runs, with a run 65 links wide slid
+  // from (0, 0) to (191, 191) while the group is looked up in every cycle. Every first and every last link number then occurs, each with the
+  // other end at least 64 links away where the table allows it, so a stuck
+  // bit of either number at any link's compare changes some mask. Only the
+  // record word that holds the run is rewritten, and the record is placed
+  // so that a run split over two half-words stays in one word.
+  task automatic decoder_sweep();
+    logic [216:0] payload;
+    logic [63:0] record;
+    logic [31:0] half;
+    words_t data;
+    int runs [$];
+    int length;
+    int first;
+    int group;
+    int offset;
+    int word;
+
+    for (int run = 0; run < N_RUN; run++) begin
+      /*verilator unroll_disable*/
+      runs.delete();
+      for (int i = 0; i < run; i++) begin
+        /*verilator unroll_disable*/
+        runs.push_back(191);
+        runs.push_back(0);
+      end
+      runs.push_back(0);
+      runs.push_back(191);
+      length = run_list_payload(runs, payload);
+      offset = (16 * run + 4) / 31;
+      first = free_halves(length + 1, 512);
+      first += (first + offset) % 2;
+      group = empty_group(512);
+      stage_from_image();
+      stage_record(first, payload, length);
+      stage_entry(group, make_entry(1, length, first));
+      commit_stage();
+
+      // The pipes hold the same decoders, so pipe 0 alone carries the sweep
+      // to keep the run short.
+      traffic_groups.delete();
+      traffic_groups.push_back(group);
+      traffic_on = 4'b0001;
+      word = (first + offset) >> 1;
+      for (int start = -64; start < LINKS; start++) begin
+        /*verilator unroll_disable*/
+        payload[16 * run + 4 +: 8] = 8'(start < 0 ? 0 : start);
+        payload[16 * run + 12 +: 8] = 8'(start + 64 > 191 ? 191 : start + 64);
+        record = img_rec[word];
+        for (int j = offset; j <= offset + 1 && j < length; j++) begin
+          /*verilator unroll_disable*/
+          half = with_half_parity(payload[31 * j +: 31]);
+          if (((first + j) >> 1) == word) begin
+            record[32 * ((first + j) & 1) +: 32] = half;
+          end
+        end
+        data = '{default: '0};
+        data[0] = record[31:0];
+        data[1] = record[63:32];
+        table_command(OP_REC_WRITE, word, data);
+      end
+      stop_traffic();
+    end
   endtask
 
   // ------------------------------------------------------------------
