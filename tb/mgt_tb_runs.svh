@@ -276,11 +276,12 @@
   endtask
 
   // Each run decoder alone, behind empty runs, with a run 65 links wide slid
-  // from (0, 0) to (191, 191) while the group is looked up in every cycle. Every first and every last link number then occurs, each with the
-  // other end at least 64 links away where the table allows it, so a stuck
-  // bit of either number at any link's compare changes some mask. Only the
-  // record word that holds the run is rewritten, and the record is placed
-  // so that a run split over two half-words stays in one word.
+  // from (0, 0) to (191, 191) while the group is looked up in every cycle.
+  // Every first and every last link number then occurs, each with the other
+  // end 64 links away where the links allow it, so a stuck bit of either
+  // number at any link's compare changes some mask. Only the record word
+  // that holds the run is rewritten, and the record is placed so that a run
+  // split over two half-words stays in one word.
   task automatic decoder_sweep();
     logic [216:0] payload;
     logic [63:0] record;
