@@ -276,12 +276,14 @@
   endtask
 
   // Each run decoder alone, behind empty runs, with a run 65 links wide slid
-  // from (0, 0) to (191, 191) while the group is looked up in every cycle.
+  // from (0, 0) to (191, 191), and the group looked up after every step.
   // Every first and every last link number then occurs, each with the other
   // end 64 links away where the links allow it, so a stuck bit of either
   // number at any link's compare changes some mask. Only the record word
   // that holds the run is rewritten, and the record is placed so that a run
   // split over two half-words stays in one word.
+  int sweep_group = 0;
+
   task automatic decoder_sweep();
     logic [216:0] payload;
     logic [63:0] record;
@@ -314,11 +316,7 @@
       stage_entry(group, make_entry(1, length, first));
       commit_stage();
 
-      // The pipes hold the same decoders, so pipe 0 alone carries the sweep
-      // to keep the run short.
-      traffic_groups.delete();
-      traffic_groups.push_back(group);
-      traffic_on = 4'b0001;
+      sweep_group = group;
       word = (first + offset) >> 1;
       for (int start = -64; start < LINKS; start++) begin
         /*verilator unroll_disable*/
@@ -336,8 +334,20 @@
         data[0] = record[31:0];
         data[1] = record[63:32];
         table_command(OP_REC_WRITE, word, data);
+
+        // One lookup a pipe, sampled just after the edge from which only the
+        // new run may be seen, while the next step's data words are written
+        fork
+          begin
+            wait (edge_no >= change_settled);
+            for (int p = 0; p < PIPES; p++) begin
+              /*verilator unroll_disable*/
+              void'(send_lookup(p, sweep_group));
+            end
+          end
+        join_none
       end
-      stop_traffic();
+      wait_edges(20);
     end
   endtask
 
