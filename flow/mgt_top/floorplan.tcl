@@ -49,6 +49,10 @@ if {[llength $ordered] != 4} {
     error "floorplan.tcl: expected the four master SRAMs, found [llength $ordered]"
 }
 
+# place_macro moves each macro to the nearest M4 track for its pins, which
+# can put its top edge outside the core. The bottom edge is therefore taken
+# down to a track first.
+set m4_pitch 0.048
 set x $core_x1
 set sram_bottom $core_y1
 foreach name [lreverse $ordered] {
@@ -56,8 +60,9 @@ foreach name [lreverse $ordered] {
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     set x [expr {floor(($x - $width) / $site_width + 1e-6) * $site_width}]
-    place_macro -macro_name $name -location [list $x [expr {$core_y1 - $height}]] -orientation R0
-    set sram_bottom [expr {min($sram_bottom, $core_y1 - $height)}]
+    set y [expr {floor(($core_y1 - $height) / $m4_pitch + 1e-6) * $m4_pitch}]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
+    set sram_bottom [expr {min($sram_bottom, $y)}]
     set x [expr {$x - $sram_gap}]
 }
 
