@@ -63,19 +63,6 @@ if {$mode eq "flow"} {
     set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
 }
 
-# The scan inputs and outputs carry data only in shift as well. In capture,
-# scan_in reaches only SI pins, which the scan multiplexer ignores, and
-# scan_out is read by nobody, but the partitions' timing models were written
-# with scan_en free and still carry these arcs, about 240 um from the west
-# pins for u_lookup3. They get the same ten cycles outside shift, which times
-# them at 10 ns.
-if {$mode ne "shift"} {
-    set_multicycle_path -setup 10 -from [get_ports scan_in*]
-    set_multicycle_path -hold -end 9 -from [get_ports scan_in*]
-    set_multicycle_path -setup 10 -to [get_ports scan_out*]
-    set_multicycle_path -hold -end 9 -to [get_ports scan_out*]
-}
-
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 
@@ -104,6 +91,13 @@ if {$mode ne "shift"} {
     set_input_delay {*}$cfg_at -min 0 $axi_in
     set_output_delay {*}$cfg_at -max 940 $axi_out
     set_output_delay {*}$cfg_at -min 0 $axi_out
+
+    # Shift counts these inputs from the core tree's mean arrival, which is
+    # ahead of the registers behind the cfg_clk gate, so their hold is worse
+    # there. The layout also gets that launch, for hold alone.
+    if {$mode eq "flow"} {
+        set_input_delay {*}$core_at -min 0 -add_delay $axi_in
+    }
 
     # Masks
     set mask_out [get_ports {mask*}]
