@@ -19,48 +19,52 @@ gds = "build/mgt_top/results/asap7/mgt_top/base/6_final.gds"
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 56.160, 6.000], ["M9", 48.160, 6.000],  # bump at (50, 0)
-    ["M9", 104.160, 6.000], ["M9", 96.160, 6.000],  # bump at (100, 0)
-    ["M9", 152.160, 6.000], ["M9", 144.160, 6.000],  # bump at (150, 0)
-    ["M9", 200.160, 6.000], ["M9", 192.160, 6.000],  # bump at (200, 0)
-    ["M9", 256.160, 6.000], ["M9", 248.160, 6.000],  # bump at (250, 0)
-    ["M9", 56.160, 44.000], ["M9", 56.160, 48.000], ["M9", 56.160, 52.000], ["M9", 56.160, 56.000], ["M9", 48.160, 44.000], ["M9", 48.160, 48.000], ["M9", 48.160, 52.000], ["M9", 48.160, 56.000],  # bump at (50, 50)
-    ["M9", 104.160, 44.000], ["M9", 104.160, 48.000], ["M9", 104.160, 52.000], ["M9", 104.160, 56.000], ["M9", 96.160, 44.000], ["M9", 96.160, 48.000], ["M9", 96.160, 52.000], ["M9", 96.160, 56.000],  # bump at (100, 50)
-    ["M9", 152.160, 44.000], ["M9", 152.160, 48.000], ["M9", 152.160, 52.000], ["M9", 152.160, 56.000], ["M9", 144.160, 44.000], ["M9", 144.160, 48.000], ["M9", 144.160, 52.000], ["M9", 144.160, 56.000],  # bump at (150, 50)
-    ["M9", 200.160, 44.000], ["M9", 200.160, 48.000], ["M9", 200.160, 52.000], ["M9", 200.160, 56.000], ["M9", 192.160, 44.000], ["M9", 192.160, 48.000], ["M9", 192.160, 52.000], ["M9", 192.160, 56.000],  # bump at (200, 50)
-    ["M9", 256.160, 44.000], ["M9", 256.160, 48.000], ["M9", 256.160, 52.000], ["M9", 256.160, 56.000], ["M9", 248.160, 44.000], ["M9", 248.160, 48.000], ["M9", 248.160, 52.000], ["M9", 248.160, 56.000],  # bump at (250, 50)
-    ["M9", 56.160, 94.000], ["M9", 56.160, 98.000], ["M9", 56.160, 102.000], ["M9", 56.160, 106.000], ["M9", 48.160, 94.000], ["M9", 48.160, 98.000], ["M9", 48.160, 102.000], ["M9", 48.160, 106.000],  # bump at (50, 100)
-    ["M9", 104.160, 94.000], ["M9", 104.160, 98.000], ["M9", 104.160, 102.000], ["M9", 104.160, 106.000], ["M9", 96.160, 94.000], ["M9", 96.160, 98.000], ["M9", 96.160, 102.000], ["M9", 96.160, 106.000],  # bump at (100, 100)
-    ["M9", 152.160, 94.000], ["M9", 152.160, 98.000], ["M9", 152.160, 102.000], ["M9", 152.160, 106.000], ["M9", 144.160, 94.000], ["M9", 144.160, 98.000], ["M9", 144.160, 102.000], ["M9", 144.160, 106.000],  # bump at (150, 100)
-    ["M9", 200.160, 94.000], ["M9", 200.160, 98.000], ["M9", 200.160, 102.000], ["M9", 200.160, 106.000], ["M9", 192.160, 94.000], ["M9", 192.160, 98.000], ["M9", 192.160, 102.000], ["M9", 192.160, 106.000],  # bump at (200, 100)
-    ["M9", 256.160, 94.000], ["M9", 256.160, 98.000], ["M9", 256.160, 102.000], ["M9", 256.160, 106.000], ["M9", 248.160, 94.000], ["M9", 248.160, 98.000], ["M9", 248.160, 102.000], ["M9", 248.160, 106.000],  # bump at (250, 100)
-    ["M9", 56.160, 144.000], ["M9", 56.160, 148.000], ["M9", 56.160, 152.000], ["M9", 56.160, 156.000], ["M9", 48.160, 144.000], ["M9", 48.160, 148.000], ["M9", 48.160, 152.000], ["M9", 48.160, 156.000],  # bump at (50, 150)
-    ["M9", 104.160, 144.000], ["M9", 104.160, 148.000], ["M9", 104.160, 152.000], ["M9", 104.160, 156.000], ["M9", 96.160, 144.000], ["M9", 96.160, 148.000], ["M9", 96.160, 152.000], ["M9", 96.160, 156.000],  # bump at (100, 150)
-    ["M9", 152.160, 144.000], ["M9", 152.160, 148.000], ["M9", 152.160, 152.000], ["M9", 152.160, 156.000], ["M9", 144.160, 144.000], ["M9", 144.160, 148.000], ["M9", 144.160, 152.000], ["M9", 144.160, 156.000],  # bump at (150, 150)
-    ["M9", 200.160, 144.000], ["M9", 200.160, 148.000], ["M9", 200.160, 152.000], ["M9", 200.160, 156.000], ["M9", 192.160, 144.000], ["M9", 192.160, 148.000], ["M9", 192.160, 152.000], ["M9", 192.160, 156.000],  # bump at (200, 150)
-    ["M9", 256.160, 144.000], ["M9", 256.160, 148.000], ["M9", 256.160, 152.000], ["M9", 256.160, 156.000], ["M9", 248.160, 144.000], ["M9", 248.160, 148.000], ["M9", 248.160, 152.000], ["M9", 248.160, 156.000],  # bump at (250, 150)
+    ["M9", 6.160, 6.000],  # bump at (0, 0)
+    ["M9", 54.160, 6.000], ["M9", 46.160, 6.000],  # bump at (50, 0)
+    ["M9", 102.160, 6.000], ["M9", 94.160, 6.000],  # bump at (100, 0)
+    ["M9", 150.160, 6.000], ["M9", 142.160, 6.000],  # bump at (150, 0)
+    ["M9", 206.160, 6.000], ["M9", 198.160, 6.000],  # bump at (200, 0)
+    ["M9", 254.160, 6.000], ["M9", 246.160, 6.000],  # bump at (250, 0)
+    ["M9", 6.160, 44.000], ["M9", 6.160, 48.000], ["M9", 6.160, 52.000], ["M9", 6.160, 56.000],  # bump at (0, 50)
+    ["M9", 54.160, 44.000], ["M9", 54.160, 48.000], ["M9", 54.160, 52.000], ["M9", 54.160, 56.000], ["M9", 46.160, 44.000], ["M9", 46.160, 48.000], ["M9", 46.160, 52.000], ["M9", 46.160, 56.000],  # bump at (50, 50)
+    ["M9", 102.160, 44.000], ["M9", 102.160, 48.000], ["M9", 102.160, 52.000], ["M9", 102.160, 56.000], ["M9", 94.160, 44.000], ["M9", 94.160, 48.000], ["M9", 94.160, 52.000], ["M9", 94.160, 56.000],  # bump at (100, 50)
+    ["M9", 150.160, 44.000], ["M9", 150.160, 48.000], ["M9", 150.160, 52.000], ["M9", 150.160, 56.000], ["M9", 142.160, 44.000], ["M9", 142.160, 48.000], ["M9", 142.160, 52.000], ["M9", 142.160, 56.000],  # bump at (150, 50)
+    ["M9", 206.160, 44.000], ["M9", 206.160, 48.000], ["M9", 206.160, 52.000], ["M9", 206.160, 56.000], ["M9", 198.160, 44.000], ["M9", 198.160, 48.000], ["M9", 198.160, 52.000], ["M9", 198.160, 56.000],  # bump at (200, 50)
+    ["M9", 254.160, 44.000], ["M9", 254.160, 48.000], ["M9", 254.160, 52.000], ["M9", 254.160, 56.000], ["M9", 246.160, 44.000], ["M9", 246.160, 48.000], ["M9", 246.160, 52.000], ["M9", 246.160, 56.000],  # bump at (250, 50)
+    ["M9", 6.160, 94.000], ["M9", 6.160, 98.000], ["M9", 6.160, 102.000], ["M9", 6.160, 106.000],  # bump at (0, 100)
+    ["M9", 54.160, 94.000], ["M9", 54.160, 98.000], ["M9", 54.160, 102.000], ["M9", 54.160, 106.000], ["M9", 46.160, 94.000], ["M9", 46.160, 98.000], ["M9", 46.160, 102.000], ["M9", 46.160, 106.000],  # bump at (50, 100)
+    ["M9", 102.160, 94.000], ["M9", 102.160, 98.000], ["M9", 102.160, 102.000], ["M9", 102.160, 106.000], ["M9", 94.160, 94.000], ["M9", 94.160, 98.000], ["M9", 94.160, 102.000], ["M9", 94.160, 106.000],  # bump at (100, 100)
+    ["M9", 150.160, 94.000], ["M9", 150.160, 98.000], ["M9", 150.160, 102.000], ["M9", 150.160, 106.000], ["M9", 142.160, 94.000], ["M9", 142.160, 98.000], ["M9", 142.160, 102.000], ["M9", 142.160, 106.000],  # bump at (150, 100)
+    ["M9", 206.160, 94.000], ["M9", 206.160, 98.000], ["M9", 206.160, 102.000], ["M9", 206.160, 106.000], ["M9", 198.160, 94.000], ["M9", 198.160, 98.000], ["M9", 198.160, 102.000], ["M9", 198.160, 106.000],  # bump at (200, 100)
+    ["M9", 254.160, 94.000], ["M9", 254.160, 98.000], ["M9", 254.160, 102.000], ["M9", 254.160, 106.000], ["M9", 246.160, 94.000], ["M9", 246.160, 98.000], ["M9", 246.160, 102.000], ["M9", 246.160, 106.000],  # bump at (250, 100)
+    ["M9", 6.160, 144.000], ["M9", 6.160, 148.000], ["M9", 6.160, 152.000], ["M9", 6.160, 156.000],  # bump at (0, 150)
+    ["M9", 54.160, 144.000], ["M9", 54.160, 148.000], ["M9", 54.160, 152.000], ["M9", 54.160, 156.000], ["M9", 46.160, 144.000], ["M9", 46.160, 148.000], ["M9", 46.160, 152.000], ["M9", 46.160, 156.000],  # bump at (50, 150)
+    ["M9", 102.160, 144.000], ["M9", 102.160, 148.000], ["M9", 102.160, 152.000], ["M9", 102.160, 156.000], ["M9", 94.160, 144.000], ["M9", 94.160, 148.000], ["M9", 94.160, 152.000], ["M9", 94.160, 156.000],  # bump at (100, 150)
+    ["M9", 150.160, 144.000], ["M9", 150.160, 148.000], ["M9", 150.160, 152.000], ["M9", 150.160, 156.000], ["M9", 142.160, 144.000], ["M9", 142.160, 148.000], ["M9", 142.160, 152.000], ["M9", 142.160, 156.000],  # bump at (150, 150)
+    ["M9", 206.160, 144.000], ["M9", 206.160, 148.000], ["M9", 206.160, 152.000], ["M9", 206.160, 156.000], ["M9", 198.160, 144.000], ["M9", 198.160, 148.000], ["M9", 198.160, 152.000], ["M9", 198.160, 156.000],  # bump at (200, 150)
+    ["M9", 254.160, 144.000], ["M9", 254.160, 148.000], ["M9", 254.160, 152.000], ["M9", 254.160, 156.000], ["M9", 246.160, 144.000], ["M9", 246.160, 148.000], ["M9", 246.160, 152.000], ["M9", 246.160, 156.000],  # bump at (250, 150)
 ]
 sources.VSS = [
-    ["M9", 28.160, 19.000], ["M9", 28.160, 23.000], ["M9", 28.160, 27.000], ["M9", 28.160, 31.000], ["M9", 20.160, 19.000], ["M9", 20.160, 23.000], ["M9", 20.160, 27.000], ["M9", 20.160, 31.000],  # bump at (25, 25)
-    ["M9", 76.160, 19.000], ["M9", 76.160, 23.000], ["M9", 76.160, 27.000], ["M9", 76.160, 31.000], ["M9", 68.160, 19.000], ["M9", 68.160, 23.000], ["M9", 68.160, 27.000], ["M9", 68.160, 31.000],  # bump at (75, 25)
-    ["M9", 132.160, 19.000], ["M9", 132.160, 23.000], ["M9", 132.160, 27.000], ["M9", 132.160, 31.000], ["M9", 124.160, 19.000], ["M9", 124.160, 23.000], ["M9", 124.160, 27.000], ["M9", 124.160, 31.000],  # bump at (125, 25)
-    ["M9", 180.160, 19.000], ["M9", 180.160, 23.000], ["M9", 180.160, 27.000], ["M9", 180.160, 31.000], ["M9", 172.160, 19.000], ["M9", 172.160, 23.000], ["M9", 172.160, 27.000], ["M9", 172.160, 31.000],  # bump at (175, 25)
-    ["M9", 228.160, 19.000], ["M9", 228.160, 23.000], ["M9", 228.160, 27.000], ["M9", 228.160, 31.000], ["M9", 220.160, 19.000], ["M9", 220.160, 23.000], ["M9", 220.160, 27.000], ["M9", 220.160, 31.000],  # bump at (225, 25)
-    ["M9", 28.160, 69.000], ["M9", 28.160, 73.000], ["M9", 28.160, 77.000], ["M9", 28.160, 81.000], ["M9", 20.160, 69.000], ["M9", 20.160, 73.000], ["M9", 20.160, 77.000], ["M9", 20.160, 81.000],  # bump at (25, 75)
-    ["M9", 76.160, 69.000], ["M9", 76.160, 73.000], ["M9", 76.160, 77.000], ["M9", 76.160, 81.000], ["M9", 68.160, 69.000], ["M9", 68.160, 73.000], ["M9", 68.160, 77.000], ["M9", 68.160, 81.000],  # bump at (75, 75)
-    ["M9", 132.160, 69.000], ["M9", 132.160, 73.000], ["M9", 132.160, 77.000], ["M9", 132.160, 81.000], ["M9", 124.160, 69.000], ["M9", 124.160, 73.000], ["M9", 124.160, 77.000], ["M9", 124.160, 81.000],  # bump at (125, 75)
-    ["M9", 180.160, 69.000], ["M9", 180.160, 73.000], ["M9", 180.160, 77.000], ["M9", 180.160, 81.000], ["M9", 172.160, 69.000], ["M9", 172.160, 73.000], ["M9", 172.160, 77.000], ["M9", 172.160, 81.000],  # bump at (175, 75)
-    ["M9", 228.160, 69.000], ["M9", 228.160, 73.000], ["M9", 228.160, 77.000], ["M9", 228.160, 81.000], ["M9", 220.160, 69.000], ["M9", 220.160, 73.000], ["M9", 220.160, 77.000], ["M9", 220.160, 81.000],  # bump at (225, 75)
-    ["M9", 28.160, 119.000], ["M9", 28.160, 123.000], ["M9", 28.160, 127.000], ["M9", 28.160, 131.000], ["M9", 20.160, 119.000], ["M9", 20.160, 123.000], ["M9", 20.160, 127.000], ["M9", 20.160, 131.000],  # bump at (25, 125)
-    ["M9", 76.160, 119.000], ["M9", 76.160, 123.000], ["M9", 76.160, 127.000], ["M9", 76.160, 131.000], ["M9", 68.160, 119.000], ["M9", 68.160, 123.000], ["M9", 68.160, 127.000], ["M9", 68.160, 131.000],  # bump at (75, 125)
-    ["M9", 132.160, 119.000], ["M9", 132.160, 123.000], ["M9", 132.160, 127.000], ["M9", 132.160, 131.000], ["M9", 124.160, 119.000], ["M9", 124.160, 123.000], ["M9", 124.160, 127.000], ["M9", 124.160, 131.000],  # bump at (125, 125)
-    ["M9", 180.160, 119.000], ["M9", 180.160, 123.000], ["M9", 180.160, 127.000], ["M9", 180.160, 131.000], ["M9", 172.160, 119.000], ["M9", 172.160, 123.000], ["M9", 172.160, 127.000], ["M9", 172.160, 131.000],  # bump at (175, 125)
-    ["M9", 228.160, 119.000], ["M9", 228.160, 123.000], ["M9", 228.160, 127.000], ["M9", 228.160, 131.000], ["M9", 220.160, 119.000], ["M9", 220.160, 123.000], ["M9", 220.160, 127.000], ["M9", 220.160, 131.000],  # bump at (225, 125)
-    ["M9", 28.160, 169.000], ["M9", 28.160, 173.000], ["M9", 28.160, 177.000], ["M9", 28.160, 181.000], ["M9", 20.160, 169.000], ["M9", 20.160, 173.000], ["M9", 20.160, 177.000], ["M9", 20.160, 181.000],  # bump at (25, 175)
-    ["M9", 76.160, 169.000], ["M9", 76.160, 173.000], ["M9", 76.160, 177.000], ["M9", 76.160, 181.000], ["M9", 68.160, 169.000], ["M9", 68.160, 173.000], ["M9", 68.160, 177.000], ["M9", 68.160, 181.000],  # bump at (75, 175)
-    ["M9", 132.160, 169.000], ["M9", 132.160, 173.000], ["M9", 132.160, 177.000], ["M9", 132.160, 181.000], ["M9", 124.160, 169.000], ["M9", 124.160, 173.000], ["M9", 124.160, 177.000], ["M9", 124.160, 181.000],  # bump at (125, 175)
-    ["M9", 180.160, 169.000], ["M9", 180.160, 173.000], ["M9", 180.160, 177.000], ["M9", 180.160, 181.000], ["M9", 172.160, 169.000], ["M9", 172.160, 173.000], ["M9", 172.160, 177.000], ["M9", 172.160, 181.000],  # bump at (175, 175)
-    ["M9", 228.160, 169.000], ["M9", 228.160, 173.000], ["M9", 228.160, 177.000], ["M9", 228.160, 181.000], ["M9", 220.160, 169.000], ["M9", 220.160, 173.000], ["M9", 220.160, 177.000], ["M9", 220.160, 181.000],  # bump at (225, 175)
+    ["M9", 26.160, 19.000], ["M9", 26.160, 23.000], ["M9", 26.160, 27.000], ["M9", 26.160, 31.000], ["M9", 18.160, 19.000], ["M9", 18.160, 23.000], ["M9", 18.160, 27.000], ["M9", 18.160, 31.000],  # bump at (25, 25)
+    ["M9", 82.160, 19.000], ["M9", 82.160, 23.000], ["M9", 82.160, 27.000], ["M9", 82.160, 31.000], ["M9", 74.160, 19.000], ["M9", 74.160, 23.000], ["M9", 74.160, 27.000], ["M9", 74.160, 31.000],  # bump at (75, 25)
+    ["M9", 130.160, 19.000], ["M9", 130.160, 23.000], ["M9", 130.160, 27.000], ["M9", 130.160, 31.000], ["M9", 122.160, 19.000], ["M9", 122.160, 23.000], ["M9", 122.160, 27.000], ["M9", 122.160, 31.000],  # bump at (125, 25)
+    ["M9", 178.160, 19.000], ["M9", 178.160, 23.000], ["M9", 178.160, 27.000], ["M9", 178.160, 31.000], ["M9", 170.160, 19.000], ["M9", 170.160, 23.000], ["M9", 170.160, 27.000], ["M9", 170.160, 31.000],  # bump at (175, 25)
+    ["M9", 226.160, 19.000], ["M9", 226.160, 23.000], ["M9", 226.160, 27.000], ["M9", 226.160, 31.000], ["M9", 218.160, 19.000], ["M9", 218.160, 23.000], ["M9", 218.160, 27.000], ["M9", 218.160, 31.000],  # bump at (225, 25)
+    ["M9", 26.160, 69.000], ["M9", 26.160, 73.000], ["M9", 26.160, 77.000], ["M9", 26.160, 81.000], ["M9", 18.160, 69.000], ["M9", 18.160, 73.000], ["M9", 18.160, 77.000], ["M9", 18.160, 81.000],  # bump at (25, 75)
+    ["M9", 82.160, 69.000], ["M9", 82.160, 73.000], ["M9", 82.160, 77.000], ["M9", 82.160, 81.000], ["M9", 74.160, 69.000], ["M9", 74.160, 73.000], ["M9", 74.160, 77.000], ["M9", 74.160, 81.000],  # bump at (75, 75)
+    ["M9", 130.160, 69.000], ["M9", 130.160, 73.000], ["M9", 130.160, 77.000], ["M9", 130.160, 81.000], ["M9", 122.160, 69.000], ["M9", 122.160, 73.000], ["M9", 122.160, 77.000], ["M9", 122.160, 81.000],  # bump at (125, 75)
+    ["M9", 178.160, 69.000], ["M9", 178.160, 73.000], ["M9", 178.160, 77.000], ["M9", 178.160, 81.000], ["M9", 170.160, 69.000], ["M9", 170.160, 73.000], ["M9", 170.160, 77.000], ["M9", 170.160, 81.000],  # bump at (175, 75)
+    ["M9", 226.160, 69.000], ["M9", 226.160, 73.000], ["M9", 226.160, 77.000], ["M9", 226.160, 81.000], ["M9", 218.160, 69.000], ["M9", 218.160, 73.000], ["M9", 218.160, 77.000], ["M9", 218.160, 81.000],  # bump at (225, 75)
+    ["M9", 26.160, 119.000], ["M9", 26.160, 123.000], ["M9", 26.160, 127.000], ["M9", 26.160, 131.000], ["M9", 18.160, 119.000], ["M9", 18.160, 123.000], ["M9", 18.160, 127.000], ["M9", 18.160, 131.000],  # bump at (25, 125)
+    ["M9", 82.160, 119.000], ["M9", 82.160, 123.000], ["M9", 82.160, 127.000], ["M9", 82.160, 131.000], ["M9", 74.160, 119.000], ["M9", 74.160, 123.000], ["M9", 74.160, 127.000], ["M9", 74.160, 131.000],  # bump at (75, 125)
+    ["M9", 130.160, 119.000], ["M9", 130.160, 123.000], ["M9", 130.160, 127.000], ["M9", 130.160, 131.000], ["M9", 122.160, 119.000], ["M9", 122.160, 123.000], ["M9", 122.160, 127.000], ["M9", 122.160, 131.000],  # bump at (125, 125)
+    ["M9", 178.160, 119.000], ["M9", 178.160, 123.000], ["M9", 178.160, 127.000], ["M9", 178.160, 131.000], ["M9", 170.160, 119.000], ["M9", 170.160, 123.000], ["M9", 170.160, 127.000], ["M9", 170.160, 131.000],  # bump at (175, 125)
+    ["M9", 226.160, 119.000], ["M9", 226.160, 123.000], ["M9", 226.160, 127.000], ["M9", 226.160, 131.000], ["M9", 218.160, 119.000], ["M9", 218.160, 123.000], ["M9", 218.160, 127.000], ["M9", 218.160, 131.000],  # bump at (225, 125)
+    ["M9", 26.160, 169.000], ["M9", 26.160, 173.000], ["M9", 26.160, 177.000], ["M9", 26.160, 181.000], ["M9", 18.160, 169.000], ["M9", 18.160, 173.000], ["M9", 18.160, 177.000], ["M9", 18.160, 181.000],  # bump at (25, 175)
+    ["M9", 82.160, 169.000], ["M9", 82.160, 173.000], ["M9", 82.160, 177.000], ["M9", 82.160, 181.000], ["M9", 74.160, 169.000], ["M9", 74.160, 173.000], ["M9", 74.160, 177.000], ["M9", 74.160, 181.000],  # bump at (75, 175)
+    ["M9", 130.160, 169.000], ["M9", 130.160, 173.000], ["M9", 130.160, 177.000], ["M9", 130.160, 181.000], ["M9", 122.160, 169.000], ["M9", 122.160, 173.000], ["M9", 122.160, 177.000], ["M9", 122.160, 181.000],  # bump at (125, 175)
+    ["M9", 178.160, 169.000], ["M9", 178.160, 173.000], ["M9", 178.160, 177.000], ["M9", 178.160, 181.000], ["M9", 170.160, 169.000], ["M9", 170.160, 173.000], ["M9", 170.160, 177.000], ["M9", 170.160, 181.000],  # bump at (175, 175)
+    ["M9", 226.160, 169.000], ["M9", 226.160, 173.000], ["M9", 226.160, 177.000], ["M9", 226.160, 181.000], ["M9", 218.160, 169.000], ["M9", 218.160, 173.000], ["M9", 218.160, 177.000], ["M9", 218.160, 181.000],  # bump at (225, 175)
 ]
 
 [[mode]]
