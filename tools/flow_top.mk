@@ -60,20 +60,28 @@ $(LOOKUP_PLACED_VIEWS)/mgt_lookup.lef: $(wildcard $(LOOKUP_PLACED)) $(ROOT)/cons
 # box; the option rides in front of the sources of the shared script.
 mgt_top-synth: $(TOP_SYNTH)/mgt_top.v
 
-$(TOP_SYNTH)/mgt_top.v: $(RTL) $(ROOT)/constraints/mgt_top.sdc $(TOOLS_DIR)/synth.tcl
+$(TOP_SYNTH)/mgt_top.v: $(BUILD)/mgt_top/stamps/synth.sha
 	mkdir -p $(@D)
 	cd $(ROOT) && gatesyn $(TOOLS_DIR)/synth.tcl mgt_top constraints/mgt_top.sdc $(@D) $(THREADS) \
 	    -blackbox mgt_lookup $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synth.log
 
 # Layout to the resized placement
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/mgt_top.v $(ROOT)/constraints/mgt_top.sdc \
-    $(LOOKUP_VIEWS)/mgt_lookup.lef \
-    $(wildcard $(ROOT)/flow/mgt_top/*) $(wildcard $(ROOT)/flow/common/*)
+$(TOP_RESULTS)/1_2_yosys.v: $(BUILD)/mgt_top/stamps/layout.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/1_* $(@D)/2_* $(@D)/3_* $(@D)/4_* $(@D)/5_* $(@D)/6_*
 	cp $(TOP_SYNTH)/mgt_top.v $@
 	cp $(ROOT)/constraints/mgt_top.sdc $(@D)/1_2_yosys.sdc
+
+# Stages are redone when their inputs' content changes, the partition's views
+# included, not their dates.
+TOP_SYNTH_INPUTS = $(RTL) $(ROOT)/constraints/mgt_top.sdc $(TOOLS_DIR)/synth.tcl
+TOP_LAYOUT_INPUTS = $(TOP_SYNTH)/mgt_top.v $(ROOT)/constraints/mgt_top.sdc \
+    $(foreach view,lef _fast.lib _typical.lib _slow.lib,$(LOOKUP_VIEWS)/mgt_lookup$(subst lef,.lef,$(view))) \
+    $(wildcard $(ROOT)/flow/mgt_top/*) $(wildcard $(ROOT)/flow/common/*) \
+    $(TOOLS_DIR)/hooks/top_no_noise_cures.tcl $(TOOLS_DIR)/hooks/top_routed_repair.tcl
+$(eval $(call content_stamp,$(BUILD)/mgt_top/stamps/synth.sha,$(TOP_SYNTH_INPUTS)))
+$(eval $(call content_stamp,$(BUILD)/mgt_top/stamps/layout.sha,$(TOP_LAYOUT_INPUTS),$(TOP_SYNTH)/mgt_top.v $(LOOKUP_VIEWS)/mgt_lookup.lef))
 
 mgt_top-place: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) $(TOP_RESULTS)/3_4_place_resized.odb
