@@ -21,13 +21,13 @@ model-test:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
-# Bench, design and mutants at each level
+# Bench, design, coverage and mutants at each level
 function-lookup:
-	signoff run signoff/mgt_lookup.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/mgt_lookup.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/function_mgt_lookup
 
 function-top:
-	signoff run signoff/mgt_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/mgt_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/function_mgt_top
 
 # Constraints and taps before routing
