@@ -78,16 +78,22 @@ module mgt_scrub_queue (
   end
 
   // Queue entries
+  // Each entry looks for its report by slot number, so every part-select has
+  // a constant base. A write at a variable base is read as a shift by a
+  // negative amount, which one simulator evaluates wrongly on the flattened
+  // netlist.
   reg [7:0]  load;
   reg [87:0] load_word;
 
   always @* begin
     load      = 8'd0;
     load_word = {8{report_word[10:0]}};
-    for (i = 0; i < 4; i = i + 1) begin
-      if (accept[i]) begin
-        load[slot[i]]               = 1'b1;
-        load_word[11*slot[i] +: 11] = report_word[11*i +: 11];
+    for (j = 0; j < 8; j = j + 1) begin
+      for (i = 0; i < 4; i = i + 1) begin
+        if (accept[i] && ({29'd0, slot[i]} == j)) begin
+          load[j]               = 1'b1;
+          load_word[11*j +: 11] = report_word[11*i +: 11];
+        end
       end
     end
   end
