@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: mgt_lookup-views mgt_top-synth mgt_top-place mgt_top-report mgt_top-picture \
-    mgt_top-cts mgt_top-grt mgt_top-route mgt_top-final mgt_top-routed-picture
+    mgt_top-cts mgt_top-grt mgt_top-route mgt_top-final mgt_top-routed-picture mgt_top-routed-views
 
 # Routed partition views and GDS
 # They are made once, by the partition's own targets, when they are missing.
@@ -126,3 +126,17 @@ mgt_top-routed-picture: mgt_top-final
 	    PICTURE_FILE=$(BUILD)/mgt_top/mgt_top_routed.png PICTURE_RESOLUTION=0.3 \
 	    PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
 	    openroad -no_splash -exit $(ROOT)/flow/common/picture.tcl
+
+# Hand-off views of the routed top: LEF, and Liberty written one corner a
+# laypnr session from an SDC without set_driving_cell, as for the partition
+TOP_VIEWS = $(BUILD)/mgt_top/views
+
+mgt_top-routed-views: mgt_top-final
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(ROOT)/constraints/mgt_top.sdc > $(TOP_VIEWS)/mgt_top.sdc
+	for corner in fast typical slow; do \
+	    $(TOP_FLOW) CORNERS=$$corner VIEW_SDC=$(TOP_VIEWS)/mgt_top.sdc \
+	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(LOOKUP_VIEWS)/mgt_lookup_typical.lib' \
+	        VIEWS_DIR=$(TOP_VIEWS) RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
+	done
