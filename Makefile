@@ -145,7 +145,7 @@ signoff:
 # Hand-off views of the routed levels
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
-handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final
+handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-views
 	mkdir -p $(HANDOFF)/mgt_lookup $(HANDOFF)/mgt_top
 	cp $(mgt_lookup_RESULTS)/6_final.gds $(HANDOFF)/mgt_lookup/mgt_lookup.gds
 	cp $(mgt_lookup_RESULTS)/6_final.v $(HANDOFF)/mgt_lookup/mgt_lookup.v
@@ -156,5 +156,6 @@ handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mgt_top/mgt_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mgt_top/mgt_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mgt_top/mgt_top.spef
+	cp $(TOP_VIEWS)/mgt_top.lef $(TOP_VIEWS)/mgt_top_*.lib $(HANDOFF)/mgt_top/
 	cp constraints/mgt_top.sdc $(HANDOFF)/mgt_top/
 	cp flow/mgt_lookup/pins.tcl flow/mgt_top/pins.tcl $(HANDOFF)/
