@@ -153,7 +153,13 @@ proc macro_advance {macros clock_name scene} {
 # MACRO_CLOCK_FEED_TRIES are timed, and the one whose least advance meets the
 # floor and whose mean advance is nearest the aim is kept. The advance is
 # judged at FF, where the tree shrinks while the macros' input hold keeps
-# its full value.
+# its full value. MACRO_CLOCK_FEED_PORT = 0 leaves out the clock port's own
+# net, for a level whose port is too far from its macros for the port's
+# driver.
+set feed_from_port 1
+if {[info exists ::env(MACRO_CLOCK_FEED_PORT)]} {
+    set feed_from_port $::env(MACRO_CLOCK_FEED_PORT)
+}
 set pending [list $clock_net]
 set tried 0
 set best ""
@@ -172,6 +178,10 @@ while {[llength $pending] && $tried < $::env(MACRO_CLOCK_FEED_TRIES)} {
                 }
             }
         }
+    }
+
+    if {$net eq $clock_net && !$feed_from_port} {
+        continue
     }
 
     $root_input disconnect

@@ -87,6 +87,9 @@ export MACRO_CLOCK_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_FEED_TRIES    = 12
 export MACRO_CLOCK_ADVANCE       = 50
 export MACRO_CLOCK_LEAST_ADVANCE = 40
+# core_clk enters about 200 um west of the master macros, farther than the
+# port's driver can reach within the slew limit.
+export MACRO_CLOCK_FEED_PORT     = 0
 
 # Hold is repaired at both corners with ordinary buffers, since the kit's
 # hold cells are barred with the other fractional drives. The global-route
