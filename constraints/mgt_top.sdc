@@ -122,15 +122,14 @@ if {$mode ne "shift"} {
 # Resets
 # core_rst_n and cfg_rst_n are asynchronous. They get the mode's input budget
 # like any other pin, so that every input has a delay. It counts from the
-# clock edge itself, not from the mean register arrival, because the bound
-# below ignores clock latency and would otherwise count the tree once more
-# on the launch side alone.
+# core_clk edge at the port, not from the mean register arrival, because the
+# bound below ignores clock latency and would otherwise count the tree once
+# more on the launch side alone. cfg_rst_n counts from core_clk too, since a
+# launch on cfg_clk keeps the gate's source latency, about 400 ps, which
+# -ignore_clock_latency leaves in.
 set reset_budget [expr {$mode eq "shift" ? 3000 : 470}]
-set cfg_clock [expr {$mode eq "shift" ? "core_clk" : "cfg_clk"}]
-set_input_delay -clock core_clk -max $reset_budget [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
-set_input_delay -clock $cfg_clock -max $reset_budget [get_ports cfg_rst_n]
-set_input_delay -clock $cfg_clock -min 0 [get_ports cfg_rst_n]
+set_input_delay -clock core_clk -max $reset_budget [get_ports {core_rst_n cfg_rst_n}]
+set_input_delay -clock core_clk -min 0 [get_ports {core_rst_n cfg_rst_n}]
 
 set resets [get_ports {core_rst_n cfg_rst_n}]
 
