@@ -14,7 +14,7 @@ Clocks
 
 core_clk is the only clock pin (1.0625 GHz, 941.18 ps). It enters at the west
 edge at the end of the north strip, and the block's tree is balanced inside.
-The block's Liberty view will give the insertion delay from the pin to the
+The block's Liberty views give the insertion delay from the pin to the
 registers.
 
 cfg_clk is made inside, by a clock gate on core_clk whose enable is the
@@ -195,10 +195,9 @@ Hand-off views
 ==============
 
 These views are handed over for the frozen database on the kit as installed
-and for the ECO'd database on the updated kit. So far the build writes the
-GDS, netlist and SPEF of each level and the partition's LEF and Liberty on
-the kit as installed. The block's own LEF and Liberty and the ECO'd database
-are not yet built.
+and for the ECO'd database on the updated kit. `make handoff` writes them for
+the frozen database of each level into build/handoff. The ECO'd database is
+not yet built.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +211,9 @@ are not yet built.
      - Abstract of the block with pins, obstructions on M1 to M7 and the power
        pins on M9
    * - Liberty
-     - Timing model of the block in functional mode at SS (0.63 V, 100 C)
-       and FF
+     - Timing models of the block at SS (0.63 V, 100 C), TT and FF, one
+       corner a session, written with scan_en and test_mode free so that they
+       carry the functional and the shift arcs
    * - Netlist
      - Verilog of mgt_top with u_lookup0 to u_lookup3 as instances of the
        mgt_lookup netlist, scan stitched

@@ -543,9 +543,12 @@ logic and the four master macros. It is 55.08 um tall, enough for the
 2 x 2.16 + 4 x 62.478 + 3 x 5.01 = 269.3 um wide, after rounding to whole
 sites, and 2.16 + 5.13 + 0.54 + 123.12 + 55.08 + 2.16 = 188.2 um tall.
 
-The master macros stand in a row flush with the north and east core edges,
-every pin side facing west: u_master_dense, then u_master_ptr, u_master_rec0
-and u_master_rec1, with 5.4 um channels between them for wires only. The
+The master macros stand in a row against the north and east core edges,
+every pin side facing west. Each stands on an M4 track for its pins, up to
+0.048 um below the core's north edge, because the placer moves a macro to the
+nearest track and would otherwise push its top edge out of the core. From
+west to east they are u_master_dense, u_master_ptr, u_master_rec0 and
+u_master_rec1, with 5.4 um channels between them for wires only. The
 table controller is placed in the open strip west of the row, facing the
 dense macro's 521 pins, and a soft blockage one channel wide west of the
 dense macro keeps the placer back from them. The row first stood in the
@@ -643,8 +646,24 @@ ports get 470 ps in functional mode, where they carry no data.
 
 In shift mode every port of both levels has 3,000 ps in and out of the 10 ns
 period. scan_en and test_mode are held constant in functional mode. Flat
-timing of the block will check these budgets across the boundary. It is
-pending until the top's sign-off run ends.
+timing of the block, with both levels' final netlists and parasitics loaded
+together, checks these budgets across the boundary (``make flat-timing``).
+
+Timing exceptions
+-----------------
+
+Sign-off's func and shift modes hold no multicycle path. The only exceptions
+are on the two reset pins. Each gets a bound of its input budget plus 470 ps
+to the first flop of its synchronizer, with no hold check, because the
+synchronizer takes the reset at any time.
+
+The layout flow runs a third mode with scan_en and test_mode left free, so
+that hold repair also covers the shift paths. There, paths from those two
+pins get ten core cycles for setup. Both pins switch only in shift, on its
+10 ns clock, and sign-off holds both constant by case analysis in each of its
+modes, so no signed-off figure rests on this multicycle path. Without it the
+flow spent its repair on a 470 ps budget that no mode has and ended 118 ps
+short in its own report (trial layout mgt_top_trial4).
 
 Power
 =====
@@ -662,9 +681,15 @@ centred in the widest gap between the macros' pin edges, taken modulo the
 pitch, because a pair right beside a pin edge hems the pins in.
 
 The top has rails on M1 and M2 and straps on M5 and M6 at 5.4 um in the strip
-and the header band. Straps on M7 (10.8 um pitch), M8 and M9 (8 um) cover the
-whole block, the M9 straps are its supply pins, and the M7 straps meet the
-partitions' M6 pins.
+and the header band. Straps on M7, M8 and M9 cover the whole block, the M9
+straps are its supply pins, and the M7 straps meet the partitions' M6 pins.
+Sign-off draws each partition's current from its pin stripes at the
+partition's centre, so the M7 pitch is a sixth of the partition pitch
+(11.248 um), with a VSS and a VDD strap 0.4 um either side of every copy's
+centre. M8 and M9 carry no signals, so their straps are 2.0 um wide, the
+widest the kit allows, at an 8 um pitch. The M9 straps start at the core
+edge, so the west column of VDD bumps lands on VDD straps (record *Top:
+power grid*).
 
 IR drop
 -------

@@ -15,3 +15,16 @@ mgt_lookup_power2,2026-12-22,mgt_lookup,sign-off (power ir slack electrical cloc
 mgt_lookup_hold15,2026-12-22,mgt_lookup,detailed route,15.6,0,15.1,743 edges,194,1940,on 06d8422 (uncommitted),HOLD_SLACK_MARGIN 15 added 638 hold buffers and the router did not close; the margin stays at 10
 mgt_lookup_full5,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1935,06d8422,FAIL only on record: 27 checks passed; IR drop 0.541%
 mgt_lookup_record,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1935,06d8422,SIGNOFF PASS with --record; figures in runs/signoff.csv
+mgt_lookup_full6,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1884,73d814e,SIGNOFF PASS on a fresh machine; figures as mgt_lookup_record
+mgt_top_quick2,2026-12-22,mgt_top,sign-off (crossings placement),,,,,,,73d814e,PASS with sign-off 1.6d: placement no longer stops with a vector index error and scan_in is timed as synchronous in func mode
+mgt_top_full2,2026-12-22,mgt_top,sign-off,50.2,0,1.9,,0,2431,on 73d814e (uncommitted),FAIL: ir 3.546% VDD and 2.641% VSS; levels and record; mutants met both bars with the scrub queue change but its pending row stood
+mgt_top_trial1,2026-12-22,mgt_top,sign-off (slack),37.0,0,-3.3,,,,on 73d814e (uncommitted),scan port multicycles removed: func met; 6 AXI4-Lite inputs short of hold in shift at SS
+mgt_top_trial2,2026-12-22,mgt_top,sign-off (slack constrained exceptions sdc),44.0,0,6.2,,,,on 73d814e (uncommitted),PASS with the AXI4-Lite inputs also timed from the core tree for hold in the layout
+mgt_top_ir_dense,2026-12-22,mgt_top,sign-off (ir),,,,,,,on 73d814e (uncommitted),every M9 strap fed every 10 um: VSS still 1.83%; the drop lies below M9
+mgt_top_ir1,2026-12-22,mgt_top,sign-off (ir),,,,,,,on 73d814e (uncommitted),M7 pair at every partition centre: VDD 3.015% at u_lookup0; VSS passed
+mgt_top_ir2,2026-12-22,mgt_top,sign-off (ir),,,,,,,on 73d814e (uncommitted),and M9 from the core edge: VDD 2.386%
+mgt_top_ir3,2026-12-22,mgt_top,sign-off (ir drc grid routing),,,,,0,,on 73d814e (uncommitted),and M8 and M9 at 2.0 um: PASS at 1.91% VDD and 1.86% VSS
+mgt_lookup_record2,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1884,553ef4e,SIGNOFF PASS with --record after the scrub queue change
+mgt_top_full3,2026-12-22,mgt_top,sign-off,-13.0,-21.1,5.9,,0,2507,5b20d29,FAIL: slack (cfg_rst_n bound -13.0 ps) and electrical (macro clock root input slew 0.353 ns); 27 checks passed including ir 1.91%/1.86% and mutants
+mgt_top_trial3,2026-12-22,mgt_top,sign-off (slack electrical clocks),33.1,0,7.3,,,,on 5b20d29 (uncommitted),PASS with the macro branch fed from the tree and both reset budgets from core_clk
+mgt_top_trial4,2026-12-22,mgt_top,sign-off (slack electrical constrained exceptions),34.8,0,8.8,,,,on 827bb11 (uncommitted),flow-mode multicycle on scan_en and test_mode removed: sign-off passed but the flow's own report ended at -118.7 ps; the multicycle stays
