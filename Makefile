@@ -88,6 +88,7 @@ slvt-check-test:
 
 reset-sim:
 	bash tools/reset_sim.sh
+	bash tools/reset_sim.sh --bad
 
 # Flat timing across the hierarchy
 # Both levels' netlists and parasitics from their full sign-off runs, the
