@@ -272,7 +272,52 @@
     end
     commit_stage();
     look_everywhere(groups);
+    short_records();
     decoder_sweep();
+  endtask
+
+  // Six half-words from an odd half-word, each followed by a half-word with
+  // data: a run list that counts twelve runs, so that run 11 ends past the
+  // record, and a bitmap whose leaf 20 ends past it. What lies past the
+  // record must read as zero, so run 11 sets link 0 and leaf 20 keeps only
+  // its two bits inside the record.
+  task automatic short_records();
+    logic [216:0] payload;
+    int groups [$];
+    int first;
+    int start;
+    int half;
+
+    stage_from_image();
+    first = free_halves(16, 512);
+    first += 1 - first % 2;
+    for (int k = 0; k < 2; k++) begin
+      /*verilator unroll_disable*/
+      payload = '0;
+      if (k == 0) begin
+        payload[3:0] = 4'd12;
+        for (int i = 0; i < 11; i++) begin
+          /*verilator unroll_disable*/
+          payload[16 * i + 4 +: 8] = 8'(1 + 17 * i);
+          payload[16 * i + 12 +: 8] = 8'(6 + 17 * i);
+        end
+      end else begin
+        payload[23:0] = '1;
+        for (int j = 0; j < 20; j++) begin
+          /*verilator unroll_disable*/
+          payload[24 + 8 * j +: 8] = 8'(37 * j + 11);
+        end
+        payload[184 +: 2] = 2'b10;
+      end
+      start = first + 8 * k;
+      stage_record(start, payload, 6);
+      half = start + 6;
+      stage_rec[half >> 1][32 * (half & 1) +: 32] = with_half_parity(31'h7FFF_FFFC);
+      groups.push_back(empty_group(k == 0 ? 512 : groups[0] + 1));
+      stage_entry(groups[k], make_entry(k + 1, 6, start));
+    end
+    commit_stage();
+    look_everywhere(groups);
   endtask
 
   // Each run decoder alone, behind empty runs, with a run 65 links wide slid
@@ -783,6 +828,111 @@
     expect_lookup(3, 4, 1'b0, "copy word repaired by the walk");
     reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (walk steps are not counted)");
     table_command(OP_PTR_WRITE, 2, ptr_words(2));
+    queue_slots();
+    bad_list_order();
+  endtask
+
+  // REPAIRS reaches a value and stays there
+  task automatic expect_repairs(input logic [31:0] expected, input string what);
+    logic [31:0] repairs;
+
+    for (int i = 0; i < 40; i++) begin
+      /*verilator unroll_disable*/
+      read_value(REG_REPAIRS, repairs);
+      if (repairs >= expected) begin
+        break;
+      end
+    end
+    wait_edges(30);
+    read_value(REG_REPAIRS, repairs);
+    if (repairs != expected) begin
+      fail($sformatf("%s: REPAIRS %0d, expected %0d", what, repairs, expected));
+    end
+  endtask
+
+  // Pointer words 24 to 31 hold an entry with the illegal length, so every
+  // lookup of it reports its word. In each burst pipes 0 to 3 report words
+  // 24 to 27 in one cycle. In the next, pipes 0 to 2 report 28 to 30 and
+  // pipe 3 reports 25 again, and in the third pipe 3 reports 31. Eight
+  // distinct words never overfill the queue, so all are repaired, and the
+  // copy of word 25, still queued behind word 24, is dropped. One more
+  // report between bursts moves the queue's head on by one, so over eight
+  // bursts every pipe meets every slot in use.
+  task automatic queue_slots();
+    logic [31:0] repairs;
+
+    read_value(REG_REPAIRS, repairs);
+    for (int burst = 0; burst < 8; burst++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        void'(send_lookup(p, 4 * (24 + p)));
+        void'(send_lookup(p, p == 3 ? 4 * 25 : 4 * (28 + p)));
+      end
+      void'(send_lookup(3, 4 * 31));
+      drain_requests();
+      repairs = repairs + 8;
+      expect_repairs(repairs, $sformatf("burst %0d of eight distinct reports", burst));
+      expect_lookup(burst % PIPES, 4 * 24, 1'b1, "illegal length");
+      repairs = repairs + 1;
+      expect_repairs(repairs, $sformatf("single report after burst %0d", burst));
+    end
+  endtask
+
+  // Pointer words 64 to 68 get an illegal entry 0 and a bad parity bit of
+  // entry 1 in the master. Lookups put 64 to 67 on the bad-master list, and
+  // then every pipe reports every listed word: all are dropped. Word 68
+  // then pushes out the oldest, 64, whose next report reaches the master
+  // again.
+  task automatic bad_list_order();
+    logic [31:0] repairs;
+
+    for (int w = 64; w < 69; w++) begin
+      /*verilator unroll_disable*/
+      stage_from_image();
+      stage_entry(4 * w, {1'b0, 2'd1, 3'd7, 10'd0});
+      arm_injection(4, 4'b0010);
+      commit_stage();
+    end
+    reg_write(REG_ERRLOG, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    read_value(REG_REPAIRS, repairs);
+    for (int w = 64; w < 68; w++) begin
+      /*verilator unroll_disable*/
+      expect_lookup(w % PIPES, 4 * w, 1'b1, "illegal length");
+      wait_edges(40);
+    end
+    reg_expect(REG_ERRLOG, 32'h8000_0040, 32'hFFFF_FFFF, " (first of four bad master words)");
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, " (four bad master words)");
+    reg_write(REG_ERRLOG, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+
+    for (int c = 0; c < 4; c++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PIPES; p++) begin
+        /*verilator unroll_disable*/
+        void'(send_lookup(p, 4 * (64 + (p + c) % 4)));
+      end
+    end
+    drain_requests();
+    wait_edges(60);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, " (reports for the four listed words)");
+    reg_expect(REG_ERRLOG, 32'h0, 32'hFFFF_FFFF, " (reports for the four listed words)");
+
+    expect_lookup(0, 4 * 68, 1'b1, "illegal length");
+    wait_edges(40);
+    reg_expect(REG_ERRLOG, 32'h8000_0044, 32'hFFFF_FFFF, " (fifth bad master word)");
+    reg_write(REG_ERRLOG, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    expect_lookup(1, 4 * 64, 1'b1, "illegal length");
+    wait_edges(40);
+    reg_expect(REG_ERRLOG, 32'h8000_0040, 32'hFFFF_FFFF, " (oldest word dropped from the list)");
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, " (oldest word dropped from the list)");
+    reg_expect(REG_REPAIRS, repairs, 32'hFFFF_FFFF, " (bad master words are not repaired)");
+    for (int w = 64; w < 69; w++) begin
+      /*verilator unroll_disable*/
+      table_command(OP_PTR_WRITE, w, ptr_words(w));
+    end
   endtask
 
   // Eight copy words made bad and reported in two cycles fill the repair
@@ -1284,6 +1434,23 @@
         /*verilator unroll_disable*/
         expect_lookup(p, group, 1'b0, "after rewriting the master word");
       end
+
+      // The rewrite took the word off the bad-master list, so a new error
+      // in one copy of it is repaired
+      stop_traffic();
+      arm_injection(kind + 1, kind == 1 ? 4'(1 << (first_half(group) & 1)) : 4'b0001);
+      if (kind == 1) begin
+        table_command(OP_REC_WRITE, word, rec_words(word));
+      end else begin
+        table_command(OP_DENSE_WRITE, word, dense_words(img_dense[word]));
+      end
+      expect_lookup(kind + 1, group, 1'b1, "copy error in a rewritten master word");
+      wait_edges(40);
+      repairs_before = repairs_before + 1;
+      reg_expect(REG_REPAIRS, repairs_before, 32'hFFFF_FFFF, " (rewritten master word repaired again)");
+      clear_err_ok();
+      expect_lookup(kind + 1, group, 1'b0, "after the repair");
+      traffic_on = '1;
     end
 
     // Core reset during CLEAR_ALL: abandoned, then a new CLEAR_ALL
@@ -1309,6 +1476,123 @@
 
     reset_edge_headers();
     reset_during_dense_write();
+    reset_during_record_write();
+  endtask
+
+  // A record word write with core_rst_n falling at eight quarter phases
+  // around the point where its copy write goes out. Just before each one
+  // a word of bank 0 is written in row 100, and group 300 reads the bank 1
+  // word of that row, which nothing writes. A copy write lost to the reset
+  // must not change that word, so every lookup of group 300 is checked as
+  // usual. Group 301 reads the word being written and may see it old or
+  // new until the pass has copied the master's. At least one reset must
+  // leave the copies stale, or the case was not reached.
+  task automatic reset_during_record_write();
+    logic [216:0] payload;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] master_word;
+    result_t old_result;
+    result_t new_result;
+    words_t data;
+    int runs [$];
+    int stale_results;
+    longint released;
+    longint settled;
+
+    reg_write(REG_CTRL, 32'h3);
+    stage_from_image();
+    runs = '{10, 20};
+    void'(run_list_payload(runs, payload));
+    stage_record(802, payload, 1);
+    runs = '{30, 40};
+    void'(run_list_payload(runs, payload));
+    stage_record(810, payload, 1);
+    stage_entry(300, make_entry(1, 1, 802));
+    stage_entry(301, make_entry(1, 1, 810));
+    commit_stage();
+    stale_results = 0;
+
+    for (int j = 0; j < 8; j++) begin
+      /*verilator unroll_disable*/
+      runs = '{100 + j, 150};
+      void'(run_list_payload(runs, payload));
+      data = '{default: '0};
+      data[0] = with_half_parity(payload[30:0]);
+      data[1] = with_half_parity(~payload[30:0]);
+      table_command(OP_REC_WRITE, 400, data);
+
+      old_word = img_rec[405];
+      runs = '{50 + j, 60 + j};
+      void'(run_list_payload(runs, payload));
+      new_word = {old_word[63:32], with_half_parity(payload[30:0])};
+      old_result = val_new[301];
+      img_rec[405] = new_word;
+      new_result = decode_group(301);
+      img_rec[405] = old_word;
+      data = '{default: '0};
+      data[0] = new_word[31:0];
+      data[1] = new_word[63:32];
+      write_data_words(OP_REC_WRITE, data);
+      wait_idle();
+
+      deferred[301] = 1'b1;
+      watch_log.delete();
+      traffic_groups = '{300, 301};
+      traffic_on = '1;
+      wait_edges(8);
+      cfg_step();
+      fork
+        axi_write_request(exact_request(REG_CMD, 32'(OP_REC_WRITE) | (32'd405 << 16), ANY_RESPONSE, '0, 2, 1'b1));
+        begin
+          #(period_ns * (2 * j + 21) / 4.0);
+          core_rst_n = 1'b0;
+        end
+      join
+      if (write_response == OKAY) begin
+        last_command = 32'(OP_REC_WRITE) | (32'd405 << 16);
+        apply_command(OP_REC_WRITE, 405, data);
+        window_open(last_b_edge + 1);
+      end
+      wait_edges(6);
+      core_rst_n = 1'b1;
+      released = edge_no + 1;
+      wait_sync_done();
+      settled = last_r_edge + 8;
+      wait_edges(40);
+      traffic_on = '0;
+      wait_edges(12);
+      deferred[301] = 1'b0;
+
+      table_read(OP_READ_REC, 405);
+      master_word = {rdata_words[1], rdata_words[0]};
+      if (master_word !== old_word && master_word !== new_word) begin
+        fail($sformatf("phase %0d: record word 405 is %h in the master, neither old nor new", j, master_word));
+      end
+      foreach (watch_log[i]) begin
+        /*verilator unroll_disable*/
+        if (watch_log[i].result != old_result && watch_log[i].result != new_result) begin
+          fail($sformatf("phase %0d: pipe %0d group 301 sampled at %0d is neither old nor new", j,
+                         watch_log[i].p, watch_log[i].s));
+        end else if (watch_log[i].s >= settled &&
+                     watch_log[i].result != (master_word === new_word ? new_result : old_result)) begin
+          fail($sformatf("phase %0d: pipe %0d group 301 sampled at %0d differs from the master after the pass",
+                         j, watch_log[i].p, watch_log[i].s));
+        end else if (master_word === new_word && watch_log[i].s >= released + 5 &&
+                     watch_log[i].result == old_result) begin
+          stale_results++;
+        end
+      end
+      watch_log.delete();
+      img_rec[405] = master_word;
+      window_groups.delete();
+      recompute_all();
+    end
+    $display("record write under core resets: %0d lookups saw stale copies of the new word", stale_results);
+    if (stale_results == 0) begin
+      fail("no core reset left stale copies of a new record word");
+    end
+    reg_write(REG_CTRL, 32'h1);
   endtask
 
   // Headers sampled at exactly A-6, A-5, R+4 and R+5 of one core reset. The
@@ -1749,6 +2033,117 @@
   endtask
 
   // ------------------------------------------------------------------
+  function automatic bit register_mapped(input int index);
+    return index <= 9 || (index >= 12 && index <= 18) || (index >= 20 && index <= 24);
+  endfunction
+
+  // Every offset one address bit away from a register. The unmapped ones
+  // answer SLVERR with data 0 and take no write, whatever bits 1:0 hold.
+  task automatic register_neighbours();
+    bit visited [int];
+    logic [11:0] address;
+    logic [31:0] value;
+    int neighbour;
+
+    for (int index = 0; index < 32; index++) begin
+      /*verilator unroll_disable*/
+      if (!register_mapped(index)) begin
+        continue;
+      end
+      for (int b = 0; b < 10; b++) begin
+        /*verilator unroll_disable*/
+        neighbour = index ^ (1 << b);
+        if (register_mapped(neighbour) || visited.exists(neighbour)) begin
+          continue;
+        end
+        visited[neighbour] = 1'b1;
+        address = 12'(4 * neighbour) | 12'($urandom % 4);
+        reg_read(address, value, SLVERR);
+        if (value !== 32'h0) begin
+          fail($sformatf("unmapped offset %h read %h", address, value));
+        end
+        reg_write(address, 32'hFFFF_FFFF, SLVERR);
+      end
+    end
+    reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, " (after the unmapped writes)");
+    reg_expect(REG_CMD, 32'h0, 32'hFFFF_FFFF, " (after the unmapped writes)");
+    reg_expect(REG_INJECT, 32'h0, 32'hFFFF_FFFF, " (after the unmapped writes)");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, " (after the unmapped writes)");
+    for (int i = 0; i < 6; i++) begin
+      /*verilator unroll_disable*/
+      reg_expect(REG_WDATA + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, " (after the unmapped writes)");
+    end
+  endtask
+
+  // Two writes with bready low. The second one's AW and W are taken once
+  // the first is performed, but it is performed only after the first
+  // response's handshake, and each write gets its own response.
+  task automatic write_behind_response();
+    logic [31:0] values [2];
+    bit aw_taken;
+    bit w_taken;
+    int steps;
+    int responses;
+
+    values = '{32'hA5C3_0F01, 32'h5A3C_F002};
+    cfg_step();
+    s_axi_bready = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      /*verilator unroll_disable*/
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = REG_WDATA;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = values[k];
+      s_axi_wstrb = 4'hF;
+      aw_taken = 1'b0;
+      w_taken = 1'b0;
+      steps = 0;
+      while (!(aw_taken && w_taken) && steps < 10) begin
+        /*verilator unroll_disable*/
+        aw_taken |= s_axi_awvalid && s_axi_awready;
+        w_taken |= s_axi_wvalid && s_axi_wready;
+        cfg_step();
+        s_axi_awvalid = s_axi_awvalid && !aw_taken;
+        s_axi_wvalid = s_axi_wvalid && !w_taken;
+        steps++;
+      end
+      if (!(aw_taken && w_taken)) begin
+        fail($sformatf("write %0d behind a waiting response: AW and W not taken", k));
+      end
+      steps = 0;
+      while (!s_axi_bvalid && steps < 10) begin
+        /*verilator unroll_disable*/
+        cfg_step();
+        steps++;
+      end
+      if (!s_axi_bvalid || s_axi_bresp != OKAY) begin
+        fail($sformatf("write %0d: no OKAY response (bvalid %0d bresp %0d)", k, s_axi_bvalid, s_axi_bresp));
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+
+    repeat (4) cfg_step();
+    reg_expect(REG_WDATA, values[0], 32'hFFFF_FFFF, " (second write waits for the first response)");
+    responses = 0;
+    s_axi_bready = 1'b1;
+    for (int step = 0; step < 12; step++) begin
+      /*verilator unroll_disable*/
+      if (s_axi_bvalid) begin
+        responses++;
+        if (s_axi_bresp != OKAY) begin
+          fail($sformatf("write behind a waiting response: bresp %0d", s_axi_bresp));
+        end
+      end
+      cfg_step();
+    end
+    if (responses != 2) begin
+      fail($sformatf("two writes with bready held low got %0d responses", responses));
+    end
+    reg_expect(REG_WDATA, values[1], 32'hFFFF_FFFF, " (second write done)");
+    wdata_known[0] = 1'b0;
+  endtask
+
   task automatic run_idle();
     logic [11:0] address;
     logic [31:0] value;
@@ -1789,6 +2184,7 @@
       end
       reg_write(address, 32'hFFFF_FFFF, SLVERR);
     end
+    register_neighbours();
     reg_write(REG_ID, 32'h0);
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_write(REG_REPAIRS, 32'hFFFF_FFFF);
@@ -1799,6 +2195,7 @@
     reg_expect(REG_WDATA, 32'hFF34_FF78, 32'hFFFF_FFFF, " (byte strobes)");
     reg_write(REG_WDATA, 32'h0000_0000, OKAY, 4'b1000);
     reg_expect(REG_WDATA, 32'h0034_FF78, 32'hFFFF_FFFF, " (byte strobes)");
+    write_behind_response();
     reg_write(REG_CTRL, 32'hFFFF_FFFF, OKAY, 4'b0000);
     reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, " (no strobes)");
     reg_write(REG_CTRL, 32'hFFFF_FFFE);
