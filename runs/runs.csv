@@ -28,3 +28,6 @@ mgt_lookup_record2,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1884,55
 mgt_top_full3,2026-12-22,mgt_top,sign-off,-13.0,-21.1,5.9,,0,2507,5b20d29,FAIL: slack (cfg_rst_n bound -13.0 ps) and electrical (macro clock root input slew 0.353 ns); 27 checks passed including ir 1.91%/1.86% and mutants
 mgt_top_trial3,2026-12-22,mgt_top,sign-off (slack electrical clocks),33.1,0,7.3,,,,on 5b20d29 (uncommitted),PASS with the macro branch fed from the tree and both reset budgets from core_clk
 mgt_top_trial4,2026-12-22,mgt_top,sign-off (slack electrical constrained exceptions),34.8,0,8.8,,,,on 827bb11 (uncommitted),flow-mode multicycle on scan_en and test_mode removed: sign-off passed but the flow's own report ended at -118.7 ps; the multicycle stays
+mgt_lookup_record3,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1884,7540b9e,SIGNOFF PASS with --record; layout unchanged by the top's clock feed setting
+mgt_top_record,2026-12-22,mgt_top,sign-off,33.1,0,7.3,,0,2434,7540b9e,SIGNOFF PASS with --record: 29 checks; IR 1.91% VDD and 1.86% VSS; mutants 29 of 30 and 20 of 20
+flat_timing1,2026-12-22,mgt_top,flat timing (func shift; slow fast),43.8,0,2.7,,,,7540b9e,PASS: func SS +43.8 ps setup; func FF +2.7 ps hold; shift SS +332.1 ps setup and FF +7.8 ps hold
