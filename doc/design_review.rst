@@ -11,11 +11,9 @@ testbench run (formats to idle), the landing check (floorplan-check,
 mgt_lookup-check, early-top, reset-sim, function-lookup and function-top for
 the mutants) or the sign-off run that covers the case.
 
-All ten testbench runs, the partition's mutants and every layout check of
-the partition passed in its sign-off (run mgt_lookup_record). The top's
-sign-off has not yet run to the end, so the cases that rest on the top's
-hold, IR drop, crossings, mutants or on flat timing of the block are still
-open, as the last column says.
+All ten testbench runs and every check of both levels passed in their
+sign-off runs (mgt_lookup_record3 and mgt_top_record), and flat timing of
+the block passed in both modes at both corners (run flat_timing1).
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +41,8 @@ open, as the last column says.
      - A clock branch of its own for the macros, at least 40 ps ahead of
        the registers at FF.
      - Partition hold at FF, +6.3 ps with 54 to 63 ps of advance
-       (mgt_lookup_record). Top hold and flat timing open
+       (mgt_lookup_record3). Top hold +7.3 ps (mgt_top_record), flat
+       timing hold +2.7 ps at FF (flat_timing1)
    * - R3
      - With VDD and VSS bumps alternating on one 50 um lattice, each rail had
        one bump per 5,000 um2, and the top's share of the IR limit was too
@@ -52,15 +51,17 @@ open, as the last column says.
      - high
      - 0.7% in the partition and 2.3% in the top, each rail on its own
        50 um lattice, each bump fed over its pad.
-     - Partition ir, 0.541% (mgt_lookup_record). Top ir open
+     - Partition ir, 0.541% (mgt_lookup_record3). Top ir, 1.91% on VDD and
+       1.86% on VSS (mgt_top_record)
    * - R4
      - A reset on every flop costs about 2,400 gates on D in a pipe (about
        9%), pushing out about two run decoders, and most of those resets
        cannot be observed.
      - medium
      - Reset only control state and the output registers.
-     - Synthesis, 12,571 cells (mgt_lookup_record). Mutants in
-       function-lookup (passed in mgt_lookup_record) and function-top
+     - Synthesis, 12,571 cells (mgt_lookup_record3). Mutants in
+       function-lookup and function-top (passed in mgt_lookup_record3 and
+       mgt_top_record)
    * - R5
      - Four 1:2 partitions in a row are already 2.1:1, and the north strip
        must clear the 46.8 um master dense macro, so the block cannot reach
@@ -68,7 +69,8 @@ open, as the last column says.
      - medium
      - None within the arrangement the specification fixes. The aspect
        (1.43:1) is reported as a miss with this cause.
-     - The top's outline script prints the aspect. Open in CI, whose
+     - The top's outline script prints the aspect, and the floorplan check
+       reports it as a miss on the routed top (targets-check). CI's
        floorplan-check runs on the partition only
    * - R6
      - A lookup in cycle n and none in n+1 left lookup n's 209 bits on the
@@ -144,7 +146,8 @@ open, as the last column says.
      - Three-flop synchronizers on each reset, fully synchronous, and the
        ready outputs cleared by the synchronized reset flop.
      - reset-sim, core_reset, cfg_reset, early-top (reset constraints),
-       partition setup and hold (mgt_lookup_record). Top crossings open
+       partition setup and hold (mgt_lookup_record3), top crossings
+       (mgt_top_record)
    * - S2
      - A driver command served during the synchronizing pass could read a
        copy word not yet synchronized, or be overwritten by the pass with a

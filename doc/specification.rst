@@ -563,8 +563,8 @@ table-write and error-report registers and the gates that feed only them.
 The masks of pipes 2 and 3 reach their north pins over the master macros on
 M5 to M7, since the macros block only M1 to M4.
 
-The top's own logic synthesizes to about 11,100 cells with 3,637 flops and
-about 1,680 um2 of cells (no run of the top is recorded yet). With 3,663 um2
+The top's own logic synthesizes to 11,113 cells with 3,637 flops, and its
+cells take 2,434 um2 after layout (run mgt_top_record). With 3,663 um2
 of master macros in a strip of 265 x 55.1 = 14,600 um2, the strip's height is
 set by the dense master macro and not by area.
 
@@ -702,8 +702,9 @@ its own drop runs only from those pins down to the rails, a few microns away.
 The top carries the whole block's current from the bumps across the M9 and
 M8 mesh and down to M7, and so takes most of the limit. On the final
 partition, sign-off measures 0.541% (3.79 mV) against its 0.7% (run
-mgt_lookup_record). The top's IR check is pending until its sign-off run
-ends.
+mgt_lookup_record). The top measures 1.91% (13.4 mV) on VDD and 1.86% on
+VSS against its 2.3% (run mgt_top_record), so the block's worst case is
+about 2.45% of the 3%.
 
 The top's analysis is fed at the bumps. Each rail has its own 50 um lattice
 of bumps, with VDD bumps at multiples of 50 um from the block origin and VSS
@@ -773,7 +774,8 @@ Cells and kit update
 
 The SLVT share stays at or below 28% of standard cells at every level,
 counting every instance apart from fill, tap and decap cells. The routed
-partition has 1.4% (run mgt_lookup_route2).
+partition has 1.1% and the routed top 5.6% (``make targets-check`` on the
+layouts of runs mgt_lookup_record3 and mgt_top_record).
 
 Timing is judged at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainties (28 ps setup, 8 ps hold), and hold also at FF. We close the
