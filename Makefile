@@ -159,4 +159,5 @@ handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mgt_top/mgt_top.spef
 	cp $(TOP_VIEWS)/mgt_top.lef $(TOP_VIEWS)/mgt_top_*.lib $(HANDOFF)/mgt_top/
 	cp constraints/mgt_top.sdc $(HANDOFF)/mgt_top/
-	cp flow/mgt_lookup/pins.tcl flow/mgt_top/pins.tcl $(HANDOFF)/
+	cp flow/mgt_lookup/pins.tcl $(HANDOFF)/mgt_lookup/pins.tcl
+	cp flow/mgt_top/pins.tcl $(HANDOFF)/mgt_top/pins.tcl
