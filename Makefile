@@ -147,6 +147,7 @@ signoff:
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
 handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-views
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/mgt_lookup $(HANDOFF)/mgt_top
 	cp $(mgt_lookup_RESULTS)/6_final.gds $(HANDOFF)/mgt_lookup/mgt_lookup.gds
 	cp $(mgt_lookup_RESULTS)/6_final.v $(HANDOFF)/mgt_lookup/mgt_lookup.v
