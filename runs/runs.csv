@@ -31,3 +31,4 @@ mgt_top_trial4,2026-12-22,mgt_top,sign-off (slack electrical constrained excepti
 mgt_lookup_record3,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1884,7540b9e,SIGNOFF PASS with --record; layout unchanged by the top's clock feed setting
 mgt_top_record,2026-12-22,mgt_top,sign-off,33.1,0,7.3,,0,2434,7540b9e,SIGNOFF PASS with --record: 29 checks; IR 1.91% VDD and 1.86% VSS; mutants 29 of 30 and 20 of 20
 flat_timing1,2026-12-22,mgt_top,flat timing (func shift; slow fast),43.8,0,2.7,,,,7540b9e,PASS: func SS +43.8 ps setup; func FF +2.7 ps hold; shift SS +332.1 ps setup and FF +7.8 ps hold
+make_signoff1,2026-12-22,both,make signoff from a clean checkout,33.1,0,7.3,,0,,48cb076,SIGNOFF PASS at both levels; reset-sim scan-sim flat-timing and targets-check passed; the hand-off step stopped on two pin scripts copied to one name; fixed in 2d266c3 and make handoff then passed
