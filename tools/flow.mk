@@ -44,7 +44,7 @@ $(1)_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef)
 
-.PHONY: $(1)-synth $(1)-place $(1)-report $(1)-picture $(1)-eqcheck \
+.PHONY: $(1)-synth $(1)-place $(1)-report $(1)-picture $(1)-equivalence \
     $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-picture $(1)-routed-views
 
 # Synthesis
@@ -125,7 +125,7 @@ $(1)-routed-views: $(1)-final
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below. Scan is
 # held off and the stitched scan outputs are left out on both sides.
-$(1)-eqcheck: $(1)-place
+$(1)-equivalence: $(1)-place
 	$$($(1)_FLOW) RUN_SCRIPT=$(ROOT)/flow/common/write_placed_netlist.tcl \
 	    RUN_LOG_NAME_STEM=3_4_write_netlist run
 	rm -rf $$($(1)_EQCHECK) && mkdir -p $$($(1)_EQCHECK)/in
