@@ -51,7 +51,7 @@ slvt-check: mgt_lookup-place
 
 # Landing steps, in order; .ci/run runs each and counts them
 CI_STEPS = model-test cases-check floorplan-check-test slvt-check-test reset-sim \
-    function-lookup function-top mgt_lookup-check mgt_lookup-check-test mgt_lookup-report mgt_lookup-eqcheck floorplan-check \
+    function-lookup function-top mgt_lookup-check mgt_lookup-check-test mgt_lookup-report mgt_lookup-equivalence floorplan-check \
     early-lookup early-top
 
 # Placed partition: unconstrained endpoints, constraints that match nothing,

@@ -6,7 +6,7 @@ The partition is given 0.7% of static drop per rail (4.9 mV at the TT
 supply of 0.7 V). Sign-off's IR check could not run on the first routed
 layout, because it takes its activity from the testbench's workload run,
 which was failing on the RTL. We therefore estimated the drop ourselves in
-laypnr, on the routed database at TT: the timer's default activity, each
+the layout tool, on the routed database at TT: the timer's default activity, each
 table macro at its specification figure (1.5 mW and 1.0 mW), and the grid
 fed at its M6 pins, as sign-off feeds it.
 
