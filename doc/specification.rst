@@ -195,12 +195,35 @@ record half-words, dense words wins. A lookup of an empty group returns a
 zero mask with valid set and no error.
 
 Run decoders set most of the pipe's area, about 590 cells each in trial
-synthesis. N_RUN may be set from 6 to 12 to bring the pipe nearest 22,000
-cells. Every legal value came out far below that estimate, so N_RUN is 12,
-which also keeps the most groups out of the dense store. At N_RUN = 12 the
-pipe synthesizes to 12,571 cells (run mgt_lookup_record) with 1,479 flops and
-1,524 um2 of standard cells, and the routed partition holds 1,884 um2 of
-cells (same run).
+synthesis. N_RUN may be set from 6 to 12, and the early estimate of 22,000
+cells for the pipe assumed 8. The frozen RTL synthesizes at SS to these
+sizes (standard cells, the nine macros aside, from the synthesis script at
+four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_RUN
+     - Cells
+     - Flops
+   * - 6
+     - 9,670
+     - 1,479
+   * - 8
+     - 10,489
+     - 1,479
+   * - 10
+     - 11,553
+     - 1,479
+   * - 12
+     - 12,571
+     - 1,479
+
+Every legal value comes out far below the estimate, so N_RUN is 12, which
+also keeps the most groups out of the dense store, and the planned size of
+the pipe is 12,571 cells. Nothing was added to reach the estimate. The
+pipe has 1,524 um2 of standard cells after synthesis, and the routed
+partition holds 1,884 um2 of cells (run mgt_lookup_record).
 
 Top
 ===
@@ -563,7 +586,8 @@ table-write and error-report registers and the gates that feed only them.
 The masks of pipes 2 and 3 reach their north pins over the master macros on
 M5 to M7, since the macros block only M1 to M4.
 
-The top's own logic synthesizes to 11,113 cells with 3,637 flops, and its
+The top's own logic synthesizes to 11,113 cells with 3,637 flops, which is
+its planned size against the early estimate of 14,000, and its
 cells take 2,434 um2 after layout (run mgt_top_record). With 3,663 um2
 of master macros in a strip of 265 x 55.1 = 14,600 um2, the strip's height is
 set by the dense master macro and not by area.

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 22,000 cells; synthesis settings alone move the count by half.
-cells = 44000
+# Planned size 12,600 cells at N_RUN = 12, as first synthesized (the early
+# estimate was 22,000); synthesis settings alone move the count by half.
+cells = 26000
 
 [limits]
 # 3% per rail in all, shared between the levels.
@@ -28,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: a 1:2 core at 56% starting utilization
+# (die 62.478 x 123.120 um).
+[[goal]]
+figure = "die_area_um2"
+max = 7700

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# The top's own cells; planned 14,000, and synthesis settings alone move the count by half.
-cells = 28000
+# The top's own cells: planned size 11,100 as first synthesized (the early
+# estimate was 14,000); synthesis settings alone move the count by half.
+cells = 23000
 
 [limits]
 # 3% per rail in all, shared between the levels.
@@ -83,3 +84,9 @@ min = 4.25
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: four partitions in a row, 5 um channels and the
+# north strip (die 269.298 x 188.190 um).
+[[goal]]
+figure = "die_area_um2"
+max = 50700
