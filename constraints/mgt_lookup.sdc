@@ -36,14 +36,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load -pin_load 4 [all_outputs]
 
 # Scan enable
-# test_mode drives nothing inside the partition, so only scan_en is held.
+# test_mode drives nothing inside the partition. In func, scan_en is held low,
+# so every scan flop takes its functional input and every clock gate follows
+# its enable. In shift it is left free and timed as an input on the 10 ns
+# clock, since the tester switches it between shift and capture.
 if {$mode eq "func"} {
-    # Capture: every scan flop takes its functional input and every clock
-    # gate follows its enable.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Shift: every scan flop takes its scan input and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # Port budgets count from the mean clock arrival at the registers.

@@ -49,15 +49,16 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-    # Shift: every scan flop takes its scan input and every clock gate,
-    # the cfg_clk gate too, is held open.
+    # Shift: test_mode holds the cfg_clk gate open for the whole test. scan_en
+    # is left free and timed as an input on the 10 ns clock, since the tester
+    # switches it between shift and capture.
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # The layout leaves scan_en and test_mode free so that hold repair covers the
 # shift paths, but they only ever switch in shift, on its 10 ns clock. Their
-# setup is given ten core cycles there, and their hold stays at the launch edge.
+# setup is given ten core cycles there, and their hold stays at the launch
+# edge, as the shift mode times scan_en.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
     set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
