@@ -477,6 +477,57 @@ output 218 ps, setup and hold 50 ps), which sign-off derates by 10%. Every
 figure that rests on it is an estimate. The pins sit on M4 along the macro's
 left edge, and the macros block M1 to M4.
 
+Macro reads
+-----------
+
+A macro read costs power whether or not its word is used, so a pipe reads a
+macro only at the edge where one lookup needs that macro's word. Edges are
+those of `Lookup pipe`_, counted from the edge E0 that samples the header.
+Each read enable comes straight from a flop and is high in the cycle before
+the edge it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Macro
+     - Edge
+     - Read when
+   * - u_ptr0
+     - E1
+     - The header is valid and group[9] is 0
+   * - u_ptr1
+     - E1
+     - The header is valid and group[9] is 1
+   * - u_rec0 to u_rec3
+     - E3
+     - The entry read at E1 has the run-list or bitmap format, and the bank
+       holds one of the record's words, which are words first/2 to
+       (first + length)/2 for the entry's first half-word and length field
+   * - u_dense0 to u_dense2, dense parity array
+     - E3
+     - The entry read at E1 has the dense format. All three are read
+   * - u_master_ptr, u_master_rec0, u_master_rec1, u_master_dense
+     - u_table
+     - Never for a lookup. Each is enabled only in the cycle in which an
+       operation of u_table (`Table controller`_) reads or writes its word
+
+No pipe macro reads in any other cycle. A header with valid low reads
+nothing, a lookup that a core reset drops makes no read once the reset has
+reached its stage, and an empty entry reads nothing at E3. Table writes, repairs and the synchronizing pass use only the copies'
+write ports. The enables follow the entry's fields as read, whatever its
+parity, so a bad entry still reads the banks that its fields name. A length
+field of 7 from an odd half-word spans five words and reads all four banks.
+
+For example, group 0x203 reads row 0 of u_ptr1 at E1 and takes entry 3 of the
+word. If that entry is a run list with first half-word 13 and length field 4
+(half-words 13 to 17), the record lies in words 6 to 8, and u_rec2 (row 1),
+u_rec3 (row 1) and u_rec0 (row 2) read at E3, while u_rec1 and the dense
+macros stay idle.
+
+The testbench checks every pipe macro's read enable against this table at
+every edge of every run, on RTL and on netlists.
+
 Macro clock advance
 -------------------
 

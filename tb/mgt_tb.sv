@@ -1,6 +1,8 @@
 // Self-checking top-level testbench of Sacele-MGT
 `timescale 1ns/1ps
 
+`include "mgt_tb_probe.svh"
+
 module mgt_tb;
 
   localparam int PIPES = 4;
@@ -117,6 +119,7 @@ module mgt_tb;
   string test_name;
   int errors = 0;
   longint watchdog_edges = 200000;
+  real period_ns;
 
   function automatic void fail(input string message);
     errors++;
@@ -138,7 +141,6 @@ module mgt_tb;
   // Everything that the bench samples or drives once a cycle is done here,
   // before the clock edge that follows, so that test processes waking on an
   // edge always see a settled cycle and never race this process.
-  real period_ns;
   realtime half_low;
   realtime half_high;
 
@@ -215,6 +217,7 @@ module mgt_tb;
         fail($sformatf("pipe %0d: %0d lookups still unanswered at the end", p, pending[p].size()));
       end
     end
+    finish_macro_reads();
     $display("FIGURE cycles %0d", edge_no);
     $display("lookups checked %0d (old value %0d, new value %0d, error %0d), dropped by reset %0d",
              checked_lookups, seen_old, seen_new, seen_errors, dropped_lookups);

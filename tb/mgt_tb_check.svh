@@ -321,6 +321,8 @@
       end
     end
 
+    check_macro_reads();
+
     if (cfg_next) begin
       sample_cfg_edge();
     end
@@ -553,4 +555,95 @@
         link_up[32 * k +: 32] = $urandom;
       end
     end
+  endfunction
+
+  // Macro reads
+  //
+  // A partition macro may read only for a lookup that needs its word: the
+  // pointer macro of the group at E1, and at E3 the record banks that hold
+  // the record's words or all three dense macros, as the entry read at E1
+  // gives them. History is kept by edge modulo 8.
+  localparam int MACROS = 9;
+
+  bit read_header_valid [PIPES][8];
+  logic [9:0] read_header_group [PIPES][8];
+  logic [MACROS-1:0] read_enables [PIPES][8];
+  logic [63:0] read_pointer_word [PIPES][2][8];
+  longint reads_judged_from = NEVER;
+  longint macro_reads = 0;
+
+  function automatic logic [MACROS-1:0] reads_allowed(input int p, input longint e);
+    logic [MACROS-1:0] allowed;
+    logic [9:0] group;
+    logic [15:0] entry;
+    int first_word;
+    int last_offset;
+
+    allowed = '0;
+
+    // E1 of the header sampled one edge earlier
+    if (read_header_valid[p][(e - 1) % 8]) begin
+      allowed[read_header_group[p][(e - 1) % 8][9]] = 1'b1;
+    end
+
+    // E3 of the header sampled three edges earlier, from the word its pointer
+    // macro returned at E1
+    group = read_header_group[p][(e - 3) % 8];
+    if (read_header_valid[p][(e - 3) % 8] && read_enables[p][(e - 2) % 8][group[9]]) begin
+      entry = read_pointer_word[p][group[9]][(e - 1) % 8][16 * group[1:0] +: 16];
+      if (entry[14:13] == 2'd3) begin
+        allowed[8:6] = 3'b111;
+      end else if (entry[14:13] != 2'd0) begin
+        first_word = entry[9:1];
+        last_offset = (entry[0] + entry[12:10]) >> 1;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (((bank - first_word) & 3) <= last_offset) begin
+            allowed[2 + bank] = 1'b1;
+          end
+        end
+      end
+    end
+    return allowed;
+  endfunction
+
+  function automatic void check_macro_reads();
+    logic [MACROS-1:0] enables;
+    logic [MACROS-1:0] extra;
+    int slot;
+
+    // Enables are judged once the first core reset has reached the pipes.
+    if (!core_rst_n && reads_judged_from == NEVER) begin
+      reads_judged_from = edge_no + 8;
+    end
+    slot = edge_no % 8;
+    for (int p = 0; p < PIPES; p++) begin
+      enables = mgt_tb_probe_pkg::read_enable[p];
+      read_header_valid[p][slot] = hdr_valid[p];
+      read_header_group[p][slot] = hdr_group[p];
+      read_enables[p][slot] = enables;
+      read_pointer_word[p][0][slot] = mgt_tb_probe_pkg::read_word[p][0];
+      read_pointer_word[p][1][slot] = mgt_tb_probe_pkg::read_word[p][1];
+      if (edge_no >= reads_judged_from) begin
+        extra = enables & ~reads_allowed(p, edge_no);
+        if (extra != '0) begin
+          fail($sformatf("pipe %0d: macro read with no lookup that needs it (enables %b, extra %b, macros dense2 to ptr0)",
+                         p, enables, extra));
+        end
+        macro_reads += $countones(enables);
+      end
+    end
+  endfunction
+
+  function automatic void finish_macro_reads();
+    for (int p = 0; p < PIPES; p++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (!mgt_tb_probe_pkg::placed[p][m]) begin
+          fail($sformatf("pipe %0d: no read probe on macro %0d", p, m));
+        end
+      end
+    end
+    if (macro_reads == 0) begin
+      fail("no macro read seen, so the read check judged nothing");
+    end
+    $display("macro reads checked %0d", macro_reads);
   endfunction
