@@ -3,13 +3,15 @@
 #   tools/scan_sim.sh mgt_lookup         the partition, must pass
 #   tools/scan_sim.sh mgt_top            the top with the partition linked in, must pass
 #   tools/scan_sim.sh mgt_lookup --bad   a copy with one scan input cut, must fail
+# SCAN_VARIANT=eco takes the ECO'd netlists in place of the frozen ones.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
 level=${1:-}
-lookup=$root/build/mgt_lookup/results/asap7/mgt_lookup/base/6_final.v
-top=$root/build/mgt_top/results/asap7/mgt_top/base/6_final.v
+variant=${SCAN_VARIANT:-base}
+lookup=$root/build/mgt_lookup/results/asap7/mgt_lookup/$variant/6_final.v
+top=$root/build/mgt_top/results/asap7/mgt_top/$variant/6_final.v
 
 case "$level" in
     mgt_lookup) netlists=$lookup; define=; cut_chain=2 ;;
@@ -19,7 +21,7 @@ esac
 
 expect=pass
 cut=
-work=$root/build/checks/scan/$level
+work=$root/build/checks/scan/$variant/$level
 if [ "${2:-}" = "--bad" ]; then
     expect=fail
     cut="--cut $cut_chain:100"
