@@ -734,11 +734,17 @@ synchronizer takes the reset at any time.
 
 The layout flow runs a third mode with scan_en and test_mode left free, so
 that hold repair also covers the shift paths. There, paths from those two
-pins get ten core cycles for setup. Both pins switch only in shift, on its
-10 ns clock, and sign-off holds both constant by case analysis in each of its
-modes, so no signed-off figure rests on this multicycle path. Without it the
-flow spent its repair on a 470 ps budget that no mode has and ended 118 ps
-short in its own report (trial layout mgt_top_trial4).
+pins get ten core cycles for setup and keep their hold at the launch edge.
+Both pins switch only in shift, on its 10 ns clock. The shift mode of
+sign-off therefore times scan_en as an ordinary input on that clock (3 ns
+input budget, hold at the launch edge), which is the sign-off counterpart of
+the multicycle path, and holds only test_mode by case analysis, at the top,
+where it keeps the cfg_clk gate open for the whole test. The func mode holds
+both low. Without the multicycle path the flow spent its repair on a 470 ps
+budget that no mode has and ended 118 ps short in its own report (trial
+layout mgt_top_trial4). In the frozen layouts the scan_en paths meet setup
+in shift by 6.59 ns in the partition and 5.59 ns in the top at SS (runs
+scan_en_lookup and scan_en_top).
 
 Power
 =====
