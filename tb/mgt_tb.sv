@@ -1,8 +1,6 @@
 // Self-checking top-level testbench of Sacele-MGT
 `timescale 1ns/1ps
 
-`include "mgt_tb_probe.svh"
-
 module mgt_tb;
 
   localparam int PIPES = 4;
@@ -217,7 +215,9 @@ module mgt_tb;
         fail($sformatf("pipe %0d: %0d lookups still unanswered at the end", p, pending[p].size()));
       end
     end
+`ifdef MGT_MACRO_READS
     finish_macro_reads();
+`endif
     $display("FIGURE cycles %0d", edge_no);
     $display("lookups checked %0d (old value %0d, new value %0d, error %0d), dropped by reset %0d",
              checked_lookups, seen_old, seen_new, seen_errors, dropped_lookups);

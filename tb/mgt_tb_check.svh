@@ -321,7 +321,9 @@
       end
     end
 
+`ifdef MGT_MACRO_READS
     check_macro_reads();
+`endif
 
     if (cfg_next) begin
       sample_cfg_edge();
@@ -557,7 +559,12 @@
     end
   endfunction
 
+`ifdef MGT_MACRO_READS
   // Macro reads
+  //
+  // The probes bind into the macro models, which the sign-off bench may not
+  // do, so this check is compiled only with tb/mgt_tb_reads.sv and
+  // MGT_MACRO_READS, in the project's own runs.
   //
   // A partition macro may read only for a lookup that needs its word: the
   // pointer macro of the group at E1, and at E3 the record banks that hold
@@ -647,3 +654,4 @@
     end
     $display("macro reads checked %0d", macro_reads);
   endfunction
+`endif

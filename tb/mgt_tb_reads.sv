@@ -1,4 +1,4 @@
-// Read probes on the partitions' macro models
+// Read probes on the partitions' macro models, for the project's own bench runs
 
 // Filled by the probes at every falling edge, read by the bench's read check.
 // Macros are numbered as on the table-write bus: ptr0, ptr1, rec0 to rec3,
