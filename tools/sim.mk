@@ -19,7 +19,8 @@ bench-four-state:
 	mkdir -p $(SIM_BUILD)
 	cd $(SIM_ROOT) && status=0; \
 	for run in $(BENCH_RUNS); do \
-	    poppy sim --top mgt_tb --timescale 1ns/1ps -Itb tb/mgt_tb.sv $(SIM_RTL) rtl/macros/*.v \
+	    poppy sim --top mgt_tb --timescale 1ns/1ps -Itb +define+MGT_MACRO_READS \
+	        tb/mgt_tb_reads.sv tb/mgt_tb.sv $(SIM_RTL) rtl/macros/*.v \
 	        -v $(SIM_CELLS) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(SIM_BUILD)/$$run.log 2>&1; \
 	    last=$$(tail -n 1 $(SIM_BUILD)/$$run.log); \
 	    echo "$$run: $$last"; \
