@@ -178,25 +178,36 @@ signoff:
 	$(MAKE) -k signoff-top signoff-top-eco reset-sim scan-sim scan-sim-eco \
 	    flat-timing flat-timing-eco targets-check targets-check-eco handoff
 
-# Hand-off views of the routed levels
+# Hand-off views of the routed levels, frozen and ECO'd, each in a folder of
+# its own: GDS, LEF, Liberty at slow, typical and fast, the netlist, SPEF at
+# each corner and the SDC of each mode (both as the level's sign-off run read
+# them), the source SDC and the pin script that placed the pins.
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
-handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-views
+
+# $(1) level, $(2) folder, $(3) results, $(4) views, $(5) sign-off run
+define handoff_level
+	mkdir -p $(2)
+	cp $(3)/6_final.gds $(2)/$(1).gds
+	cp $(3)/6_final.v $(2)/$(1).v
+	cp $(4)/$(1).lef $(4)/$(1)_slow.lib $(4)/$(1)_typical.lib $(4)/$(1)_fast.lib $(2)/
+	for corner in SS TT FF; do \
+	    cp $(5)/parasitics/$$$$corner.spef $(2)/$(1)_$$$$corner.spef || exit 1; \
+	done
+	for mode in func shift; do \
+	    cp $(5)/timing/$$$$mode/SS/effective.sdc $(2)/$(1)_$$$$mode.sdc || exit 1; \
+	done
+	cp constraints/$(1).sdc $(2)/$(1).sdc
+	cp flow/$(1)/pins.tcl $(2)/pins.tcl
+endef
+
+handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-views \
+    mgt_lookup-eco mgt_lookup-eco-views mgt_top-eco mgt_top-eco-views
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/mgt_lookup $(HANDOFF)/mgt_top
-	cp $(mgt_lookup_RESULTS)/6_final.gds $(HANDOFF)/mgt_lookup/mgt_lookup.gds
-	cp $(mgt_lookup_RESULTS)/6_final.v $(HANDOFF)/mgt_lookup/mgt_lookup.v
-	cp $(mgt_lookup_RESULTS)/6_final.spef $(HANDOFF)/mgt_lookup/mgt_lookup.spef
-	cp $(BUILD)/mgt_lookup/views/mgt_lookup.lef $(BUILD)/mgt_lookup/views/mgt_lookup_*.lib \
-	    $(HANDOFF)/mgt_lookup/
-	cp constraints/mgt_lookup.sdc $(HANDOFF)/mgt_lookup/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mgt_top/mgt_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mgt_top/mgt_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mgt_top/mgt_top.spef
-	cp $(TOP_VIEWS)/mgt_top.lef $(TOP_VIEWS)/mgt_top_*.lib $(HANDOFF)/mgt_top/
-	cp constraints/mgt_top.sdc $(HANDOFF)/mgt_top/
-	cp flow/mgt_lookup/pins.tcl $(HANDOFF)/mgt_lookup/pins.tcl
-	cp flow/mgt_top/pins.tcl $(HANDOFF)/mgt_top/pins.tcl
+	$(call handoff_level,mgt_lookup,$(HANDOFF)/frozen/mgt_lookup,$(mgt_lookup_RESULTS),$(mgt_lookup_VIEWS),$(BUILD)/signoff/mgt_lookup_full)
+	$(call handoff_level,mgt_top,$(HANDOFF)/frozen/mgt_top,$(TOP_RESULTS),$(TOP_VIEWS),$(BUILD)/signoff/mgt_top_full)
+	$(call handoff_level,mgt_lookup,$(HANDOFF)/eco/mgt_lookup,$(mgt_lookup_ECO_RESULTS),$(mgt_lookup_ECO_VIEWS),$(BUILD)/signoff/mgt_lookup_eco_full)
+	$(call handoff_level,mgt_top,$(HANDOFF)/eco/mgt_top,$(mgt_top_ECO_RESULTS),$(mgt_top_ECO_VIEWS),$(BUILD)/signoff/mgt_top_eco_full)
 
 # Kit update
 # Banned cells out of every view, M1 to M5 wire capacitance up by 12%
@@ -235,3 +246,28 @@ macro-check-test:
 	$(PYTHON) scripts/macro_placement.py $(FROZEN_LOOKUP_DEF) $(MACRO_MOVED_DEF) \
 	    > $(MACRO_MOVED_DEF).log; test $$? -eq 1
 	grep -q "u_.*FIXED.*->" $(MACRO_MOVED_DEF).log
+
+# Macro-read check
+# Each copy of the RTL holds one read enable stuck at 1, as the mutants that
+# the sign-off bench cannot see. Its idle run must fail on the read check.
+MACRO_READS = $(BUILD)/macro_reads
+MACRO_READS_BENCH = BENCH_CFLAGS=-O0 tb/run.sh
+.PHONY: macro-reads-test
+
+define stuck_read
+	mkdir -p $(MACRO_READS)/$(1)
+	cp -r rtl $(MACRO_READS)/$(1)/rtl
+	sed -i "$(3)" $(MACRO_READS)/$(1)/rtl/$(2)
+	if cmp -s rtl/$(2) $(MACRO_READS)/$(1)/rtl/$(2); then echo "$(1): sed changed nothing in rtl/$(2)"; exit 1; fi
+	BENCH_BUILD=$(MACRO_READS)/$(1)/bench BENCH_RTL=$(MACRO_READS)/$(1)/rtl $(MACRO_READS_BENCH) idle; test $$? -eq 1
+	grep -q "^BENCH FAIL" $(MACRO_READS)/$(1)/bench/idle.log
+	grep -q "^ERROR .*macro read with no lookup that needs it" $(MACRO_READS)/$(1)/bench/idle.log
+endef
+
+macro-reads-test:
+	rm -rf $(MACRO_READS)
+	BENCH_BUILD=$(MACRO_READS)/clean/bench $(MACRO_READS_BENCH) idle
+	grep -q "^macro reads checked [1-9]" $(MACRO_READS)/clean/bench/idle.log
+	$(call stuck_read,pointer_read0,mgt_lookup_ingress.v,s/pointer_read\[0\] <= .*;/pointer_read[0] <= 1'b1;/)
+	$(call stuck_read,pointer_read1,mgt_lookup_ingress.v,s/pointer_read\[1\] <= .*;/pointer_read[1] <= 1'b1;/)
+	$(call stuck_read,entry_dense,mgt_lookup_pointer.v,s/wire entry_dense = .*;/wire entry_dense = 1'b1;/)
