@@ -526,7 +526,12 @@ u_rec3 (row 1) and u_rec0 (row 2) read at E3, while u_rec1 and the dense
 macros stay idle.
 
 The testbench checks every pipe macro's read enable against this table at
-every edge of every run, on RTL and on netlists.
+every edge of the project's own bench runs on RTL (``tb/run.sh``, the
+four-state runs and ``make macro-reads-test``). The sign-off command's bench
+does not carry the check, because its rules forbid a bench that reaches
+inside the design. Its mutant runs therefore cannot see a mutant that only
+adds macro reads and count it as a survivor. ``make macro-reads-test`` is
+where such mutants are caught.
 
 Macro clock advance
 -------------------
@@ -867,11 +872,45 @@ and extraction. The ECO that follows keeps the outline, the pins and the
 macro placement.
 
 Synthesis and the layout flow already leave out every fractional-drive cell
-and SLVT flop, and hold is repaired with ordinary buffers, so the routed
-partition holds no banned cell apart from fill (record *Lookup partition:
-first routing*). The one-site filler
-(FILLERxp5) is banned too, and the final partition still has 979 one-site
-gaps that only it can fill (run mgt_lookup_route4), which the ECO must close.
-The slower wires cost timing. The final partition has +47.2 ps of setup slack
-at SS and +6.3 ps of hold slack at FF, at 59.2% utilization (run
-mgt_lookup_record), and that is the room the ECO starts from.
+and SLVT flop, and hold is repaired with ordinary buffers, so the frozen
+layouts hold no banned cell apart from fill (4,808 FILLERxp5 in the
+partition, 6,054 in the top). The final partition has +47.2 ps of setup
+slack at SS and +6.3 ps of hold slack at FF (run mgt_lookup_record3), and
+that is the room the ECO starts from.
+
+Kit update
+----------
+
+The updated kit is derived from the installed one at build time
+(``make kit``) and only removes and tightens. Every cell whose drive is
+written xp and digits is banned in all three Vts (xp33, xp5, xp67 and the
+kit's few xp2, xp25 and xp75 cells, FILLERxp5 and the HB hold cells among
+them), and so is every SLVT sequential cell. We count latches and integrated
+clock gates as flops, because each holds its state in the same kind of latch
+as a flip-flop's master and slave stages, so their SLVT versions (DHL, DLL
+and ICG) are banned with the flip-flops and scan flops. The design uses none
+of them in SLVT, so the stricter reading costs nothing. That is 219 of the
+kit's 636 cells. The banned cells leave the Liberty of every corner, the
+cell LEF and GDS and the flow's cell lists, and join the don't-use list.
+Wire capacitance rises by 12% on M1 to M5 in the layer values that the flow
+estimates with and in the extraction rules that sign-off reads, and the
+average signal and clock wire values follow the mean of M2 to M7 (8.2%).
+The record *Kit update: derived views* has the counts and the values before
+and after.
+
+ECO
+---
+
+The ECO is a script on each level's frozen routed database, and make still
+rebuilds the frozen database from the frozen RTL and scripts. The partition
+goes first. Its fill is taken out, the updated kit is read alone, and every
+one-site gap is closed by legalizing without a one-site filler, with the
+clock tree's cells held in place, so only the cells next to a gap and those
+that make room for them move. Their nets are routed again, setup and hold
+are repaired on extracted wires at SS and FF with the allowed cells, the
+rows are filled with FILLER, DECAP and the three-site tap filler (every
+other allowed filler has an even width), and the views are written one
+corner a session. The top follows on the ECO'd partition's views. Outline,
+pins and the placement of every macro and partition stay as frozen, which
+the [frozen] table of each ECO configuration and ``make targets-check-eco``
+check.
