@@ -69,74 +69,39 @@ proc reroute_moved {block before} {
     puts "Cells moved or added: $moved, nets to route again: [dict size $nets]"
 }
 
-# Router markers
-# A marker that the router leaves is mended by routing its nets again from
-# their global routes, with another seed each time.
-proc marker_nets {report} {
-    detailed_route -check_only -output_drc $report
-    set nets [dict create]
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    dict set nets $name 1
-                }
-            }
-        }
-    }
-    close $file
-    return [dict keys $nets]
-}
-
-proc mend_markers {block stem} {
-    for {set try 1} {$try <= 3} {incr try} {
-        set names [marker_nets $::env(REPORTS_DIR)/${stem}_$try.rpt]
-        if {[llength $names] == 0} {
+# Clock tree
+# The tree's buffers and gates keep their places and sizes, so the ECO
+# leaves the frozen skew and insertion delay as they were.
+set clock_cells {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend clock_cells $inst
             break
         }
-        puts "Router markers on nets: $names"
-        global_route -start_incremental
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        global_route -end_incremental
-        detailed_route -verbose 1 -or_seed $try -droute_time_limit 300
     }
-    set left [llength [marker_nets $::env(REPORTS_DIR)/${stem}_left.rpt]]
-    puts "Nets on router markers left: $left"
 }
+foreach inst $clock_cells {
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+}
+puts "Clock tree cells held: [llength $clock_cells]"
 
 set before [placed_locations $block]
 detailed_placement
 check_placement
 reroute_moved $block $before
 
-# The router restarts while it gains, so it gets a time limit, and the
-# markers it leaves are mended on their own.
-global_route -verbose
-detailed_route -verbose 1 -droute_time_limit 300 \
-    -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-puts "Router markers left after finishing: [finish_route]"
-mend_markers $block 6_eco_markers_placed
-puts "Wiring faults after the gap closing: [check_wiring]"
-
-# Timing repair on extracted wires
-# Setup and hold are repaired at SS and FF with the allowed cells, routed and
+# Routing and timing repair
+# The moved cells' nets are routed in detail, and setup and hold are then
+# repaired at SS and FF with the allowed cells on extracted wires, routed and
 # extracted again in rounds. Hold keeps a margin for the flat timing across
-# the hierarchy, which reads a few ps worse than the level alone.
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
-mend_markers $block 6_eco_markers_repaired
-puts "Wiring faults after repair: [check_wiring]"
+# the hierarchy, which reads a few ps worse than the level alone. Both steps
+# use the router's own commands, given as hooks.
+global_route -verbose
+source $::env(ECO_ROUTE_TCL)
+source $::env(ECO_REPAIR_TCL)
 
 # Fill
 # Every gap left is two sites or more. A three-site gap takes the tap cell
@@ -145,11 +110,20 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+}
 
+# The database is written ahead of the extraction, which would drop the
+# router's patches.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+read_spef $::env(RESULTS_DIR)/6_1_fill.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
