@@ -3,13 +3,16 @@
 # The ECO runs in OpenROAD-flow-scripts as the variant "eco" of each level,
 # with the derived kit as its platform folder. laypnr reads the frozen final
 # database once to take the fill out (flow/eco/unfill.tcl), and again with
-# the updated kit alone for the ECO itself (flow/eco/eco.tcl). The flow's own
-# final report and GDS merge then write the ECO'd views.
+# the updated kit alone for the ECO itself (flow/eco/eco.tcl), whose routing
+# and repair steps are laypnr's own commands in hooks/eco_route.tcl and
+# hooks/eco_repair.tcl. The flow's own final report and GDS merge then write
+# the ECO'd views.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))flow_top.mk
 
 ECO_KIT = $(BUILD)/kit
 ECO_INPUTS = $(wildcard $(ROOT)/flow/eco/*) $(wildcard $(ROOT)/flow/common/*) \
+    $(TOOLS_DIR)/hooks/eco_route.tcl $(TOOLS_DIR)/hooks/eco_repair.tcl \
     $(ROOT)/constraints/$(1).sdc $(ROOT)/scripts/kit_update.py
 
 define eco_rules
@@ -19,7 +22,8 @@ $(1)_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT)/flow/eco/$(1).mk WORK_HOME=$(BUILD)/$(1) ECO_KIT=$(ECO_KIT) \
     NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
     FROZEN_ODB=$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb \
-    KIT_BANNED=$(ECO_KIT)/banned.txt $(2)
+    KIT_BANNED=$(ECO_KIT)/banned.txt ECO_ROUTE_TCL=$(TOOLS_DIR)/hooks/eco_route.tcl \
+    ECO_REPAIR_TCL=$(TOOLS_DIR)/hooks/eco_repair.tcl $(2)
 
 .PHONY: $(1)-eco $(1)-eco-views $(1)-eco-picture
 
