@@ -52,7 +52,7 @@ slvt-check: mgt_lookup-place
 # Landing steps, in order; .ci/run runs each and counts them
 CI_STEPS = model-test cases-check floorplan-check-test slvt-check-test reset-sim \
     function-lookup function-top mgt_lookup-check mgt_lookup-check-test mgt_lookup-report mgt_lookup-equivalence floorplan-check \
-    early-lookup early-top
+    early-lookup early-top macro-reads-test
 
 # Placed partition: unconstrained endpoints, constraints that match nothing,
 # illegal macros and unconnected supplies stop the landing

@@ -5,7 +5,8 @@ Sacele-MGT design review
 The plan was reviewed against the block's targets before design work began.
 Each finding is a concrete case worked through the plan that fails, and each
 was fixed in the plan. R1 to R13 come from the first review and S1 to S4 from
-a second reading of the fixed plan. Every fix is part of *Sacele-MGT
+a second reading of the fixed plan. F1 to F4 come from the review of the
+first full pass, before the kit update's ECO. Every fix is part of *Sacele-MGT
 specification* and *Sacele-MGT interface*. The last column names the
 testbench run (formats to idle), the landing check (floorplan-check,
 mgt_lookup-check, early-top, reset-sim, function-lookup and function-top for
@@ -170,3 +171,41 @@ the block passed in both modes at both corners (run flat_timing1).
      - Headers are accepted from edge R+5, and a header is tested in exactly
        that cycle.
      - core_reset
+   * - F1
+     - scan_en was timed in no sign-off mode. Both modes held it by case
+       analysis and only the layout's own mode gave it a ten-cycle
+       multicycle path, so the scan-enable tree (about 1,500 scan flops and
+       the clock gates' test enables in a partition, 3,600 in the top) was
+       never checked at the tester's 100 MHz.
+     - medium
+     - The shift mode times scan_en as an input on the 10 ns clock and holds
+       only test_mode. The frozen layouts meet it (setup +6.59 ns and
+       +5.59 ns at SS).
+     - runs scan_en_lookup and scan_en_top, the shift mode of every sign-off
+       run, flat timing in shift
+   * - F2
+     - Three mutants survived (the top's u_lookup2 pointer_read[1] stuck at
+       1, and in the partition pointer_read[0] stuck at 1 and entry_dense
+       stuck at 1). Each only adds macro reads, which no port shows.
+     - medium
+     - The specification says when each macro is read, and the bench checks
+       every pipe macro's read enable against it. Sign-off's bench may not
+       reach inside the design, so the check runs in the project's own bench
+       runs, and sign-off's mutant runs still count those mutants.
+     - make macro-reads-test (three RTL copies with a read enable forced
+       high fail, the RTL passes); tb/run.sh and the four-state runs
+   * - F3
+     - The run records named no worst path, so it was not clear where the
+       margin went.
+     - low
+     - scripts/worst_paths.py writes the worst func setup path at SS and hold
+       path at FF of a sign-off run, and the records carry them for each
+       level, frozen and ECO'd.
+     - runs/paths_*.txt
+   * - F4
+     - Flat hold at FF was +2.7 ps on the frozen design against +6.3 ps in
+       the partition alone, and the ECO changes every wire's load.
+     - medium
+     - The partition's ECO repairs hold to a 12 ps margin, and flat timing
+       runs on the ECO'd design too.
+     - make flat-timing-eco
