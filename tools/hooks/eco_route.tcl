@@ -1,7 +1,9 @@
 # ECO routing with laypnr: the moved cells' nets in detail, then the markers
-# The router restarts while it gains, so it gets a time limit. A marker that
-# it leaves is mended by routing the marker's nets again from their global
-# routes, with another seed each time.
+# Without an end the router restarted on one marker for ten minutes, and a
+# time limit made the result hang on the machine's speed. It is asked for a
+# quick route instead, which leaves its last markers to this script, and each
+# is mended by routing its nets again from their global routes, with another
+# seed each time.
 
 proc marker_nets {report} {
     detailed_route -check_only -output_drc $report
@@ -39,13 +41,13 @@ proc mend_markers {block stem} {
             }
         }
         global_route -end_incremental
-        detailed_route -verbose 1 -or_seed $try -droute_time_limit 300
+        detailed_route -verbose 1 -quick -or_seed $try
     }
     set left [llength [marker_nets $::env(REPORTS_DIR)/${stem}_left.rpt]]
     puts "Nets on router markers left: $left"
 }
 
-detailed_route -verbose 1 -droute_time_limit 200 \
+detailed_route -verbose 1 -quick \
     -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
 puts "Router markers left after finishing: [finish_route]"
 mend_markers $block 6_eco_markers_placed
