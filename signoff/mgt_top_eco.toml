@@ -50,6 +50,8 @@ rcx = "$kit/rcx_patterns.rules"
 [frozen]
 start = "build/mgt_top/results/asap7/mgt_top/eco/5_eco_unfilled.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+except = ["clkbuf_9_3_0_core_clk", "clkbuf_leaf_20_core_clk", "clkbuf_leaf_2__05007_"]
+reason = "three one-site gaps lay between two clock buffers, and only moving the buffer east of each closes it"
 
 # The ECO'd partition, placed four times
 [[macro]]

@@ -88,8 +88,45 @@ foreach inst $clock_cells {
 }
 puts "Clock tree cells held: [llength $clock_cells]"
 
+# A gap that lies between two clock cells, or a clock cell and a tap, stays
+# open while those are held. The tap, or else the clock cell to the gap's
+# east, is freed, and the placer runs again.
+proc free_gap_neighbours {block} {
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    set freed {}
+    dict for {y insts} $rows {
+        set previous {}
+        foreach inst [lsort -command {apply {{a b} {
+                expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts] {
+            if {$previous ne "" && [[$inst getBBox] xMin] - [[$previous getBBox] xMax] == $site} {
+                if {[[$previous getMaster] getType] eq "CORE_WELLTAP"} {
+                    set free $previous
+                } else {
+                    set free $inst
+                }
+                $free setPlacementStatus PLACED
+                lappend freed [$free getName]
+            }
+            set previous $inst
+        }
+    }
+    return $freed
+}
+
 set before [placed_locations $block]
 detailed_placement
+set freed [free_gap_neighbours $block]
+if {[llength $freed]} {
+    puts "Freed to close one-site gaps: $freed"
+    detailed_placement
+}
 check_placement
 reroute_moved $block $before
 
