@@ -176,7 +176,7 @@ signoff-top-eco: signoff-lookup-eco mgt_top-final mgt_top-eco
 
 signoff:
 	$(MAKE) -k signoff-top signoff-top-eco reset-sim scan-sim scan-sim-eco \
-	    flat-timing flat-timing-eco targets-check targets-check-eco handoff
+	    flat-timing flat-timing-eco targets-check targets-check-eco clock-report handoff
 
 # Hand-off views of the routed levels, frozen and ECO'd, each in a folder of
 # its own: GDS, LEF, Liberty at slow, typical and fast, the netlist, SPEF at
@@ -192,10 +192,10 @@ define handoff_level
 	cp $(3)/6_final.v $(2)/$(1).v
 	cp $(4)/$(1).lef $(4)/$(1)_slow.lib $(4)/$(1)_typical.lib $(4)/$(1)_fast.lib $(2)/
 	for corner in SS TT FF; do \
-	    cp $(5)/parasitics/$$$$corner.spef $(2)/$(1)_$$$$corner.spef || exit 1; \
+	    cp $(5)/parasitics/$$corner.spef $(2)/$(1)_$$corner.spef || exit 1; \
 	done
 	for mode in func shift; do \
-	    cp $(5)/timing/$$$$mode/SS/effective.sdc $(2)/$(1)_$$$$mode.sdc || exit 1; \
+	    cp $(5)/timing/$$mode/SS/effective.sdc $(2)/$(1)_$$mode.sdc || exit 1; \
 	done
 	cp constraints/$(1).sdc $(2)/$(1).sdc
 	cp flow/$(1)/pins.tcl $(2)/pins.tcl
@@ -271,3 +271,52 @@ macro-reads-test:
 	$(call stuck_read,pointer_read0,mgt_lookup_ingress.v,s/pointer_read\[0\] <= .*;/pointer_read[0] <= 1'b1;/)
 	$(call stuck_read,pointer_read1,mgt_lookup_ingress.v,s/pointer_read\[1\] <= .*;/pointer_read[1] <= 1'b1;/)
 	$(call stuck_read,entry_dense,mgt_lookup_pointer.v,s/wire entry_dense = .*;/wire entry_dense = 1'b1;/)
+
+# Clock insertion delay and skew
+# Both levels read flat from their sign-off runs, as for flat timing, one
+# corner a session, frozen and ECO'd. Add TT with CLOCK_CORNERS="SS TT FF".
+CLOCK_REPORT = $(BUILD)/clock_report
+CLOCK_CORNERS ?= SS FF
+.PHONY: clock-report clock-report-test
+
+# $(1) variant, $(2) Liberty folder, $(3) top's run, $(4) partition's run
+define clock_report_recipe
+	mkdir -p $(CLOCK_REPORT)
+	for corner in $(CLOCK_CORNERS); do \
+	    log=$(CLOCK_REPORT)/$(1)_$$corner.log; \
+	    CLOCK_CORNER=$$corner CLOCK_LIB_DIR=$(2) CLOCK_SDC=constraints/mgt_top.sdc \
+	    CLOCK_TOP_NETLIST=$(3)/layout/final.v CLOCK_TOP_SPEF=$(3)/parasitics/$$corner.spef \
+	    CLOCK_LOOKUP_NETLIST=$(4)/layout/final.v CLOCK_LOOKUP_SPEF=$(4)/parasitics/$$corner.spef \
+	        sta -threads 4 -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 \
+	        || { tail -3 $$log; exit 1; }; \
+	    sed -n '/^Clock arrival/,$$p' $$log; \
+	done
+endef
+
+clock-report:
+	$(call clock_report_recipe,frozen,$(FLOW_HOME)/platforms/asap7/lib/NLDM,$(BUILD)/signoff/mgt_top_full,$(BUILD)/signoff/mgt_lookup_full)
+	$(call clock_report_recipe,eco,$(BUILD)/kit/asap7/lib/NLDM,$(BUILD)/signoff/mgt_top_eco_full,$(BUILD)/signoff/mgt_lookup_eco_full)
+
+# A missing netlist must stop the report, and so must a macro clock branch
+# cut in one partition
+CLOCK_CUT_SDC = $(CLOCK_REPORT)/cut_branch.sdc
+clock-report-test:
+	mkdir -p $(CLOCK_REPORT)
+	! CLOCK_CORNER=SS CLOCK_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM CLOCK_SDC=constraints/mgt_top.sdc \
+	    CLOCK_TOP_NETLIST=$(BUILD)/signoff/mgt_top_full/layout/final.v \
+	    CLOCK_TOP_SPEF=$(BUILD)/signoff/mgt_top_full/parasitics/SS.spef \
+	    CLOCK_LOOKUP_NETLIST=$(CLOCK_REPORT)/no_such_netlist.v \
+	    CLOCK_LOOKUP_SPEF=$(BUILD)/signoff/mgt_lookup_full/parasitics/SS.spef \
+	    sta -threads 4 -no_splash -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/missing_netlist.log 2>&1
+	grep -q "cannot read file .*no_such_netlist.v" $(CLOCK_REPORT)/missing_netlist.log
+	! grep -q "^Clock arrival" $(CLOCK_REPORT)/missing_netlist.log
+	cp constraints/mgt_top.sdc $(CLOCK_CUT_SDC)
+	echo 'set_disable_timing [get_cells u_lookup2/macro_clock_buffer_root]' >> $(CLOCK_CUT_SDC)
+	! CLOCK_CORNER=SS CLOCK_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM CLOCK_SDC=$(CLOCK_CUT_SDC) \
+	    CLOCK_TOP_NETLIST=$(BUILD)/signoff/mgt_top_full/layout/final.v \
+	    CLOCK_TOP_SPEF=$(BUILD)/signoff/mgt_top_full/parasitics/SS.spef \
+	    CLOCK_LOOKUP_NETLIST=$(BUILD)/signoff/mgt_lookup_full/layout/final.v \
+	    CLOCK_LOOKUP_SPEF=$(BUILD)/signoff/mgt_lookup_full/parasitics/SS.spef \
+	    sta -threads 4 -no_splash -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/cut_branch.log 2>&1
+	grep -E "clock_report.tcl: no (clock pins in group 'u_lookup2 macros'|core_clk arrival at u_lookup2/)" \
+	    $(CLOCK_REPORT)/cut_branch.log

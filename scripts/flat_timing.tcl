@@ -12,7 +12,7 @@ set lib_dir $::env(FLAT_LIB_DIR)
 # The cells first, since the first library sets the units, then the macros of
 # both levels. The partitions are read as netlists, not as their models.
 foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]] {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2[12]*.lib*]] {
         read_liberty $lib
     }
 }
