@@ -2,33 +2,259 @@
 Sacele-MGT integration notes
 =============================
 
-Sacele-MGT is a hard block of 269.3 x 188.2 um with four lookup
-partitions along its south edge and the top's logic and master SRAMs in a
-strip along its north edge. Headers come in at the south, masks go out at the
-north, and everything else is on the west edge. These notes give what chip
-integration needs to place, clock, power and test it. The function at the
-ports is in *Sacele-MGT interface*.
+Sacele-MGT (mgt_top) is a hard block of 269.298 x 188.190 um that the chip
+places once. Inside it the lookup partition mgt_lookup (62.478 x 123.120 um)
+is hardened once and placed four times, as u_lookup0 to u_lookup3 from west
+to east, in a row along the south edge with 5.01 um channels between them.
+The top's logic and its four master SRAMs fill a 55.08 um strip along the
+north edge. Headers come in at the south under their pipe, masks go out at
+the north above it, and everything else is on the west edge beside the north
+strip. The function at the ports is in *Sacele-MGT interface*.
+
+The top routes signals on layers up to M7 and the partitions up to M6, and
+M8 and M9 carry power only. The outline, pins and macro placement are the same
+in the frozen and the ECO'd databases.
+
+Ports
+=====
+
+Budgets count from the mean clock arrival at the block's registers. An input
+budget is the latest arrival at the pin, and an output budget is the time
+the chip needs after the pin before the next capturing edge. Every minimum
+delay is 0. The block's constraints assume every input is driven by
+BUFx2_ASAP7_75t_R and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 14 12 14 14
+
+   * - Interface
+     - Ports (p = 0 to 3)
+     - Edge, layer
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - Headers
+     - hdr<p>_valid, hdr<p>_group, hdr<p>_tag (108 pins), under
+       u_lookup<p>
+     - South, M5
+     - core_clk
+     - 376
+     -
+   * - Masks
+     - mask<p>_valid, mask<p>_tag, mask<p>_links, mask<p>_err (840 pins),
+       above u_lookup<p>
+     - North, M5
+     - core_clk
+     -
+     - 423
+   * - Link status
+     - link_up
+     - West, M4
+     - core_clk
+     - 470
+     -
+   * - Clock phase
+     - cfg_phase
+     - West, M4
+     - core_clk
+     - 470
+     -
+   * - AXI4-Lite
+     - s_axi_*
+     - West, M4
+     - cfg_clk
+     - 940
+     - 940
+   * - Interrupt
+     - irq
+     - West, M4
+     - cfg_clk
+     -
+     - 940
+   * - Scan and test
+     - scan_en, test_mode, scan_in, scan_out
+     - West, M4
+     - core_clk
+     - 470
+     - 423
+   * - Resets
+     - core_rst_n, cfg_rst_n
+     - West, M4
+     - none
+     - 470 to the first flop
+     -
+   * - Clock
+     - core_clk
+     - West, M4
+     -
+     -
+     -
+
+The west edge holds 349 pins. In shift mode (core_clk at 10 ns, scan_en = 1,
+test_mode = 1) every port has 3,000 ps in and out. Every interface is
+registered at the pins, and every data output is 0 while its valid is low.
+The AXI ready outputs pass one AND gate after their pin registers, inside the
+940 ps budget.
+
+The latency from a header at the pins to its mask at the pins is 9 core_clk
+cycles, against the specification's limit of 12, and each pipe takes one
+header every cycle.
 
 Clocks
 ======
 
 core_clk is the only clock pin (1.0625 GHz, 941.18 ps). It enters at the west
-edge at the end of the north strip, and the block's tree is balanced inside.
-The block's Liberty views give the insertion delay from the pin to the
-registers.
+edge at the end of the north strip. The top's tree drives the four partition
+clock pins, the top's registers and the cfg_clk gate, and each partition
+builds its own tree from its pin. The block's Liberty views give the
+insertion delay from the pin to the registers.
 
 cfg_clk is made inside, by a clock gate on core_clk whose enable is the
 cfg_phase pin. The chip's clock controller must drive cfg_phase exactly as it
 does for every other block on cfg_clk, high in every second core_clk cycle,
 so that our cfg_clk edges fall on the same core_clk edges as the chip's.
-cfg_phase is timed as a core_clk input with a 470 ps budget and goes straight
-to the gate's enable latch. The AXI4-Lite ports and irq are timed on cfg_clk
-(1,882.36 ps), which the block's constraints declare as a divide-by-2 clock
-at the gate output. There are no asynchronous clocks, and every crossing
-between cfg_clk and core_clk is synchronous and timed.
+cfg_phase is timed as a core_clk input and goes straight to the gate's enable
+latch. The AXI4-Lite ports and irq are timed on cfg_clk (1,882.36 ps), which
+the block's constraints declare as a divide-by-2 clock at the gate output.
+There are no asynchronous clocks, and every crossing between cfg_clk and
+core_clk is synchronous and timed. In test mode (test_mode = 1) the gate is
+held open, cfg_clk is core_clk, and every flop is on one tree.
 
-In test mode (test_mode = 1) the gate is held open, cfg_clk is core_clk, and
-every flop is on one tree.
+Insertion delay and skew
+------------------------
+
+The table gives the core_clk arrival at the clock pins of each group, with
+both levels read flat (each partition's netlist and SPEF under its instance
+name) in the func mode. Each pin is taken midway between its early and late
+rising arrival, which is how the constraints count the port budgets, so the
+5% OCV derate drops out. A cell gives the mean arrival and, after the slash,
+the skew (latest minus earliest) in ps. The partition pins are timed at the
+two buffers that each pin feeds, since a hierarchical pin has no timing node
+of its own. The figures come from scripts/clock_report.tcl (`make
+clock-report`), on the frozen runs mgt_top_full and mgt_lookup_full and the
+ECO'd runs mgt_top_eco_full and mgt_lookup_eco_full, with the logs in
+build/clock_report. The TT figures are in the same logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 16 16 16 16
+
+   * - Clock pins
+     - Pins
+     - Frozen, SS
+     - ECO'd, SS
+     - Frozen, FF
+     - ECO'd, FF
+   * - Top registers on core_clk
+     - 3,309
+     - 433.7 / 39.2
+     - 439.3 / 42.6
+     - 265.2 / 25.5
+     - 268.4 / 25.6
+   * - Top registers on cfg_clk
+     - 328
+     - 473.5 / 42.0
+     - 477.6 / 42.5
+     - 269.7 / 20.7
+     - 272.2 / 21.1
+   * - u_lookup0 registers
+     - 1,479
+     - 408.9 / 16.6
+     - 416.2 / 18.2
+     - 251.7 / 19.2
+     - 256.2 / 20.0
+   * - u_lookup1 registers
+     - 1,479
+     - 402.9 / 16.6
+     - 409.4 / 18.2
+     - 246.0 / 19.2
+     - 250.1 / 20.0
+   * - u_lookup2 registers
+     - 1,479
+     - 442.5 / 16.6
+     - 452.9 / 18.2
+     - 280.2 / 19.2
+     - 288.0 / 20.0
+   * - u_lookup3 registers
+     - 1,479
+     - 420.0 / 16.6
+     - 428.3 / 18.2
+     - 262.0 / 19.2
+     - 267.9 / 20.0
+   * - All partition registers
+     - 5,916
+     - 418.6 / 56.3
+     - 426.7 / 61.7
+     - 260.0 / 53.4
+     - 265.5 / 58.0
+   * - u_lookup0/core_clk
+     - 1
+     - 194.9
+     - 197.8
+     - 123.1
+     - 125.1
+   * - u_lookup1/core_clk
+     - 1
+     - 189.4
+     - 191.6
+     - 117.7
+     - 119.3
+   * - u_lookup2/core_clk
+     - 1
+     - 224.3
+     - 229.9
+     - 149.0
+     - 154.1
+   * - u_lookup3/core_clk
+     - 1
+     - 206.0
+     - 210.1
+     - 133.5
+     - 136.8
+   * - u_lookup0 macros (rclk, wclk)
+     - 18
+     - 308.6 / 12.8
+     - 312.8 / 12.9
+     - 191.8 / 9.4
+     - 194.4 / 9.4
+   * - u_lookup1 macros
+     - 18
+     - 302.5 / 12.8
+     - 305.8 / 12.9
+     - 186.1 / 9.4
+     - 188.2 / 9.4
+   * - u_lookup2 macros
+     - 18
+     - 342.8 / 12.8
+     - 350.1 / 12.9
+     - 220.7 / 9.4
+     - 226.7 / 9.4
+   * - u_lookup3 macros
+     - 18
+     - 319.7 / 12.8
+     - 324.8 / 12.9
+     - 202.1 / 9.4
+     - 206.1 / 9.4
+   * - Master SRAMs (clk)
+     - 4
+     - 238.4 / 36.6
+     - 241.7 / 36.3
+     - 155.4 / 28.8
+     - 157.9 / 28.7
+
+Each partition adds 214 to 218 ps from its pin to its registers at SS and
+128 to 131 ps at FF (u_lookup0 at SS: 408.9 - 194.9 = 214.0 ps). The
+partition's own sign-off run gives 258.6 ps at SS because its constraints
+drive the clock pin from BUFx2_ASAP7_75t_R, where the block drives it from
+the top's tree. The top's tree does not balance the four partition pins. They
+arrive up to 35 ps apart at SS (u_lookup1 first, u_lookup2 last), so the
+skew over every core_clk register in the block is 59.1 ps at SS and 53.4 ps
+at FF (frozen), and 61.7 ps and 58.0 ps (ECO'd). The crossings between the
+levels are timed flat with this skew in place (`make flat-timing`). The table
+macros are clocked about 100 ps ahead of their partition's registers at SS
+and 60 ps at FF, and the master SRAMs about 195 ps and 110 ps ahead of the
+top's, as *Sacele-MGT specification*, section Macro clock advance, describes.
 
 Resets
 ======
@@ -52,100 +278,6 @@ At power-up both resets must be asserted together. The driver then clears
 the tables before any lookup is sent, as *Sacele-MGT interface*, section
 Power-up, describes.
 
-Port timing
-===========
-
-Budgets count from the mean clock arrival at the block's registers. An input
-budget is the latest arrival at the pin, and an output budget is the time
-the chip needs after the pin before the next capturing edge. Every minimum
-delay is 0. The block's constraints assume every input is driven by
-BUFx2_ASAP7_75t_R and every output drives 4 fF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 34 12 18 18
-
-   * - Interface
-     - Ports (p = 0 to 3)
-     - Clock
-     - Input (ps)
-     - Output (ps)
-   * - Headers
-     - hdr<p>_valid, hdr<p>_group, hdr<p>_tag
-     - core_clk
-     - 376
-     -
-   * - Masks
-     - mask<p>_valid, mask<p>_tag, mask<p>_links, mask<p>_err
-     - core_clk
-     -
-     - 423
-   * - Link status
-     - link_up
-     - core_clk
-     - 470
-     -
-   * - Clock phase
-     - cfg_phase
-     - core_clk
-     - 470
-     -
-   * - AXI4-Lite
-     - s_axi_*
-     - cfg_clk
-     - 940
-     - 940
-   * - Interrupt
-     - irq
-     - cfg_clk
-     -
-     - 940
-   * - Scan and test
-     - scan_en, test_mode, scan_in, scan_out
-     - core_clk
-     - 470
-     - 423
-   * - Resets
-     - core_rst_n, cfg_rst_n
-     - none
-     - 470 to the first flop
-     -
-
-In shift mode (core_clk at 10 ns, scan_en = 1, test_mode = 1) every port has
-3,000 ps in and out. Every interface is registered at the pins, and every
-data output is 0 while its valid is low. The AXI ready outputs pass one AND
-gate after their pin registers, inside the 940 ps budget.
-
-The latency from a header at the pins to its mask at the pins is 9 core_clk
-cycles, against the specification's limit of 12, and each pipe takes one
-header every cycle.
-
-Pins and layers
-===============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 54 14
-
-   * - Edge
-     - Pins
-     - Layers
-   * - South
-     - hdr<p>_* under partition p, p = 0 to 3 from west to east (108 pins)
-     - M5
-   * - North
-     - mask<p>_* above partition p (840 pins)
-     - M5
-   * - West
-     - core_clk, cfg_phase, core_rst_n, cfg_rst_n, link_up, s_axi_*, irq,
-       scan_en, test_mode, scan_in, scan_out (349 pins), beside the north
-       strip
-     - M4
-
-The block routes signals on M1 to M7, and M8 and M9 carry its power only.
-The outline, pins and macro placement are the same in the frozen and
-ECO'd databases.
-
 Power
 =====
 
@@ -156,14 +288,38 @@ from bumps: each rail on its own 50 um lattice, VDD bumps at multiples of
 each fed over its pad on the M9 straps. The chip's bump map must match this
 over the block, or the block's IR figures do not hold.
 
-Of the specification's 3% static drop per rail, 0.7% is given to each
-partition and 2.3% to the top, measured from the bumps. Drop in the chip's
-package and bumps is not included. The analysis takes each SRAM at the
-specification's figure (128x64 register file 1.5 mW, 64x64 1.0 mW, 256x64
-2.0 mW, 64x256 3.0 mW, 57 mW for the 40 macros) and the cells at the
-activity of the testbench's workload run. These are estimates. The partition
-measures 0.541% on its final layout (run mgt_lookup_record). The top's figure,
-and so the block's, waits for the top's sign-off run.
+The specification allows 3% static drop per rail. The drops of the two
+levels add, so 0.7% is given to each partition, measured from its own supply
+pins, and 2.3% to the top, measured from the bumps to the partition pins and
+the top's own cells. Drop in the chip's package and bumps is not included.
+The analysis takes each SRAM at the specification's figure (128x64 register
+file 1.5 mW, 64x64 1.0 mW, 256x64 2.0 mW, 64x256 3.0 mW, 57 mW for the 40
+macros) and the cells at the activity of the testbench's workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 26 38
+
+   * - Level
+     - IR budget
+     - IR drop, VDD and VSS
+     - Power on the workload (TT)
+   * - mgt_lookup
+     - 0.7%
+     - 0.541%, 0.533%
+     - 66.58 mW for each copy
+   * - mgt_top
+     - 2.3%
+     - 1.915%, 1.862%
+     - 292.2 mW for the whole block, each partition counted at 66.58 mW
+   * - Block, worst case
+     - 3%
+     - 2.456%
+     -
+
+These are the frozen runs mgt_lookup_full and mgt_top_full. The block's worst
+case adds the top's worst drop to the partition's, although the two do not
+fall at the same place.
 
 Scan
 ====
@@ -191,39 +347,6 @@ Chains are stitched in layout, so the RTL ties scan_out to 0 and only the
 netlists carry the chains. The six flops of the two reset synchronizers are
 in no chain.
 
-Hand-off views
-==============
-
-These views are handed over for the frozen database on the kit as installed
-and for the ECO'd database on the updated kit. `make handoff` writes them for
-the frozen database of each level into build/handoff. The ECO'd database is
-not yet built.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - View
-     - Content
-   * - GDS
-     - Merged layout of the block with its four partitions and the macros
-   * - LEF
-     - Abstract of the block with pins, obstructions on M1 to M7 and the power
-       pins on M9
-   * - Liberty
-     - Timing models of the block at SS (0.63 V, 100 C), TT and FF, one
-       corner a session, written with scan_en and test_mode free so that they
-       carry the functional and the shift arcs
-   * - Netlist
-     - Verilog of mgt_top with u_lookup0 to u_lookup3 as instances of the
-       mgt_lookup netlist, scan stitched
-   * - SPEF
-     - Extracted parasitics of each level
-   * - SDC
-     - The block's constraints for the func and shift modes
-
-The pin orders and the run records are handed over with them.
-
 Kit update
 ==========
 
@@ -238,11 +361,109 @@ applied by script at build time:
 
 The ECO'd database must hold no banned instance at any level and keeps the
 outline, pins and macro placement of the frozen one, so the chip floorplan
-does not change. What changes for integration is its timing and power.
-Synthesis and the layout flow already leave out the fractional-drive cells
-and SLVT flops, so the ECO's work is mainly to refill the one-site gaps that
-only the banned FILLERxp5 could fill and to repair timing on the slower
-wires. The Liberty view, the SPEF and the insertion delay all change.
-The ECO'd views must therefore be used only with the updated kit, and the
-frozen views only with the kit as installed. The SLVT share stays at or below
-28% of cells at every level in both.
+does not change. Synthesis and the layout flow already leave out the
+fractional-drive cells and SLVT flops, so the ECO mainly refills the one-site
+gaps that only the banned FILLERxp5 could fill and repairs timing on the
+slower wires. The table compares the sign-off reports of the frozen runs
+(mgt_lookup_full, mgt_top_full) with those of the ECO'd runs
+(mgt_lookup_eco_full, mgt_top_eco_full). Slack is the worst over both modes
+and the three corners, and the clock latency is the mean register arrival of
+the level's latest clock at SS, with the level timed alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - mgt_lookup, frozen
+     - mgt_lookup, ECO'd
+     - mgt_top, frozen
+     - mgt_top, ECO'd
+   * - Setup slack (ps)
+     - +47.2
+     - +31.1
+     - +33.1
+     - +19.9
+   * - Hold slack (ps)
+     - +6.3
+     - +13.1
+     - +7.3
+     - +5.9
+   * - Cell area (um2)
+     - 1,883.9
+     - 1,885.0
+     - 2,434.0
+     - 2,538.2
+   * - Power on the workload (mW)
+     - 66.58
+     - 66.62
+     - 292.2
+     - 292.4
+   * - IR drop, VDD (%)
+     - 0.541
+     - 0.541
+     - 1.915
+     - 1.916
+   * - Clock latency (ps)
+     - 258.6
+     - 264.6
+     - 473.5
+     - 477.6
+
+The kit update costs 16 ps of setup slack in the partition and 13 ps in the
+top, 5 to 10 ps of insertion delay at SS and up to 5 ps of skew (see
+`Insertion delay and skew`_), 104 um2 of cells in the top (4.3%), and almost
+no power. The ECO'd figures, the clock figures above included, are those of
+the runs on disk when these notes were written, and both of those runs gave
+SIGNOFF PASS. They will be refreshed from the final runs.
+
+The ECO'd views must be used only with the updated kit, and the frozen views
+only with the kit as installed. The SLVT share stays at or below 28% of cells
+at every level in both.
+
+Estimates
+=========
+
+The SRAM and register-file macros have a single typical view, which every
+corner uses. Figures that rest on it are estimates: the power and IR drop of
+both levels, every slack on a path that starts or ends at a macro (these get
+twice the OCV derate), and the clock arrivals at the macro clock pins, whose
+load is the same at every corner.
+
+Hand-off views
+==============
+
+`make handoff` writes the views of the frozen database into
+build/handoff/frozen/<level> and those of the ECO'd database into
+build/handoff/eco/<level>, for the levels mgt_lookup and mgt_top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - <level>.gds
+     - Merged layout. mgt_top's holds the four partitions and the macros
+   * - <level>.lef
+     - Abstract with pins, obstructions on the routing layers and the power
+       pins
+   * - <level>_slow.lib, <level>_typical.lib, <level>_fast.lib
+     - Timing models at SS (0.63 V, 100 C), TT and FF, each written in a
+       session of its own from the level's constraints without
+       set_driving_cell, so that the chip's drivers set the input slews.
+       scan_en and test_mode are left free, so the models carry the
+       functional and the shift arcs
+   * - <level>.v
+     - Netlist, scan stitched. mgt_top's instantiates u_lookup0 to u_lookup3
+       as mgt_lookup
+   * - <level>_SS.spef, <level>_TT.spef, <level>_FF.spef
+     - Extracted parasitics of each corner
+   * - <level>_func.sdc, <level>_shift.sdc
+     - Constraints of each mode, as the level's sign-off run read them
+   * - <level>.sdc
+     - Source constraints, which select the mode by SIGNOFF_MODE
+   * - pins.tcl
+     - Pin placement script of the level
+
+The run records are handed over with them.
