@@ -6,14 +6,29 @@ mgt_lookup,cell_area_um2,1883.91
 mgt_lookup,core_area_um2,7296.07
 mgt_lookup,die_area_um2,7692.29
 mgt_lookup,excepted_endpoints,0
-mgt_lookup,exceptions,2
+mgt_lookup,exceptions,1
 mgt_lookup,hold_slack_ns,0.006316
 mgt_lookup,period_ns,0.94118
 mgt_lookup,power_mw,66.5793
 mgt_lookup,setup_slack_ns,0.047217
 mgt_lookup,synth_cells,12571
-mgt_lookup,timed_endpoints,7816
+mgt_lookup,timed_endpoints,9305
 mgt_lookup,wire_length_um,180160
+mgt_lookup_eco,bench_cycles,32368
+mgt_lookup_eco,bench_latency_cycles,9
+mgt_lookup_eco,bench_lookups_per_cycle,4
+mgt_lookup_eco,cell_area_um2,1885.05
+mgt_lookup_eco,core_area_um2,7296.07
+mgt_lookup_eco,die_area_um2,7692.29
+mgt_lookup_eco,excepted_endpoints,0
+mgt_lookup_eco,exceptions,1
+mgt_lookup_eco,hold_slack_ns,0.013061
+mgt_lookup_eco,period_ns,0.94118
+mgt_lookup_eco,power_mw,66.6169
+mgt_lookup_eco,setup_slack_ns,0.031128
+mgt_lookup_eco,synth_cells,12571
+mgt_lookup_eco,timed_endpoints,9305
+mgt_lookup_eco,wire_length_um,180704
 mgt_top,bench_cycles,32368
 mgt_top,bench_latency_cycles,9
 mgt_top,bench_lookups_per_cycle,4
@@ -21,7 +36,7 @@ mgt_top,cell_area_um2,2434.03
 mgt_top,core_area_um2,48721.5
 mgt_top,die_area_um2,50679.2
 mgt_top,excepted_endpoints,16
-mgt_top,exceptions,6
+mgt_top,exceptions,5
 mgt_top,hold_slack_ns,0.007267
 mgt_top,lookups_gps,4.25
 mgt_top,max_delays_ns,4.41
@@ -29,5 +44,22 @@ mgt_top,period_ns,0.94118
 mgt_top,power_mw,292.218
 mgt_top,setup_slack_ns,0.033075
 mgt_top,synth_cells,11113
-mgt_top,timed_endpoints,18156
+mgt_top,timed_endpoints,21837
 mgt_top,wire_length_um,358385
+mgt_top_eco,bench_cycles,32368
+mgt_top_eco,bench_latency_cycles,9
+mgt_top_eco,bench_lookups_per_cycle,4
+mgt_top_eco,cell_area_um2,2538.19
+mgt_top_eco,core_area_um2,48721.5
+mgt_top_eco,die_area_um2,50679.2
+mgt_top_eco,excepted_endpoints,16
+mgt_top_eco,exceptions,5
+mgt_top_eco,hold_slack_ns,0.005948
+mgt_top_eco,lookups_gps,4.25
+mgt_top_eco,max_delays_ns,4.41
+mgt_top_eco,period_ns,0.94118
+mgt_top_eco,power_mw,292.439
+mgt_top_eco,setup_slack_ns,0.019907
+mgt_top_eco,synth_cells,11113
+mgt_top_eco,timed_endpoints,21837
+mgt_top_eco,wire_length_um,360624

@@ -67,10 +67,15 @@ def summarize(block, kind):
     slack = float(next(SLACK.match(line) for line in lines if SLACK.match(line)).group(1))
     out = [f"{kind}: {start} -> {end} (group {group})",
            f"  slack {slack * 1000:+.1f} ps"]
+    from_port = "(input port" in start
     if launch_clock is not None:
-        out.append(f"  launch clock at the start register {launch_clock * 1000:.1f} ps")
+        if from_port:
+            out.append(f"  clock arrival that the input budget counts from {launch_clock * 1000:.1f} ps")
+        else:
+            out.append(f"  launch clock at the start register {launch_clock * 1000:.1f} ps")
     if arrival is not None and launch_clock is not None:
-        out.append(f"  data path {(arrival - launch_clock) * 1000:.1f} ps through {len(stages)} cells")
+        budget = ", input budget included" if from_port else ""
+        out.append(f"  data path {(arrival - launch_clock) * 1000:.1f} ps through {len(stages)} cells{budget}")
     if capture_clock is not None:
         out.append(f"  capture clock at the end register {capture_clock * 1000:.1f} ps")
     for name, value in extras.items():
