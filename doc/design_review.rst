@@ -201,11 +201,14 @@ the block passed in both modes at both corners (run flat_timing1).
      - scripts/worst_paths.py writes the worst func setup path at SS and hold
        path at FF of a sign-off run, and the records carry them for each
        level, frozen and ECO'd.
-     - runs/paths_*.txt
+     - runs/paths_*.txt (frozen and ECO'd, both levels)
    * - F4
      - Flat hold at FF was +2.7 ps on the frozen design against +6.3 ps in
        the partition alone, and the ECO changes every wire's load.
      - medium
-     - The partition's ECO repairs hold to a 12 ps margin, and flat timing
-       runs on the ECO'd design too.
-     - make flat-timing-eco
+     - The partition's ECO repairs hold to a 12 ps margin (+13.1 ps at FF
+       after the ECO), and flat timing runs on the ECO'd design too. Flat
+       hold there is +3.0 ps, on hdr2_group[8] into u_lookup2's ingress
+       register: the header port's zero minimum delay against the
+       partition's later clock, not a path inside the partition.
+     - make flat-timing-eco (run flat_timing_eco1)

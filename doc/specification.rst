@@ -914,3 +914,14 @@ corner a session. The top follows on the ECO'd partition's views. Outline,
 pins and the placement of every macro and partition stay as frozen, which
 the [frozen] table of each ECO configuration and ``make targets-check-eco``
 check.
+
+The ECO'd partition moved 1,394 cells to close its 1,139 one-site gaps and
+keeps +31.1 ps of setup slack at SS and +13.1 ps of hold slack at FF (run
+mgt_lookup_eco_record, against +47.2 ps and +6.3 ps frozen). The ECO'd top
+keeps +19.9 ps and +5.9 ps (mgt_top_eco_record, against +33.1 ps and
++7.3 ps), after about 390 repeaters on the long strip and table-write nets
+that the slower wires took over their slew and capacitance limits. Flat
+timing of the ECO'd block meets func setup by +23.9 ps at SS and hold by
++3.0 ps at FF (run flat_timing_eco1). No banned instance remains in either
+level's layout or netlist. The records *Lookup partition: kit-update ECO*
+and *Top: kit-update ECO* give the runs.

@@ -32,3 +32,16 @@ mgt_lookup_record3,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,798 edges,0,1884,75
 mgt_top_record,2026-12-22,mgt_top,sign-off,33.1,0,7.3,,0,2434,7540b9e,SIGNOFF PASS with --record: 29 checks; IR 1.91% VDD and 1.86% VSS; mutants 29 of 30 and 20 of 20
 flat_timing1,2026-12-22,mgt_top,flat timing (func shift; slow fast),43.8,0,2.7,,,,7540b9e,PASS: func SS +43.8 ps setup; func FF +2.7 ps hold; shift SS +332.1 ps setup and FF +7.8 ps hold
 make_signoff1,2026-12-22,both,make signoff from a clean checkout,33.1,0,7.3,,0,,48cb076,SIGNOFF PASS at both levels; reset-sim scan-sim flat-timing and targets-check passed; the hand-off step stopped on two pin scripts copied to one name; fixed in 2d266c3 and make handoff then passed
+scan_en_lookup,2026-12-22,mgt_lookup,sign-off (timing),47.2,0,6.3,,,,38bd5f2,frozen layout with scan_en timed in shift: every mode and corner met; scan_en setup +6.59 ns at SS in shift
+scan_en_top,2026-12-22,mgt_top,sign-off (timing),33.1,0,7.6,,,,38bd5f2,frozen layout with scan_en timed in shift: every mode and corner met; scan_en setup +5.59 ns at SS in shift
+mgt_lookup_eco1,2026-12-22,mgt_lookup,ECO detailed route (stopped),,,,2 edges,1,,on d72913a (uncommitted),1139 one-site gaps closed by moving 1410 cells; one M5 short left in the crowded middle and the router restarted on it for 10 minutes; stopped; then with a 600 s limit and the markers' nets routed again the fill stopped on LVT rows without LVT fillers
+mgt_lookup_eco2,2026-12-22,mgt_lookup,sign-off,27.9,0,12.3,,0,1886,on c810b2b (uncommitted),27 checks passed; frozen failed (start DEF holds FILLERxp5 and 13 clock buffers moved by the gap closing); design failed (bench probe bound inside the design); no record row
+mgt_top_eco1,2026-12-22,mgt_top,sign-off,26.6,0,6.5,,0,2551,on c810b2b (uncommitted),27 checks passed with IR 1.92%; frozen failed (27 clock buffers moved); design failed (bench probe); levels failed on the partition's failing run; no record row
+mgt_lookup_eco3,2026-12-22,mgt_lookup,sign-off,31.4,0,13.1,,0,1885,on 0b4c59f (uncommitted),clock tree held in place: every check passed but record; 15 router markers left by a 200 s limit were mended by routing their nets again
+eco_quick,2026-12-22,mgt_lookup,ECO repair,11.1,0,12.2,,0,,on 0b4c59f (uncommitted),quick routes with no time limit: no marker after 171 s; the same figures in the next run of the same input; figures from the router's own extraction
+mgt_top_eco2,2026-12-22,mgt_top,ECO placement (stopped),,,,,,,on e6c017a (uncommitted),with the clock tree held six one-site gaps lay between two held clock buffers or a held buffer and a tap; the placement check stopped the ECO
+mgt_lookup_record4,2026-12-22,mgt_lookup,sign-off,47.2,0,6.3,,0,1884,60db9c2,frozen layout recorded again after scan_en was timed in shift: SIGNOFF PASS; timed endpoints 9305 and exceptions 1 (were 7816 and 2)
+mgt_top_record2,2026-12-22,mgt_top,sign-off,33.1,0,7.3,,0,2434,60db9c2,frozen layout recorded again after scan_en was timed in shift: SIGNOFF PASS with levels against mgt_lookup_record4
+mgt_lookup_eco_record,2026-12-22,mgt_lookup,ECO sign-off,31.1,0,13.1,,0,1885,60db9c2,SIGNOFF PASS on the updated kit with --record; 1139 one-site gaps closed by moving 1394 cells; clock tree held; no banned instance
+mgt_top_eco_record,2026-12-22,mgt_top,ECO sign-off,19.9,0,5.9,,0,2538,60db9c2,SIGNOFF PASS on the updated kit with --record; levels against mgt_lookup_eco_record; three clock buffers moved by one site and named in [frozen]; IR 1.92%
+flat_timing_eco1,2026-12-22,mgt_top,flat timing (func shift; slow fast),23.9,0,3.0,,,,60db9c2,ECO'd block: PASS; func SS +23.9 ps setup; func FF +3.0 ps hold; shift SS +350.4 ps setup and FF +3.0 ps hold
