@@ -132,9 +132,9 @@ rising arrival, which is how the constraints count the port budgets, so the
 the skew (latest minus earliest) in ps. The partition pins are timed at the
 two buffers that each pin feeds, since a hierarchical pin has no timing node
 of its own. The figures come from scripts/clock_report.tcl (`make
-clock-report`), on the frozen runs mgt_top_full and mgt_lookup_full and the
-ECO'd runs mgt_top_eco_full and mgt_lookup_eco_full, with the logs in
-build/clock_report. The TT figures are in the same logs.
+clock-report`), on the layouts and extractions of the frozen runs mgt_top_record2 and
+mgt_lookup_record4 and the ECO'd runs mgt_top_eco_record and
+mgt_lookup_eco_record, with the logs in build/clock_report. The TT figures are in the same logs.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +317,8 @@ macros) and the cells at the activity of the testbench's workload run.
      - 2.456%
      -
 
-These are the frozen runs mgt_lookup_full and mgt_top_full. The block's worst
+These are the frozen runs mgt_lookup_record4 and mgt_top_record2, and the
+ECO'd runs give 0.541% and 1.916% for VDD. The block's worst
 case adds the top's worst drop to the partition's, although the two do not
 fall at the same place.
 
@@ -365,8 +366,8 @@ does not change. Synthesis and the layout flow already leave out the
 fractional-drive cells and SLVT flops, so the ECO mainly refills the one-site
 gaps that only the banned FILLERxp5 could fill and repairs timing on the
 slower wires. The table compares the sign-off reports of the frozen runs
-(mgt_lookup_full, mgt_top_full) with those of the ECO'd runs
-(mgt_lookup_eco_full, mgt_top_eco_full). Slack is the worst over both modes
+(mgt_lookup_record4, mgt_top_record2) with those of the ECO'd runs
+(mgt_lookup_eco_record, mgt_top_eco_record). Slack is the worst over both modes
 and the three corners, and the clock latency is the mean register arrival of
 the level's latest clock at SS, with the level timed alone.
 
@@ -413,9 +414,7 @@ the level's latest clock at SS, with the level timed alone.
 The kit update costs 16 ps of setup slack in the partition and 13 ps in the
 top, 5 to 10 ps of insertion delay at SS and up to 5 ps of skew (see
 `Insertion delay and skew`_), 104 um2 of cells in the top (4.3%), and almost
-no power. The ECO'd figures, the clock figures above included, are those of
-the runs on disk when these notes were written, and both of those runs gave
-SIGNOFF PASS. They will be refreshed from the final runs.
+no power. Both ECO'd runs gave SIGNOFF PASS.
 
 The ECO'd views must be used only with the updated kit, and the frozen views
 only with the kit as installed. The SLVT share stays at or below 28% of cells
