@@ -45,3 +45,4 @@ mgt_top_record2,2026-12-22,mgt_top,sign-off,33.1,0,7.3,,0,2434,60db9c2,frozen la
 mgt_lookup_eco_record,2026-12-22,mgt_lookup,ECO sign-off,31.1,0,13.1,,0,1885,60db9c2,SIGNOFF PASS on the updated kit with --record; 1139 one-site gaps closed by moving 1394 cells; clock tree held; no banned instance
 mgt_top_eco_record,2026-12-22,mgt_top,ECO sign-off,19.9,0,5.9,,0,2538,60db9c2,SIGNOFF PASS on the updated kit with --record; levels against mgt_lookup_eco_record; three clock buffers moved by one site and named in [frozen]; IR 1.92%
 flat_timing_eco1,2026-12-22,mgt_top,flat timing (func shift; slow fast),23.9,0,3.0,,,,60db9c2,ECO'd block: PASS; func SS +23.9 ps setup; func FF +3.0 ps hold; shift SS +350.4 ps setup and FF +3.0 ps hold
+drc_seeds,2026-12-22,both,DRC (two more draws),,,,,0,,1287eb4,--seed 2 and 3 on the ECO'd GDS: every draw passed; 56 of 91 partition windows and 165 of 513 top windows covered by the three draws; no marker beyond the stock rules
