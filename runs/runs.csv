@@ -46,3 +46,6 @@ mgt_lookup_eco_record,2026-12-22,mgt_lookup,ECO sign-off,31.1,0,13.1,,0,1885,60d
 mgt_top_eco_record,2026-12-22,mgt_top,ECO sign-off,19.9,0,5.9,,0,2538,60db9c2,SIGNOFF PASS on the updated kit with --record; levels against mgt_lookup_eco_record; three clock buffers moved by one site and named in [frozen]; IR 1.92%
 flat_timing_eco1,2026-12-22,mgt_top,flat timing (func shift; slow fast),23.9,0,3.0,,,,60db9c2,ECO'd block: PASS; func SS +23.9 ps setup; func FF +3.0 ps hold; shift SS +350.4 ps setup and FF +3.0 ps hold
 drc_seeds,2026-12-22,both,DRC (two more draws),,,,,0,,1287eb4,--seed 2 and 3 on the ECO'd GDS: every draw passed; 56 of 91 partition windows and 165 of 513 top windows covered by the three draws; no marker beyond the stock rules
+make_signoff2,2026-12-22,both,make signoff from a clean checkout (frozen and ECO'd),19.9,0,5.9,,0,,60db9c2,exit 0: SIGNOFF PASS on mgt_lookup mgt_top mgt_lookup_eco and mgt_top_eco; flat timing scan shift reset floorplan SLVT banned and macro checks passed on both designs; hand-off written
+release_1_0_lookup,2026-12-22,mgt_lookup,sign-off --release (ECO'd),31.1,0,13.1,,0,1885,60db9c2,SIGNOFF PASS with the release bars
+release_1_0_top,2026-12-22,mgt_top,sign-off --release (ECO'd),19.9,0,5.9,,0,2538,60db9c2,SIGNOFF PASS with the release bars

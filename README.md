@@ -17,15 +17,17 @@ the updated kit (fractional drives and SLVT sequential cells banned, M1 to M5
 wire capacitance up by 12%) by a scripted ECO on each frozen routed
 database. Only SIGNOFF PASS of the ECO'd configurations
 (`signoff/mgt_lookup_eco.toml`, `signoff/mgt_top_eco.toml`) signs the job
-off. Both give SIGNOFF PASS (runs `mgt_lookup_eco_record` and
-`mgt_top_eco_record`), and the project's own checks pass on the ECO'd
-design. See [Status](#status) for the clean-checkout run.
+off. **Release 1.0 is commit 60db9c2**: from a clean checkout of it, `make
+signoff` gave SIGNOFF PASS on the frozen and the ECO'd configurations of
+both levels with every project check passing, and `signoff run --release`
+passed on both ECO'd configurations ([runs/release_1_0.rst](runs/release_1_0.rst)).
+The job is signed off.
 
 ## Targets and results
 
 ECO'd figures come from the runs `mgt_lookup_eco_record` and
 `mgt_top_eco_record` and the project's scripts on the same layouts (commit
-60db9c2); frozen figures from `mgt_lookup_record4`, `mgt_top_record2` and
+60db9c2, and the same in the release run `make_signoff2`); frozen figures from `mgt_lookup_record4`, `mgt_top_record2` and
 `flat_timing1`, all in [runs/runs.csv](runs/runs.csv) and
 [runs/signoff.csv](runs/signoff.csv). Timing is at SS (0.63 V, 100 C) with
 5% OCV, hold also at FF.
@@ -86,16 +88,24 @@ Closed:
 - Review findings F1 to F4 (scan_en timed in shift, mutants that only add
   macro reads, worst-path excerpts in `runs/paths_*.txt`, flat hold after
   the ECO) are in [doc/design_review.rst](doc/design_review.rst).
+- Release 1.0: `make signoff` from a clean checkout of 60db9c2 (run
+  make_signoff2) and `signoff run --release` on both ECO'd configurations
+  passed; the figures above came out the same.
+- DRC coverage: two more draws of the DRC windows on each ECO'd GDS passed
+  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 
 Open:
 
-- `make signoff` from a clean checkout with the ECO included has not yet
-  been recorded here.
 - The block aspect is 1.43:1 against about 2:1. The specification explains
   why the fixed arrangement cannot reach it.
 - Both levels stay far below the early cell estimates (12,571 against
   22,000 in a partition at the largest N_RUN the architecture allows, and
   11,113 against 14,000 in the top). No logic was added to reach them.
+- Sign-off's DRC runs on a sample of windows. Three draws together covered
+  61.5% of the partition's windows and 32.2% of the top's.
+- Sign-off's mutant runs count the three mutants that only add macro reads
+  as survivors, because the macro-read check reaches inside the design and
+  runs only in the project's own bench.
 
 `signoff/pending` holds the block aspect miss alone.
 
