@@ -91,8 +91,9 @@ BUFx2_ASAP7_75t_R and every output drives 4 fF.
      -
      -
 
-The west edge holds 349 pins. In shift mode (core_clk at 10 ns, scan_en = 1,
-test_mode = 1) every port has 3,000 ps in and out. Every interface is
+The west edge holds 349 pins. In shift mode (core_clk at 10 ns,
+test_mode = 1) every port has 3,000 ps in and out, scan_en included, which
+the tester switches between shift and capture on that clock. Every interface is
 registered at the pins, and every data output is 0 while its valid is low.
 The AXI ready outputs pass one AND gate after their pin registers, inside the
 940 ps budget.
