@@ -135,7 +135,7 @@ synthesis, layout, simulation and equivalence tools named in
 | `model/` | Reference model in Python and the generator of `tests/cases/` |
 | `tests/` | Generated test cases and the inputs of the project's own checks |
 | `constraints/` | SDC of each level, with the func and shift modes |
-| `flow/` | Flow settings and Tcl hooks of each level |
+| `flow/` | Flow settings and Tcl hooks of each level, and the ECO scripts (`flow/eco`) |
 | `tools/` | Everything that names a particular tool |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
