@@ -15,9 +15,12 @@ and release_1_0_top). The verdicts and the checks' lines are in
 
 The rebuilt ECO'd partition's DEF is byte for byte the one of the recorded
 run mgt_lookup_eco_record, and every figure in the README's table came out
-the same in the release run, so none was corrected. The lock check reads
-N/A in a checkout that has no locked limits beside it, and the limits files
-are those the lock holds.
+the same in the release run, so none was corrected.
+
+The lock was not compared in the release run. The lock check is N/A in all
+six verdicts, so that run does not show that the limits files match the
+locked limits. The excerpt keeps the verdicts and leaves out the check's
+own N/A line.
 
 Later commits add run records, the DRC coverage record and its script, and
 documents. None changes the RTL, the constraints, the flow, the ECO or the
