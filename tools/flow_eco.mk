@@ -66,13 +66,27 @@ $(eval $(call eco_rules,mgt_lookup,,,,0.16,\
 
 # The top reads the ECO'd partition's views and GDS.
 LOOKUP_ECO_VIEW_FILES = $(foreach view,.lef _fast.lib _typical.lib _slow.lib,$(mgt_lookup_ECO_VIEWS)/mgt_lookup$(view))
+LOOKUP_ECO_GDS = $(mgt_lookup_ECO_RESULTS)/6_final.gds
+LOOKUP_ECO_GDS_DIGEST = $(BUILD)/mgt_top/stamps/lookup_eco_gds.sha256
 $(eval $(call eco_rules,mgt_top,\
-    LOOKUP_VIEWS=$(mgt_lookup_ECO_VIEWS) LOOKUP_GDS=$(mgt_lookup_ECO_RESULTS)/6_final.gds \
+    LOOKUP_VIEWS=$(mgt_lookup_ECO_VIEWS) LOOKUP_GDS=$(LOOKUP_ECO_GDS) \
     'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(SRAM_LIBS) $(mgt_lookup_ECO_VIEWS)/mgt_lookup_typical.lib',\
-    $(LOOKUP_ECO_VIEW_FILES) $(mgt_lookup_ECO_RESULTS)/6_final.gds,\
-    $(mgt_lookup_ECO_VIEWS)/mgt_lookup.lef,0.3,\
+    $(LOOKUP_ECO_VIEW_FILES) $(LOOKUP_ECO_GDS_DIGEST),\
+    $(mgt_lookup_ECO_VIEWS)/mgt_lookup.lef $(LOOKUP_ECO_GDS_DIGEST),0.3,\
     $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
     $(mgt_lookup_ECO_VIEWS)/mgt_lookup.lef))
 
 $(mgt_lookup_ECO_VIEWS)/mgt_lookup.lef:
 	$(MAKE) --no-print-directory -f $(TOOLS_DIR)/flow_eco.mk mgt_lookup-eco-views
+
+# Partition GDS digest
+# A rebuilt GDS differs from the last one in its BGNLIB and BGNSTR dates
+# alone, so the top's stamp takes a digest that leaves them out. The GDS is
+# named in the recipe only, not as a prerequisite, so that the top's ECO
+# cannot start the partition's.
+PYTHON ?= python3
+
+$(LOOKUP_ECO_GDS_DIGEST): FORCE $(mgt_lookup_ECO_VIEWS)/mgt_lookup.lef
+	@mkdir -p $(@D)
+	$(PYTHON) $(ROOT)/scripts/gds_digest.py $(LOOKUP_ECO_GDS) > $@.new
+	@mv $@.new $@

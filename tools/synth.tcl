@@ -2,6 +2,20 @@
 lassign $argv top sdc out_dir threads
 set sources [lrange $argv 4 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
+# SYNTH_KIT names a derived kit folder (scripts/kit_update.py): its platform
+# folder replaces the installed one, and its banned cells join the don't-use
+# list. Its Liberty files are not compressed.
+set kit_dont_use {}
+if {[info exists ::env(SYNTH_KIT)] && $::env(SYNTH_KIT) ne ""} {
+    set platform $::env(SYNTH_KIT)/asap7
+    set fh [open $::env(SYNTH_KIT)/dont_use.txt]
+    foreach line [split [read $fh] "\n"] {
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend kit_dont_use $line
+        }
+    }
+    close $fh
+}
 set libs $platform/lib/NLDM
 
 set_thread_count $threads
@@ -12,7 +26,11 @@ foreach vt {LVT RVT SLVT} {
     foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
                    AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz
                    SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $libs/asap7sc7p5t_[format $group $vt]
+        set lib $libs/asap7sc7p5t_[format $group $vt]
+        if {![file exists $lib]} {
+            set lib [string map {.lib.gz .lib} $lib]
+        }
+        read_liberty $lib
     }
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x256} {
@@ -30,8 +48,8 @@ flow_source $platform/setRC.tcl
 # those with a scan twin (DFFHQN to SDFH), since scan flops replace them
 # after the floorplan, and SLVT flops are left out. Clock gates come only
 # from the RTL's wrappers, whose test enable is scan_en.
-set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
-              SDF* ICG* DFF*_ASAP7_75t_SL}
+set_dont_use [concat {*xp*_ASAP7* *x1p*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
+                      SDF* ICG* DFF*_ASAP7_75t_SL} $kit_dont_use]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Registers
