@@ -2,22 +2,29 @@
 # Four-state reset simulation of mgt_top in poppy
 #   tools/reset_sim.sh         the RTL in rtl/, must pass
 #   tools/reset_sim.sh --bad   a copy without the bvalid reset, must fail
+# RESET_RTL names another folder laid out as rtl/ (the 1.125 GHz grade's,
+# build/rtl_1125/rtl), and RESET_WORK a work folder of its own for it.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/checks/reset_x
+work=${RESET_WORK:-$root/build/checks/reset_x}
+source_rtl=${RESET_RTL:-$root/rtl}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$work"
 
-rtl=$root/rtl
+if [ ! -f "$source_rtl/mgt_top.v" ]; then
+    echo "FAIL: no RTL in $source_rtl"
+    exit 1
+fi
+rtl=$source_rtl
 expect=pass
 if [ "${1:-}" = "--bad" ]; then
     rtl=$work/bad_rtl
     expect=fail
     rm -rf "$rtl"
-    cp -r "$root/rtl" "$rtl"
+    cp -r "$source_rtl" "$rtl"
     sed -i '/^ *s_axi_bvalid <= 1.b0;$/d' "$rtl/mgt_axi_regs.v"
-    if cmp -s "$root/rtl/mgt_axi_regs.v" "$rtl/mgt_axi_regs.v"; then
+    if cmp -s "$source_rtl/mgt_axi_regs.v" "$rtl/mgt_axi_regs.v"; then
         echo "FAIL: the bvalid reset was not found, so the bad copy is not bad"
         exit 1
     fi
@@ -46,7 +53,7 @@ if ! grep -q '^RESET_X ' "$log"; then
 fi
 if [ $expect = pass ]; then
     [ $status -eq 0 ] && grep -q '^RESET_X PASS' "$log" && exit 0
-    echo "FAIL: reset check failed on rtl/"
+    echo "FAIL: reset check failed on $source_rtl"
     exit 1
 fi
 if [ $status -ne 0 ] && grep -q '^RESET_X FAIL' "$log"; then

@@ -3,15 +3,17 @@
 #   tools/scan_sim.sh mgt_lookup         the partition, must pass
 #   tools/scan_sim.sh mgt_top            the top with the partition linked in, must pass
 #   tools/scan_sim.sh mgt_lookup --bad   a copy with one scan input cut, must fail
-# SCAN_VARIANT=eco takes the ECO'd netlists in place of the frozen ones.
+# SCAN_VARIANT=eco takes the ECO'd netlists in place of the frozen ones, and
+# SCAN_GRADE=1125 those of the 1.125 GHz grade (build/<level>_1125).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
 level=${1:-}
 variant=${SCAN_VARIANT:-base}
-lookup=$root/build/mgt_lookup/results/asap7/mgt_lookup/$variant/6_final.v
-top=$root/build/mgt_top/results/asap7/mgt_top/$variant/6_final.v
+grade=${SCAN_GRADE:+_$SCAN_GRADE}
+lookup=$root/build/mgt_lookup$grade/results/asap7/mgt_lookup/$variant/6_final.v
+top=$root/build/mgt_top$grade/results/asap7/mgt_top/$variant/6_final.v
 
 case "$level" in
     mgt_lookup) netlists=$lookup; define=; cut_chain=2 ;;
@@ -21,7 +23,7 @@ esac
 
 expect=pass
 cut=
-work=$root/build/checks/scan/$variant/$level
+work=$root/build/checks/scan/$variant$grade/$level
 if [ "${2:-}" = "--bad" ]; then
     expect=fail
     cut="--cut $cut_chain:100"
