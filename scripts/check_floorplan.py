@@ -30,6 +30,7 @@ TARGETS = {
 }
 ASPECT_TOLERANCE = 0.03
 UTILIZATION_TOLERANCE = 0.03
+OUTLINE_TOLERANCE = 0.0005
 CHAIN_LIMIT = 700
 SYNCHRONIZER = re.compile(r"_rst_sync\.stage\d")
 PIN_CHANNEL = 2.0
@@ -47,8 +48,8 @@ def report(ok, name, figure):
 
 
 # Flow settings
-def flow_settings(level, assignments):
-    config = os.path.join(ROOT, "flow", level, "config.mk")
+def flow_settings(flow, assignments):
+    config = os.path.join(ROOT, "flow", flow, "config.mk")
     names = ["MAX_ROUTING_LAYER", "CORE_UTILIZATION", "PRE_FLOORPLAN_TCL",
              "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "ADDITIONAL_LEFS"]
     printer = "print:\n" + "".join(f"\t@echo '{name}=$({name})'\n" for name in names)
@@ -351,6 +352,31 @@ def check_keepouts(design, macros, boxes, halo_x, halo_y):
            + (f"; rows inside the halo of {sorted(crowded)}" if crowded else ""))
 
 
+def check_fixed_outline(design, core, outline):
+    die_width, die_height, core_width, core_height = outline
+    x0, y0, x1, y1 = design["die"]
+    sizes = [("die", x1 - x0, y1 - y0, die_width, die_height),
+             ("core", core[2] - core[0], core[3] - core[1], core_width, core_height)]
+    wrong = [name for name, width, height, fixed_width, fixed_height in sizes
+             if abs(width - fixed_width) > OUTLINE_TOLERANCE or abs(height - fixed_height) > OUTLINE_TOLERANCE]
+    report(not wrong, "outline_fixed", "; ".join(
+        f"{name} {width:.3f} x {height:.3f} um (fixed {fixed_width:.3f} x {fixed_height:.3f})"
+        for name, width, height, fixed_width, fixed_height in sizes))
+
+
+def placed_utilization(design, masters, core):
+    area = 0.0
+    for entry in design["components"].values():
+        master = masters.get(entry["master"])
+        if master is None:
+            report(False, "utilization_placed", f"no LEF for {entry['master']}")
+            return None, None
+        if not PHYSICAL.match(entry["master"]):
+            area += master["width"] * master["height"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return area / core_area, core_area
+
+
 def check_utilization(design, masters, core, settings, wanted):
     target = settings.get("CORE_UTILIZATION", "").strip()
     source = "CORE_UTILIZATION"
@@ -370,16 +396,9 @@ def check_utilization(design, masters, core, settings, wanted):
     report(abs(target - wanted) < 1e-6, "utilization_setting",
            f"{100 * target:.1f}% in {source} (target {100 * wanted:.0f}%)")
 
-    area = 0.0
-    for entry in design["components"].values():
-        master = masters.get(entry["master"])
-        if master is None:
-            report(False, "utilization_placed", f"no LEF for {entry['master']}")
-            return
-        if not PHYSICAL.match(entry["master"]):
-            area += master["width"] * master["height"]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    measured = area / core_area
+    measured, core_area = placed_utilization(design, masters, core)
+    if measured is None:
+        return
     report(abs(measured - target) <= UTILIZATION_TOLERANCE, "utilization_placed",
            f"{100 * measured:.1f}% (cells and macros without tap and fill over {core_area:.0f} um2 of core, "
            f"{100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f} points)")
@@ -455,13 +474,23 @@ def trace_chain(design, masters, start, end):
     return flops, f"chain ends at {flops[-1] if flops else start} before {end}"
 
 
+def end_distance(design, pin_name, flop):
+    """Manhattan distance from a block pin to a flop's origin, in um."""
+    pin = design["pins"].get(pin_name, {})
+    entry = design["components"].get(flop, {})
+    if "x" not in pin or "x" not in entry:
+        return float("nan")
+    scale = 1.0 / design["dbu"]
+    return abs(pin["x"] - entry["x"] * scale) + abs(pin["y"] - entry["y"] * scale)
+
+
 def check_scan(design, masters, target, partitions):
     flops = {name for name, entry in design["components"].items() if entry["master"].startswith("SDF")}
     plain = [name for name, entry in design["components"].items()
              if re.match(r"^(DFF|DHL|DLL)", entry["master"])]
     report(not plain, "full_scan", f"{len(flops)} scan flops, {len(plain)} flops without scan {plain[:3]}")
 
-    lengths, problems, chained = [], [], set()
+    lengths, problems, chained, ends = [], [], set(), []
     for k in range(target["chains"]):
         index = target["first_chain"] + k
         chain, problem = trace_chain(design, masters, f"scan_in[{index}]", f"scan_out[{index}]")
@@ -469,9 +498,15 @@ def check_scan(design, masters, target, partitions):
         chained.update(chain)
         if problem:
             problems.append(f"chain {index}: {problem}")
+        elif chain:
+            ends.append((end_distance(design, f"scan_in[{index}]", chain[0]),
+                         end_distance(design, f"scan_out[{index}]", chain[-1])))
     report(not problems, "scan_chains",
            f"{target['chains']} chains from scan_in[i] to scan_out[i], lengths {lengths}"
            + (f"; {problems}" if problems else ""))
+    if ends:
+        print(f"INFO scan_chain_ends: first flop at most {max(e[0] for e in ends):.1f} um from its scan_in pin, "
+              f"last flop at most {max(e[1] for e in ends):.1f} um from its scan_out pin (Manhattan, cell origins)")
     report(max(lengths) <= CHAIN_LIMIT, "scan_chain_length", f"longest {max(lengths)} flops (at most {CHAIN_LIMIT})")
     report(max(lengths) - min(lengths) <= 1, "scan_chain_balance",
            f"lengths differ by {max(lengths) - min(lengths)} flops (at most 1)")
@@ -502,11 +537,15 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_file", help="placed DEF of the level")
     parser.add_argument("assignments", nargs="*", help="make variables for the flow settings, NAME=VALUE")
+    parser.add_argument("--flow", help="folder under flow/ with the settings, the level's own by default")
+    parser.add_argument("--outline", nargs=4, type=float,
+                        metavar=("DIE_WIDTH", "DIE_HEIGHT", "CORE_WIDTH", "CORE_HEIGHT"),
+                        help="die and core fixed in um, checked in place of the utilization target")
     args = parser.parse_args()
     target = TARGETS[args.level]
 
     try:
-        settings = flow_settings(args.level, args.assignments)
+        settings = flow_settings(args.flow or args.level, args.assignments)
         extra = settings.get("ADDITIONAL_LEFS", "").split()
         lefs = [os.path.join(PLATFORM, path) for path in KIT_LEFS] + extra
         missing = [path for path in lefs if not os.path.isfile(path)]
@@ -547,7 +586,16 @@ def main():
         except (KeyError, ValueError):
             report(False, "macro_keepouts", "MACRO_ROWS_HALO_X or _Y not set in the flow settings")
 
-    if "utilization" in target:
+    # A fixed outline is checked as it stands. Its utilization follows from
+    # the netlist and is reported, not held to the target.
+    if args.outline:
+        check_fixed_outline(design, core, args.outline)
+        if "utilization" in target:
+            measured, core_area = placed_utilization(design, masters, core)
+            if measured is not None:
+                print(f"INFO utilization_placed: {100 * measured:.1f}% (cells and macros without tap and fill "
+                      f"over {core_area:.0f} um2 of core), measured in the fixed outline")
+    elif "utilization" in target:
         check_utilization(design, masters, core, settings, target["utilization"])
 
     max_layer = settings.get("MAX_ROUTING_LAYER", "").strip()

@@ -128,14 +128,18 @@ def session(run, mode):
         fail(f"{report}: no level called '{level}'")
 
     # Inputs as the run recorded them
-    sdc = f"constraints/{level}.sdc"
+    # The level's SDC, release 1.0's or a grade's (constraints/LEVEL_GRADE.sdc)
+    sdcs = [name for name in recorded if re.fullmatch(rf"constraints/{level}(_\w+)?\.sdc", name)]
+    if len(sdcs) != 1:
+        fail(f"{report}: {len(sdcs)} SDC files of {level} among the inputs, not one")
+    sdc = sdcs[0]
     checked = [sdc]
     env = dict(os.environ, WORST_LEVEL=level, WORST_MODE=mode, WORST_RUN=str(run.resolve()), WORST_SDC=str(ROOT / sdc))
     updated_kit = any(name.startswith("build/kit/") for name in recorded)
     lib_dir = ROOT / "build/kit/asap7/lib/NLDM" if updated_kit else FLOW_HOME / "platforms/asap7/lib/NLDM"
     env["WORST_LIB_DIR"] = str(lib_dir)
     if level == "mgt_top":
-        views = [name for name in recorded if re.fullmatch(r"build/mgt_lookup/\w*views/mgt_lookup_slow\.lib", name)]
+        views = [name for name in recorded if re.fullmatch(r"build/mgt_lookup(_\w+)?/\w*views/mgt_lookup_slow\.lib", name)]
         if len(views) != 1:
             fail(f"{report}: {len(views)} slow views of mgt_lookup among the inputs, not one")
         checked.extend(views)
