@@ -7,7 +7,7 @@ BUILD ?= $(ROOT)/build
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 
-include tools/flow_eco.mk
+include tools/flow_1125.mk
 
 LOOKUP_PLACED_DEF = $(mgt_lookup_RESULTS)/3_4_place_resized.def
 
@@ -52,7 +52,8 @@ slvt-check: mgt_lookup-place
 # Landing steps, in order; .ci/run runs each and counts them
 CI_STEPS = model-test cases-check floorplan-check-test slvt-check-test reset-sim \
     function-lookup function-top mgt_lookup-check mgt_lookup-check-test mgt_lookup-report mgt_lookup-equivalence floorplan-check \
-    early-lookup early-top macro-reads-test
+    early-lookup early-top macro-reads-test \
+    mgt_lookup_1125-check mgt_lookup_1125-report mgt_lookup_1125-equivalence floorplan-check-1125 early-lookup-1125
 
 # Placed partition: unconstrained endpoints, constraints that match nothing,
 # illegal macros and unconnected supplies stop the landing
@@ -76,6 +77,24 @@ mgt_lookup-check-test: mgt_lookup-place
 	    RUN_LOG_NAME_STEM=3_4_check run > $(LOOKUP_BAD)/check.log 2>&1
 	grep -q "PLACED CHECK FAIL: unconstrained endpoints" $(LOOKUP_BAD)/check.log
 	grep -q "STA-0363" $(LOOKUP_BAD)/check.log
+
+# The 1.125 GHz grade's partition, through the same checks
+LOOKUP_1125_PLACED_DEF = $(mgt_lookup_1125_RESULTS)/3_4_place_resized.def
+.PHONY: mgt_lookup_1125-check floorplan-check-1125 early-lookup-1125
+mgt_lookup_1125-check: mgt_lookup_1125-place
+	$(mgt_lookup_1125_FLOW) RUN_SCRIPT=$(ROOT)/flow/common/check_placed.tcl \
+	    RUN_LOG_NAME_STEM=3_4_check run
+	! grep -E "STA-0(363|366|473)|not found|does nothing" \
+	    $(BUILD)/mgt_lookup_1125/logs/asap7/mgt_lookup/base/3_4_check.log
+
+floorplan-check-1125: kit mgt_lookup_1125-picture
+	$(PYTHON) scripts/check_floorplan.py --flow mgt_lookup_1125 --outline $(LOOKUP_OUTLINE_1125) \
+	    mgt_lookup $(LOOKUP_1125_PLACED_DEF) GRADE_KIT=$(GRADE_KIT)
+	$(PYTHON) scripts/pin_script.py $(LOOKUP_1125_PLACED_DEF) --check flow/mgt_lookup_1125/pins_1_0.tcl
+
+early-lookup-1125: mgt_lookup_1125-picture
+	signoff run signoff/mgt_lookup_1125.toml --early $(LOOKUP_1125_PLACED_DEF) \
+	    --out $(BUILD)/signoff/early_mgt_lookup_1125
 
 .PHONY: ci ci-steps slvt-check-test mgt_lookup-check mgt_lookup-check-test
 ci-steps:
@@ -174,18 +193,29 @@ signoff-lookup-eco: kit mgt_lookup-final mgt_lookup-eco mgt_lookup-eco-views
 signoff-top-eco: signoff-lookup-eco mgt_top-final mgt_top-eco
 	signoff run signoff/mgt_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_top_eco_full
 
-signoff:
-	$(MAKE) -k signoff-top signoff-top-eco reset-sim scan-sim scan-sim-eco \
-	    flat-timing flat-timing-eco targets-check targets-check-eco clock-report handoff
+# The 1.125 GHz grade on the updated kit, the partition first again
+.PHONY: signoff-lookup-1125 signoff-top-1125
+signoff-lookup-1125: kit mgt_lookup_1125-final mgt_lookup_1125-routed-views
+	signoff run signoff/mgt_lookup_1125.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_lookup_1125_full
 
-# Hand-off views of the routed levels, frozen and ECO'd, each in a folder of
-# its own: GDS, LEF, Liberty at slow, typical and fast, the netlist, SPEF at
-# each corner and the SDC of each mode (both as the level's sign-off run read
-# them), the source SDC and the pin script that placed the pins.
+signoff-top-1125: signoff-lookup-1125 mgt_top_1125-final
+	signoff run signoff/mgt_top_1125.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_top_1125_full
+
+signoff:
+	$(MAKE) -k signoff-top signoff-top-eco signoff-top-1125 reset-sim reset-sim-1125 scan-sim scan-sim-eco scan-sim-1125 \
+	    flat-timing flat-timing-eco flat-timing-1125 targets-check targets-check-eco targets-check-1125 \
+	    clock-report handoff
+
+# Hand-off views of the routed levels, frozen, ECO'd and of the 1.125 GHz
+# grade, each in a folder of its own: GDS, LEF, Liberty at slow, typical and
+# fast, the netlist, SPEF at each corner and the SDC of each mode (both as the
+# level's sign-off run read them), the source SDC and the pin script that
+# placed the pins. The grade has release 1.0's pins and pin scripts.
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
 
-# $(1) level, $(2) folder, $(3) results, $(4) views, $(5) sign-off run
+# $(1) level, $(2) folder, $(3) results, $(4) views, $(5) sign-off run,
+# $(6) the grade's suffix of the source SDC, empty for release 1.0
 define handoff_level
 	mkdir -p $(2)
 	cp $(3)/6_final.gds $(2)/$(1).gds
@@ -197,17 +227,20 @@ define handoff_level
 	for mode in func shift; do \
 	    cp $(5)/timing/$$mode/SS/effective.sdc $(2)/$(1)_$$mode.sdc || exit 1; \
 	done
-	cp constraints/$(1).sdc $(2)/$(1).sdc
+	cp constraints/$(1)$(6).sdc $(2)/$(1).sdc
 	cp flow/$(1)/pins.tcl $(2)/pins.tcl
 endef
 
 handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-views \
-    mgt_lookup-eco mgt_lookup-eco-views mgt_top-eco mgt_top-eco-views
+    mgt_lookup-eco mgt_lookup-eco-views mgt_top-eco mgt_top-eco-views \
+    mgt_lookup_1125-final mgt_lookup_1125-routed-views mgt_top_1125-final mgt_top_1125-routed-views
 	rm -rf $(HANDOFF)
 	$(call handoff_level,mgt_lookup,$(HANDOFF)/frozen/mgt_lookup,$(mgt_lookup_RESULTS),$(mgt_lookup_VIEWS),$(BUILD)/signoff/mgt_lookup_full)
 	$(call handoff_level,mgt_top,$(HANDOFF)/frozen/mgt_top,$(TOP_RESULTS),$(TOP_VIEWS),$(BUILD)/signoff/mgt_top_full)
 	$(call handoff_level,mgt_lookup,$(HANDOFF)/eco/mgt_lookup,$(mgt_lookup_ECO_RESULTS),$(mgt_lookup_ECO_VIEWS),$(BUILD)/signoff/mgt_lookup_eco_full)
 	$(call handoff_level,mgt_top,$(HANDOFF)/eco/mgt_top,$(mgt_top_ECO_RESULTS),$(mgt_top_ECO_VIEWS),$(BUILD)/signoff/mgt_top_eco_full)
+	$(call handoff_level,mgt_lookup,$(HANDOFF)/1125/mgt_lookup,$(mgt_lookup_1125_RESULTS),$(mgt_lookup_1125_VIEWS),$(SIGNOFF_LOOKUP_1125),_1125)
+	$(call handoff_level,mgt_top,$(HANDOFF)/1125/mgt_top,$(TOP_1125_RESULTS),$(TOP_1125_VIEWS),$(SIGNOFF_TOP_1125),_1125)
 
 # Kit update
 # Banned cells out of every view, M1 to M5 wire capacitance up by 12%
@@ -274,28 +307,32 @@ macro-reads-test:
 
 # Clock insertion delay and skew
 # Both levels read flat from their sign-off runs, as for flat timing, one
-# corner a session, frozen and ECO'd. Add TT with CLOCK_CORNERS="SS TT FF".
+# corner a session, frozen, ECO'd and the 1.125 GHz grade. Add TT with
+# CLOCK_CORNERS="SS TT FF".
 CLOCK_REPORT = $(BUILD)/clock_report
 CLOCK_CORNERS ?= SS FF
 .PHONY: clock-report clock-report-test
 
-# $(1) variant, $(2) Liberty folder, $(3) top's run, $(4) partition's run
+# $(1) variant, $(2) Liberty folder, $(3) top's run, $(4) partition's run,
+# $(5) the top's SDC
 define clock_report_recipe
 	mkdir -p $(CLOCK_REPORT)
 	for corner in $(CLOCK_CORNERS); do \
 	    log=$(CLOCK_REPORT)/$(1)_$$corner.log; \
-	    CLOCK_CORNER=$$corner CLOCK_LIB_DIR=$(2) CLOCK_SDC=constraints/mgt_top.sdc \
+	    CLOCK_CORNER=$$corner CLOCK_LIB_DIR=$(2) CLOCK_SDC=$(5) \
 	    CLOCK_TOP_NETLIST=$(3)/layout/final.v CLOCK_TOP_SPEF=$(3)/parasitics/$$corner.spef \
 	    CLOCK_LOOKUP_NETLIST=$(4)/layout/final.v CLOCK_LOOKUP_SPEF=$(4)/parasitics/$$corner.spef \
 	        sta -threads 4 -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 \
 	        || { tail -3 $$log; exit 1; }; \
+	    echo "$(1):"; \
 	    sed -n '/^Clock arrival/,$$p' $$log; \
 	done
 endef
 
 clock-report:
-	$(call clock_report_recipe,frozen,$(FLOW_HOME)/platforms/asap7/lib/NLDM,$(BUILD)/signoff/mgt_top_full,$(BUILD)/signoff/mgt_lookup_full)
-	$(call clock_report_recipe,eco,$(BUILD)/kit/asap7/lib/NLDM,$(BUILD)/signoff/mgt_top_eco_full,$(BUILD)/signoff/mgt_lookup_eco_full)
+	$(call clock_report_recipe,frozen,$(FLOW_HOME)/platforms/asap7/lib/NLDM,$(BUILD)/signoff/mgt_top_full,$(BUILD)/signoff/mgt_lookup_full,constraints/mgt_top.sdc)
+	$(call clock_report_recipe,eco,$(BUILD)/kit/asap7/lib/NLDM,$(BUILD)/signoff/mgt_top_eco_full,$(BUILD)/signoff/mgt_lookup_eco_full,constraints/mgt_top.sdc)
+	$(call clock_report_recipe,1125,$(GRADE_KIT)/asap7/lib/NLDM,$(SIGNOFF_TOP_1125),$(SIGNOFF_LOOKUP_1125),constraints/mgt_top_1125.sdc)
 
 # A missing netlist must stop the report, and so must a macro clock branch
 # cut in one partition
@@ -320,3 +357,159 @@ clock-report-test:
 	    sta -threads 4 -no_splash -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/cut_branch.log 2>&1
 	grep -E "clock_report.tcl: no (clock pins in group 'u_lookup2 macros'|core_clk arrival at u_lookup2/)" \
 	    $(CLOCK_REPORT)/cut_branch.log
+
+# Worst paths of the four sign-off runs: func setup at SS and hold at FF as
+# sign-off reported them, and the worst register-to-register and crossing
+# setup at SS from a timing session of each run, with the flat figures at
+# the top
+WORST_PATHS = $(BUILD)/worst_paths
+.PHONY: worst-paths worst-paths-test
+
+# $(1) sign-off run, $(2) excerpt, $(3) flat timing log, if any
+define worst_paths_recipe
+	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/$(1) $(if $(3),--flat $(3)) > $(WORST_PATHS)/paths_$(2).txt
+	cp $(WORST_PATHS)/paths_$(2).txt runs/
+endef
+
+worst-paths:
+	mkdir -p $(WORST_PATHS)
+	$(call worst_paths_recipe,mgt_lookup_full,mgt_lookup_frozen)
+	$(call worst_paths_recipe,mgt_lookup_eco_full,mgt_lookup_eco)
+	$(call worst_paths_recipe,mgt_top_full,mgt_top_frozen,$(BUILD)/flat_timing/func_slow.log)
+	$(call worst_paths_recipe,mgt_top_eco_full,mgt_top_eco,$(BUILD)/flat_timing_eco/func_slow.log)
+	$(call worst_paths_recipe,mgt_lookup_1125_full,mgt_lookup_1125)
+	$(call worst_paths_recipe,mgt_top_1125_full,mgt_top_1125,$(BUILD)/flat_timing_1125/func_slow.log)
+
+# A missing setup report must stop the excerpt, and so must one that the
+# timing session does not reproduce (its first slack changed)
+WORST_BAD = $(WORST_PATHS)/bad_run
+worst-paths-test:
+	rm -rf $(WORST_BAD)
+	mkdir -p $(WORST_BAD)/timing/func/SS $(WORST_BAD)/timing/func/FF
+	for item in report.json layout parasitics liberty; do \
+	    ln -s $(BUILD)/signoff/mgt_lookup_full/$$item $(WORST_BAD)/$$item || exit 1; \
+	done
+	cp $(BUILD)/signoff/mgt_lookup_full/timing/func/FF/hold.rpt $(WORST_BAD)/timing/func/FF/
+	! $(PYTHON) scripts/worst_paths.py $(WORST_BAD) > $(WORST_PATHS)/missing_report.log 2>&1
+	grep "^worst_paths: missing .*/SS/setup.rpt" $(WORST_PATHS)/missing_report.log
+	sed '0,/slack (MET)/s/ [0-9.]*   slack (MET)/ 0.0400   slack (MET)/' \
+	    $(BUILD)/signoff/mgt_lookup_full/timing/func/SS/setup.rpt > $(WORST_BAD)/timing/func/SS/setup.rpt
+	! $(PYTHON) scripts/worst_paths.py $(WORST_BAD) > $(WORST_PATHS)/changed_slack.log 2>&1
+	grep "^worst_paths: .*differ from" $(WORST_PATHS)/changed_slack.log
+
+# Project checks of the 1.125 GHz grade
+# The grade's own runs, built folders and SDC through release 1.0's scripts.
+# A test may point the two sign-off runs elsewhere on the command line.
+SIGNOFF_LOOKUP_1125 = $(BUILD)/signoff/mgt_lookup_1125_full
+SIGNOFF_TOP_1125 = $(BUILD)/signoff/mgt_top_1125_full
+.PHONY: flat-timing-1125 scan-sim-1125 targets-check-1125 rtl-1125 reset-sim-1125 bench-1125
+
+# Flat timing on the updated kit at 888.89 ps
+FLAT_TIMING_1125 = $(BUILD)/flat_timing_1125
+flat-timing-1125:
+	mkdir -p $(FLAT_TIMING_1125)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	        log=$(FLAT_TIMING_1125)/$${mode}_$$corner.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/mgt_top_1125.sdc \
+	        FLAT_LIB_DIR=$(GRADE_KIT)/asap7/lib/NLDM \
+	        FLAT_TOP_NETLIST=$(SIGNOFF_TOP_1125)/layout/final.v \
+	        FLAT_TOP_SPEF=$(SIGNOFF_TOP_1125)/parasitics/$$spef.spef \
+	        FLAT_LOOKUP_NETLIST=$(SIGNOFF_LOOKUP_1125)/layout/final.v \
+	        FLAT_LOOKUP_SPEF=$(SIGNOFF_LOOKUP_1125)/parasitics/$$spef.spef \
+	            sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	        grep -h "^Flat timing .*ps" $$log || tail -5 $$log; \
+	    done; \
+	done
+	! grep -L "^Flat timing .*: PASS" $(FLAT_TIMING_1125)/func_slow.log $(FLAT_TIMING_1125)/func_fast.log \
+	    $(FLAT_TIMING_1125)/shift_slow.log $(FLAT_TIMING_1125)/shift_fast.log | grep .
+
+# Scan shift through every chain, 4 in the partition and 22 at the block pins
+SCAN_1125 = $(ROOT)/build/checks/scan/base_1125
+scan-sim-1125:
+	SCAN_GRADE=1125 bash tools/scan_sim.sh mgt_lookup
+	grep -q "^SCAN PASS: 4 chains" $(SCAN_1125)/mgt_lookup/sim.log
+	SCAN_GRADE=1125 bash tools/scan_sim.sh mgt_lookup --bad
+	SCAN_GRADE=1125 bash tools/scan_sim.sh mgt_top
+	grep -q "^SCAN PASS: 22 chains" $(SCAN_1125)/mgt_top/sim.log
+	SCAN_GRADE=1125 bash tools/scan_sim.sh mgt_top --bad
+
+# Floorplan, SLVT share and banned cells of the routed levels
+# Both outlines are release 1.0's, fixed, so the floorplan check holds the
+# die and core to those numbers and only reports the partition's
+# utilization. A run with the fixed core one site wider must fail on the
+# outline.
+LOOKUP_OUTLINE_1125 = 62.478 123.120 60.318 120.960
+TOP_OUTLINE_1125 = 269.298 188.190 264.978 183.870
+FLOORPLAN_1125 = $(BUILD)/checks/floorplan_1125
+targets-check-1125: kit
+	$(PYTHON) scripts/check_floorplan.py --flow mgt_lookup_1125 --outline $(LOOKUP_OUTLINE_1125) \
+	    mgt_lookup $(mgt_lookup_1125_RESULTS)/6_final.def GRADE_KIT=$(GRADE_KIT)
+	$(PYTHON) scripts/check_floorplan.py --flow mgt_top_1125 --outline $(TOP_OUTLINE_1125) \
+	    mgt_top $(TOP_1125_RESULTS)/6_final.def LOOKUP_VIEWS=$(mgt_lookup_1125_VIEWS) GRADE_KIT=$(GRADE_KIT)
+	$(PYTHON) scripts/slvt_share.py $(mgt_lookup_1125_RESULTS)/6_final.def
+	$(PYTHON) scripts/slvt_share.py $(TOP_1125_RESULTS)/6_final.def
+	$(PYTHON) scripts/banned_cells.py --banned $(KIT)/banned.txt \
+	    $(mgt_lookup_1125_RESULTS)/6_final.def $(mgt_lookup_1125_RESULTS)/6_final.v \
+	    $(TOP_1125_RESULTS)/6_final.def $(TOP_1125_RESULTS)/6_final.v
+	mkdir -p $(FLOORPLAN_1125)
+	! $(PYTHON) scripts/check_floorplan.py --flow mgt_lookup_1125 --outline 62.478 123.120 60.372 120.960 \
+	    mgt_lookup $(mgt_lookup_1125_RESULTS)/6_final.def GRADE_KIT=$(GRADE_KIT) > $(FLOORPLAN_1125)/wide_core.log
+	grep -q "^FAIL outline_fixed: .*(fixed 60.372 x 120.960)" $(FLOORPLAN_1125)/wide_core.log
+	$(MAKE) --no-print-directory banned-check-test
+	$(PYTHON) scripts/pin_script.py $(mgt_lookup_1125_RESULTS)/6_final.def --check flow/mgt_lookup_1125/pins_1_0.tcl
+	$(PYTHON) scripts/pin_script.py $(TOP_1125_RESULTS)/6_final.def --check flow/mgt_top_1125/pins_1_0.tcl
+	$(MAKE) --no-print-directory pins-check-test
+
+# Release 1.0's pins: the grade's pin scripts are written from them, and a
+# layout with one pin moved by a track must fail the comparison.
+PINS_MOVED_DEF = $(BUILD)/checks/pins_1125/moved.def
+.PHONY: pins-check-test
+pins-check-test:
+	mkdir -p $(dir $(PINS_MOVED_DEF))
+	$(PYTHON) -c "import re, sys; print(re.sub(r'(- scan_in\[0\] \+ NET .*?(?:PLACED|FIXED) \( )(\d+)', \
+	    lambda m: m.group(1) + str(int(m.group(2)) + 48), sys.stdin.read(), count=1, flags=re.S), end='')" \
+	    < $(mgt_lookup_1125_RESULTS)/6_final.def > $(PINS_MOVED_DEF)
+	! $(PYTHON) scripts/pin_script.py $(PINS_MOVED_DEF) --check flow/mgt_lookup_1125/pins_1_0.tcl \
+	    > $(PINS_MOVED_DEF).log
+	grep -q "^FAIL pins: 1 of 338 pins" $(PINS_MOVED_DEF).log
+
+# The grade's RTL list in a folder laid out as rtl/
+RTL_1125_COPY = $(BUILD)/rtl_1125
+rtl-1125:
+	rm -rf $(RTL_1125_COPY)
+	mkdir -p $(RTL_1125_COPY)/rtl
+	cp $(RTL_1125) $(RTL_1125_COPY)/rtl/
+	cp -r rtl/macros $(RTL_1125_COPY)/rtl/macros
+
+reset-sim-1125: rtl-1125
+	RESET_RTL=$(RTL_1125_COPY)/rtl RESET_WORK=$(BUILD)/checks/reset_x_1125 bash tools/reset_sim.sh
+	RESET_RTL=$(RTL_1125_COPY)/rtl RESET_WORK=$(BUILD)/checks/reset_x_1125 bash tools/reset_sim.sh --bad
+
+# The locked testbench at 888.89 ps
+# It compiles design.json's file list, so a grade file of a new name would
+# be left out; the run stops on one instead.
+bench-1125: rtl-1125
+	for file in $(notdir $(RTL_1125)); do \
+	    grep -q "\"rtl/$$file\"" design.json || { echo "bench-1125: rtl/$$file is not in design.json"; exit 1; }; \
+	done
+	BENCH_BUILD=$(BUILD)/bench_1125 BENCH_RTL=$(RTL_1125_COPY)/rtl PERIOD_NS=0.88889 tb/run.sh
+
+# Slack by pipe stage of the grade: the partition at placement and at global
+# route, the top at global route (its placement is timed before repair)
+STAGE_SLACK_1125 = $(BUILD)/stage_slack_1125
+.PHONY: stage-slack-1125
+stage-slack-1125: mgt_lookup_1125-grt mgt_top_1125-grt
+	mkdir -p $(STAGE_SLACK_1125)
+	$(mgt_lookup_1125_FLOW) RUN_SCRIPT=$(ROOT)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=3_4_stage_slack run
+	cp $(mgt_lookup_1125_RESULTS)/../../../../reports/asap7/mgt_lookup/base/stage_slack_3_4_place_resized.rpt \
+	    $(STAGE_SLACK_1125)/mgt_lookup_placed.rpt
+	STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_PARASITICS=global_route \
+	    $(mgt_lookup_1125_FLOW) RUN_SCRIPT=$(ROOT)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=5_1_stage_slack run
+	cp $(mgt_lookup_1125_RESULTS)/../../../../reports/asap7/mgt_lookup/base/stage_slack_5_1_grt.rpt \
+	    $(STAGE_SLACK_1125)/mgt_lookup_global_route.rpt
+	STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_PARASITICS=global_route \
+	    $(TOP_1125_FLOW) RUN_SCRIPT=$(ROOT)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=5_1_stage_slack run
+	cp $(TOP_1125_RESULTS)/../../../../reports/asap7/mgt_top/base/stage_slack_5_1_grt.rpt \
+	    $(STAGE_SLACK_1125)/mgt_top_global_route.rpt

@@ -95,14 +95,16 @@ if {$mode ne "shift"} {
 # Scan ports
 # In func the scan ports carry no data, but they are timed. The block pins
 # give scan_in 470 ps and scan_out 423 ps, and the run across the top's
-# north strip between a block pin and our pin comes on top of that (release
-# 1.0's ECO'd top: 216 ps at SS for scan_in[14] into u_lookup3). The budgets
-# are the block pin's figure plus the measured strip run (specification,
-# section Partition budgets of the 1.125 GHz grade), which leaves the chain's
-# first and last flops, placed beside their pins, the rest of the cycle.
-# scan_en and test_mode keep the block pin's 470 ps: they fan out inside.
-set scan_in_budget 640
-set scan_out_budget 650
+# north strip between a block pin and our pin comes on top of that. The
+# grade's routed top measured up to 186 ps from a block scan input to our
+# scan_in and up to 209 ps from our scan_out to a block scan output, at SS
+# (scripts/strip_run.tcl; specification, section Partition budgets of the
+# 1.125 GHz grade). The budgets are the block pin's figure plus that run,
+# rounded up to 10 ps, which leaves the chain's first and last flops, placed
+# beside their pins, the rest of the cycle. scan_en and test_mode keep the
+# block pin's 470 ps: they fan out inside.
+set scan_in_budget 660
+set scan_out_budget 640
 if {$mode ne "shift"} {
     set scan_ctl [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_at -max 470 $scan_ctl

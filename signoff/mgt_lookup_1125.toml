@@ -61,12 +61,12 @@ output_ns = [0.0, 0.444]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.64]
+input_ns = [0.0, 0.66]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = "*"

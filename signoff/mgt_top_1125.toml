@@ -156,6 +156,6 @@ max = 0.88889
 
 # One lookup a cycle in each pipe at 1.125 GHz
 [[goal]]
-figure = "lookups_gps"
+figure = "lookups_gps_1125"
 value = "bench_lookups_per_cycle * 1.125"
 min = 4.5

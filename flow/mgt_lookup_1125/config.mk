@@ -43,3 +43,6 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # at the partition's pins, so repair aims further.
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 15
+
+# Pins: release 1.0's, as placed (pins.tcl)
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/mgt_lookup_1125/pins.tcl

@@ -1,12 +1,16 @@
 # Partition clock pins, balanced after the clock tree
 #
 # The four partitions are one hardened block, so each has the same insertion
-# delay below its clock pin, and their registers line up when their clock
-# pins do. The tree builder left release 1.0's pins up to 35 ps apart at SS.
-# Here every pin that arrives early is delayed by clock buffers put between
-# its tree net and the pin, beside the pin, until it arrives with the latest
-# one at SS, within half a buffer's delay. Hold is then repaired afresh by
-# the release 1.0 finish that follows.
+# delay below its clock pin, which its timing view gives as its longest
+# clock tree path. The tree builder left release 1.0's pins up to 35 ps
+# apart at SS, and the partitions' registers some 30 ps ahead of the top's.
+# Here every pin is brought to the time at which the partition's latest
+# registers are clocked with the top's mean register at SS: the mean
+# register arrival of the top less the partition's longest clock tree path.
+# A pin that arrives early is delayed by clock buffers put between its tree
+# net and the pin, beside the pin; where a pin already arrives later, the
+# others are brought to it. Hold is then repaired afresh by the release 1.0
+# finish that follows.
 
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
@@ -55,20 +59,43 @@ proc report_pins {label corner arrivals} {
     puts $line
 }
 
+# The partition's longest clock tree path at SS, from its slow view, at the
+# view's smallest input slew
+set view ""
+foreach lib $::env(SLOW_LIB_FILES) {
+    if {[string match *mgt_lookup_slow.lib $lib]} {
+        set view $lib
+    }
+}
+if {$view eq ""} {
+    utl::error FLW 974 "no slow view of mgt_lookup among SLOW_LIB_FILES"
+}
+set fh [open $view]
+set text [read $fh]
+close $fh
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)} $text -> insertion]} {
+    utl::error FLW 975 "no max_clock_tree_path in $view"
+}
+
 set arrivals [pin_arrivals $partitions slow]
 report_pins "after the tree" SS $arrivals
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set top_mean [mean_clock_arrival [get_name [get_clocks core_clk]] slow]
+set aligned [expr {$top_mean - $insertion}]
+set target [tcl::mathfunc::max $aligned {*}[dict values $arrivals]]
+puts [format "Clock balance: top registers' mean %.1f ps, partition insertion %.1f ps, pins aimed at %.1f ps (SS)" \
+    $top_mean $insertion $target]
 
 # One buffer at a time on the earliest pin, of the kind whose delay at SS
 # fits what the pin still lacks best, as measured on that pin.
 set kinds $::env(CLOCK_BALANCE_BUFFERS)
 set added 0
+set settled {}
 for {set round 0} {$round < 24} {incr round} {
     set arrivals [pin_arrivals $partitions slow]
     set earliest ""
     set lack 0.0
     dict for {name arrival} $arrivals {
-        if {$target - $arrival > $lack} {
+        if {$name ni $settled && $target - $arrival > $lack} {
             set earliest $name
             set lack [expr {$target - $arrival}]
         }
@@ -118,7 +145,8 @@ for {set round 0} {$round < 24} {incr round} {
     }
     if {$best eq ""} {
         # No buffer brings this pin nearer: it is as close as buffers go.
-        break
+        lappend settled $earliest
+        continue
     }
     set name clock_balance_${earliest}_$added
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $best] $name]
