@@ -49,3 +49,22 @@ drc_seeds,2026-12-22,both,DRC (two more draws),,,,,0,,1287eb4,--seed 2 and 3 on 
 make_signoff2,2026-12-22,both,make signoff from a clean checkout (frozen and ECO'd),19.9,0,5.9,,0,,60db9c2,exit 0: SIGNOFF PASS on mgt_lookup mgt_top mgt_lookup_eco and mgt_top_eco; flat timing scan shift reset floorplan SLVT banned and macro checks passed on both designs; hand-off written
 release_1_0_lookup,2026-12-22,mgt_lookup,sign-off --release (ECO'd),31.1,0,13.1,,0,1885,60db9c2,SIGNOFF PASS with the release bars
 release_1_0_top,2026-12-22,mgt_top,sign-off --release (ECO'd),19.9,0,5.9,,0,2538,60db9c2,SIGNOFF PASS with the release bars
+mgt_lookup_1125_trial1,2026-12-23,mgt_lookup,placement (1.125 GHz trial),20.5,0,,,,1694.6,on 6fbaf71 (uncommitted),released RTL at 888.89 ps on the updated kit with release 1.0's flow settings and outline: every stage positive at placement with ideal clocks; E5 run-decoder OR +20.5 ps the least; 56.0% starting utilization
+mgt_lookup_1125_route1,2026-12-23,mgt_lookup,detailed route (stopped),,,,2305 edges,227,,on 6fbaf71 (uncommitted),release 1.0's density addon 0.35: global route over capacity on M3 and M5 in the E5 logic; 227 router markers (M2 end-of-line) between x 20 and 40 um and y 35 and 45 um; fill failed on odd gaps until the three-site tap filler was allowed
+mgt_lookup_1125_route2,2026-12-23,mgt_lookup,detailed route (stopped),,,,2274 edges,192,,on 6fbaf71 (uncommitted),density addon 0.20 spread the cells but left 192 markers in the same place
+mgt_lookup_1125_route3,2026-12-23,mgt_lookup,gds,6.5,0,,555 edges,0,,on 6fbaf71 (uncommitted),a site of padding on each side of every cell: route clean; the flow's own final setup +6.5 ps
+mgt_lookup_1125_try1,2026-12-23,mgt_lookup,sign-off,6.0,0,6.8,555 edges,0,1923,on 6fbaf71 (uncommitted),every check passed but record; scan budgets 700 and 650 ps
+mgt_lookup_1125_margin1,2026-12-23,mgt_lookup,gds (trial build),28.2,0,-25.4,151 edges,0,,on 6fbaf71 (uncommitted),repair margins 15 and 15 ps with the 700 ps scan_in budget: hold at the first flop of a chain short by 25 ps at SS; the budget leaves the scan input too narrow a window between setup and hold
+mgt_lookup_1125_full1,2026-12-23,mgt_lookup,sign-off,22.0,0,13.4,353 edges,0,1886,043561b,scan_in 640 ps and scan_out 650 ps and repair margins 15 ps: every check passed but record
+mgt_top_1125_try1,2026-12-23,mgt_top,sign-off,,,,,0,,on 6fbaf71 (uncommitted),release 1.0's top settings on the updated kit at 888.89 ps: slack passed; power and IR waited for the partition's run
+mgt_top_1125_full1,2026-12-23,mgt_top,sign-off,16.2,0,7.9,,0,2457,043561b,partition clock pins balanced to the latest after the tree; every check passed but levels goals and record; clock pins 15.7 ps apart at SS after routing (38.3 ps in release 1.0)
+flat_timing_1125_try1,2026-12-23,mgt_top,flat timing (func shift; slow fast),43.9,0,-3.1,,,,043561b,link_up into u_link_in 3.1 ps short of hold at FF: the flat mean clock arrival takes in the partitions' registers
+strip_run1,2026-12-23,mgt_top,strip run (scripts/strip_run.tcl),,,,,,,043561b,scan nets across the north strip at SS in mgt_top_1125_full1: 185.9 ps in (scan_in[14] to u_lookup3) and 209.4 ps out; partition scan budgets 660 and 640 ps
+mgt_top_1125_repeaters1,2026-12-23,mgt_top,gds (trial build),,,,,0,,on 6d350e3 (uncommitted),strip repeaters placed but free: the placer pulled chains of them into the header band and the strip run rose to 372 ps in the flow's extraction; fixed at planned spots with 40 um legs it fell to 168 ps in and 182 ps out
+mgt_top_1125_full2,2026-12-23,mgt_top,sign-off (stopped),,,,,0,,on 6d350e3 (uncommitted),scan_out repeater chains wired from the port's net made loops in sign-off's reading (the port kept a net of another name); the block pin now keeps its net
+mgt_top_1125_full3,2026-12-23,mgt_top,sign-off (stopped),-18.0,,,,0,,on 6d350e3 (uncommitted),short scan nets into u_lookup0 had no repeater and their port buffers found no room among the others' and went to the header band: scan_in[0] -18.0 ps; every net now gets one; cfg_phase's port buffer taken out by repair at global route (buffers now kept)
+mgt_top_1125_full4,2026-12-23,mgt_top,sign-off (stopped),-1.4,,,,0,,on 6d350e3 (uncommitted),cfg_phase into the cfg_clk gate's enable -1.4 ps: the gate's clock delayed by a buffer; then the scrub queue's entry gates -8.6 ps (setup margins 15 and 25 ps) and scan_in[19] hold -0.4 ps at FF (routed hold margin 20 ps)
+mgt_lookup_1125_record,2026-12-23,mgt_lookup,sign-off --record,26.3,0,7.0,341 edges,0,1905,6d350e3,SIGNOFF PASS; release 1.0's pins; reg-to-reg +62.0 ps and crossing +37.5 ps; IR 0.569%; 69.9 mW
+mgt_top_1125_record,2026-12-23,mgt_top,sign-off --record,30.9,0,17.2,,0,2657,6d350e3,SIGNOFF PASS; release 1.0's pins; reg-to-reg +59.0 ps and crossing +94.8 ps; partition clock pins 8.4 ps apart at SS and core_clk register skew 38.1 ps
+flat_timing_1125,2026-12-23,mgt_top,flat timing (func shift; slow fast),28.8,0,15.0,,,,6d350e3,PASS; func SS +28.8 ps setup (scrub queue entry gate); FF +15.0 ps hold; shift SS +323.5 ps and FF +15.0 ps
+strip_run2,2026-12-23,mgt_top,strip run (scripts/strip_run.tcl),,,,,,,6d350e3,planned repeaters in mgt_top_1125_record: 179.6 ps in and 175.6 ps out at SS; within the 660 and 640 ps partition budgets (470 + 180 and 423 + 176)

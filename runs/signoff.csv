@@ -14,6 +14,21 @@ mgt_lookup,setup_slack_ns,0.047217
 mgt_lookup,synth_cells,12571
 mgt_lookup,timed_endpoints,9305
 mgt_lookup,wire_length_um,180160
+mgt_lookup_1125,bench_cycles,32368
+mgt_lookup_1125,bench_latency_cycles,9
+mgt_lookup_1125,bench_lookups_per_cycle,4
+mgt_lookup_1125,cell_area_um2,1904.69
+mgt_lookup_1125,core_area_um2,7296.07
+mgt_lookup_1125,die_area_um2,7692.29
+mgt_lookup_1125,excepted_endpoints,0
+mgt_lookup_1125,exceptions,1
+mgt_lookup_1125,hold_slack_ns,0.006977
+mgt_lookup_1125,period_ns,0.88889
+mgt_lookup_1125,power_mw,69.9037
+mgt_lookup_1125,setup_slack_ns,0.026304
+mgt_lookup_1125,synth_cells,12814
+mgt_lookup_1125,timed_endpoints,9305
+mgt_lookup_1125,wire_length_um,177386
 mgt_lookup_eco,bench_cycles,32368
 mgt_lookup_eco,bench_latency_cycles,9
 mgt_lookup_eco,bench_lookups_per_cycle,4
@@ -46,6 +61,24 @@ mgt_top,setup_slack_ns,0.033075
 mgt_top,synth_cells,11113
 mgt_top,timed_endpoints,21837
 mgt_top,wire_length_um,358385
+mgt_top_1125,bench_cycles,32368
+mgt_top_1125,bench_latency_cycles,9
+mgt_top_1125,bench_lookups_per_cycle,4
+mgt_top_1125,cell_area_um2,2657.29
+mgt_top_1125,core_area_um2,48721.5
+mgt_top_1125,die_area_um2,50679.2
+mgt_top_1125,excepted_endpoints,16
+mgt_top_1125,exceptions,5
+mgt_top_1125,hold_slack_ns,0.017157
+mgt_top_1125,lookups_gps,4.25
+mgt_top_1125,lookups_gps_1125,4.5
+mgt_top_1125,max_delays_ns,4.41
+mgt_top_1125,period_ns,0.88889
+mgt_top_1125,power_mw,306.692
+mgt_top_1125,setup_slack_ns,0.030862
+mgt_top_1125,synth_cells,11130
+mgt_top_1125,timed_endpoints,21837
+mgt_top_1125,wire_length_um,393539
 mgt_top_eco,bench_cycles,32368
 mgt_top_eco,bench_latency_cycles,9
 mgt_top_eco,bench_lookups_per_cycle,4
