@@ -6,7 +6,8 @@ The plan was reviewed against the block's targets before design work began.
 Each finding is a concrete case worked through the plan that fails, and each
 was fixed in the plan. R1 to R13 come from the first review and S1 to S4 from
 a second reading of the fixed plan. F1 to F4 come from the review of the
-first full pass, before the kit update's ECO. Every fix is part of *Sacele-MGT
+first full pass, before the kit update's ECO, and G1 to G5 from the review
+of the plan for the 1.125 GHz grade. Every fix is part of *Sacele-MGT
 specification* and *Sacele-MGT interface*. The last column names the
 testbench run (formats to idle), the landing check (floorplan-check,
 mgt_lookup-check, early-top, reset-sim, function-lookup and function-top for
@@ -212,3 +213,63 @@ the block passed in both modes at both corners (run flat_timing1).
        register: the header port's zero minimum delay against the
        partition's later clock, not a path inside the partition.
      - make flat-timing-eco (run flat_timing_eco1)
+   * - G1
+     - The top's worst functional path had no budget and no lever:
+       scan_in[14] across the north strip into u_lookup3's scan input had
+       +19.9 ps at 941.18 ps, 216 ps of it the strip, so about -32 ps at
+       888.89 ps. The partition's 470 ps scan-port budget copied the block
+       pin's figure and left the strip nothing.
+     - high
+     - The partition's scan budgets are the block pins' plus the run across
+       the strip measured on the grade's routed top (660 ps in, 640 ps out;
+       specification, section Partition budgets of the 1.125 GHz grade).
+       The strip's 32 scan nets get planned repeaters, fixed before
+       placement. The chains' ends stay where the stitching by place puts
+       them, at most 49.7 um and 57.9 um from their pins (release 1.0: 72.5
+       and 78.8 um), since the grade keeps release 1.0's pins; that part of
+       the fix is not done.
+     - scripts/strip_run.tcl on mgt_top_1125_record (179.6 ps in,
+       175.6 ps out, runs strip_run1 and strip_run2); sign-off slack of
+       mgt_top_1125 (+30.9 ps, scan_in[15] into u_lookup3) and flat timing
+       (make flat-timing-1125); runs/paths_mgt_top_1125.txt
+   * - G2
+     - A fresh implementation does not win back the ECO's cost, so the same
+       flow lands near -21 ps in the partition.
+     - high
+     - A trial at 888.89 ps synthesized and placed the released RTL on the
+       updated kit and reported every stage's slack: every stage was
+       positive (E5's run-decoder OR +20.5 ps, prefix counts +42.9 ps, E6
+       +97.8 ps), so no RTL was changed. The closed partition keeps
+       +26.3 ps of setup at SS.
+     - run mgt_lookup_1125_trial1 and make stage-slack-1125 (specification,
+       section Trial and pipe); sign-off of mgt_lookup_1125
+   * - G3
+     - The floorplan script derives the die from the synthesized area, so a
+       faster grade would move the die, the pins and the partition pitch.
+     - high
+     - The grade takes release 1.0's die and core as fixed numbers and
+       release 1.0's pins as placed. Its starting utilization was measured
+       (56.0% against 55.8%). The padding that the router needed was judged
+       at global route (overflow from 2,305 edges to 341).
+     - make targets-check-1125 (outline_fixed, pins), floorplan-check-1125
+       in CI; runs mgt_lookup_1125_route1 to route3
+   * - G4
+     - A parameter cannot carry a partition change, and the SDCs and design
+       files hold 941.18 ps and the port budgets as fixed numbers.
+     - medium
+     - The grade has its own constraints, design files, layout settings and
+       sign-off configurations, and would have its own RTL files in
+       rtl/grade_1125. Shared scripts changed only where release 1.0's
+       commands stay the same.
+     - release 1.0 rebuilt in the release 1.1 run, the ECO'd partition's DEF
+       byte for byte release 1.0's
+   * - G5
+     - The time accounting left out flat timing (+23.9 ps at 941.18 ps) and
+       the cfg_clk ports, which lose 105 ps.
+     - medium
+     - Flat timing of the grade runs in func and shift at SS and FF, and
+       the trial's record gives the crossings and the cfg_clk paths. The
+       cfg_clk gate's enable, short at the first top, gets its clock
+       delayed by a buffer; the AXI ports keep about 800 ps.
+     - make flat-timing-1125 (func setup +28.8 ps at SS, hold +15.0 ps
+       at FF); make stage-slack-1125

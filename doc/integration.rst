@@ -434,8 +434,10 @@ Hand-off views
 ==============
 
 `make handoff` writes the views of the frozen database into
-build/handoff/frozen/<level> and those of the ECO'd database into
-build/handoff/eco/<level>, for the levels mgt_lookup and mgt_top.
+build/handoff/frozen/<level>, those of the ECO'd database into
+build/handoff/eco/<level> and those of the 1.125 GHz grade into
+build/handoff/1125/<level>, for the levels mgt_lookup and mgt_top (see The
+1.125 GHz grade for which go with which kit).
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +469,134 @@ build/handoff/eco/<level>, for the levels mgt_lookup and mgt_top.
      - Pin placement script of the level
 
 The run records are handed over with them.
+
+The 1.125 GHz grade
+===================
+
+The faster grade (*Sacele-MGT specification*, section Speed grade
+1.125 GHz) is a drop-in for the same chip floorplan: the same ports, pin
+sides, pin shapes and places, pin order and outlines as release 1.0 at both
+levels (``make targets-check-1125`` compares every pin with release 1.0's),
+the same port budgets in ns, the same register map and cycle behaviour at
+the pins, and latency 9 core cycles. core_clk is 888.89 ps and cfg_clk
+1,777.78 ps, divided by two as before; scan shift stays at 10 ns. The
+figures below come from the grade's recorded runs mgt_lookup_1125_record and
+mgt_top_1125_record (commit 6d350e3) and the project's checks on their
+layouts.
+
+Views by grade and kit
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 26 24
+
+   * - Views
+     - Grade
+     - Kit
+     - Folder
+   * - Frozen release 1.0
+     - 1.0625 GHz
+     - as installed
+     - build/handoff/frozen/<level>
+   * - ECO'd release 1.0
+     - 1.0625 GHz
+     - updated (build/kit)
+     - build/handoff/eco/<level>
+   * - Release 1.1 grade
+     - 1.125 GHz
+     - updated (build/kit)
+     - build/handoff/1125/<level>
+
+Each folder holds the files of the table in Hand-off views. The ECO'd and
+the 1.125 GHz views go with the updated kit's Liberty, LEF and GDS alone,
+since their layouts hold no banned cell and were extracted with its +12%
+wire capacitance. The frozen views go with the kit as installed. The two
+grades' views must not be mixed within one block: the top's timing views
+were written against its own grade's partition.
+
+Clock insertion and skew at 1.125 GHz
+-------------------------------------
+
+Read flat as in Insertion delay and skew (``make clock-report``, logs
+build/clock_report/1125_SS.log and 1125_FF.log); mean arrival and, after
+the slash, skew in ps. The top's tree aims each partition clock pin at the
+top's mean register arrival less the partition's longest clock tree path,
+so the partitions' registers are clocked with the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - Clock pins
+     - Pins
+     - 1.125 GHz, SS
+     - ECO'd 1.0, SS
+     - 1.125 GHz, FF
+     - ECO'd 1.0, FF
+   * - Top registers on core_clk
+     - 3,309
+     - 419.9 / 38.1
+     - 439.3 / 42.6
+     - 250.9 / 19.6
+     - 268.4 / 25.6
+   * - Top registers on cfg_clk
+     - 328
+     - 510.1 / 49.2
+     - 477.6 / 42.5
+     - 291.2 / 26.4
+     - 272.2 / 21.1
+   * - All partition registers
+     - 5,916
+     - 420.5 / 19.7
+     - 426.7 / 61.7
+     - 258.1 / 28.1
+     - 265.5 / 58.0
+   * - u_lookup0/core_clk
+     - 1
+     - 209.5
+     - 197.8
+     - 130.3
+     - 125.1
+   * - u_lookup1/core_clk
+     - 1
+     - 215.9
+     - 191.6
+     - 131.7
+     - 119.3
+   * - u_lookup2/core_clk
+     - 1
+     - 213.1
+     - 229.9
+     - 133.0
+     - 154.1
+   * - u_lookup3/core_clk
+     - 1
+     - 217.9
+     - 210.1
+     - 140.0
+     - 136.8
+   * - Master SRAMs (clk)
+     - 4
+     - 234.8 / 39.5
+     - 241.7 / 36.3
+     - 157.5 / 31.0
+     - 157.9 / 28.7
+
+The four partition pins arrive within 8.4 ps of each other at SS and 9.7 ps
+at FF (release 1.0 ECO'd: 38.3 and 34.8 ps). The skew over every core_clk
+register of the block, top and partitions together, is 38.1 ps at SS
+(401.8 to 439.9 ps) and 35.4 ps at FF (240.7 to 276.1 ps), against 61.7 and
+58.0 ps in release 1.0. cfg_clk comes about 90 ps after core_clk's mean at
+SS: the grade delays the cfg_clk gate's clock by one buffer so that its
+enable cfg_phase meets setup, and the crossings between the two clocks are
+timed with that skew in place (flat timing func +28.8 ps at SS).
+
+Power and IR at 1.125 GHz
+-------------------------
+
+On the testbench's workload at 888.89 ps, the TT power is 69.9 mW for each
+partition copy and 306.7 mW for the whole block (release 1.0 ECO'd: 66.6 and
+292.4 mW). The static IR drop is 0.569% in the partition against its 0.7%
+and 2.01% at the top against its 2.3%, with the same bump lattice as
+release 1.0, so the block's worst case adds up to 2.58% of the 3%.

@@ -925,3 +925,285 @@ timing of the ECO'd block meets func setup by +23.9 ps at SS and hold by
 +3.0 ps at FF (run flat_timing_eco1). No banned instance remains in either
 level's layout or netlist. The records *Lookup partition: kit-update ECO*
 and *Top: kit-update ECO* give the runs.
+
+Speed grade 1.125 GHz
+=====================
+
+The faster grade serves links of the 112G class at 56.25 Gbaud: core_clk is
+56.25 / 50 = 1.125 GHz (888.89 ps) and cfg_clk 562.5 MHz, still divided by
+two and synchronous. One lookup per cycle per pipe gives 4.5 G lookups/s.
+Scan shift stays at 100 MHz, and the uncertainty (28 ps setup, 8 ps hold),
+the 5% OCV and the SS and FF corners stay as they are. Release 1.0 stays as
+released and is rebuilt beside the grade.
+
+Drop-in
+-------
+
+The grade drops into release 1.0's chip floorplan and runs the same driver
+software. Both levels keep release 1.0's ports, outlines (partition die
+62.478 x 123.120 um and core 60.318 x 120.960 um, block die 269.298 x
+188.190 um), the same 40 macros and the same cycle behaviour at the pins.
+The outlines are fixed numbers (``flow/mgt_lookup_1125/floorplan.tcl``, and
+the top's floorplan step stops on any other die or core). Every signal pin
+of both levels is placed where release 1.0's routed layout has it, with the
+same layer and shape: ``scripts/pin_script.py`` writes one place_pin a pin
+from release 1.0's ECO'd DEF into ``flow/<level>_1125/pins_1_0.tcl``, and
+``make targets-check-1125`` compares the routed pins with it (one pin moved
+by a track fails, ``make pins-check-test``). The locked testbench is the
+proof that nothing moved at the pins: it passes unchanged on the grade's RTL
+and netlists (sign-off bench and gatesim of both grade configurations).
+
+Both levels are implemented in full on the updated kit from synthesis on
+(``make mgt_lookup_1125-final``, ``mgt_top_1125-final``): the banned cells
+are on the don't-use list of synthesis and of every layout stage, the
+derived Liberty, LEF and GDS are the only cell views read, and the +12% wire
+capacitance is in the flow's estimates and in extraction. It is not an ECO,
+so the grade's sign-off configurations (``signoff/mgt_lookup_1125.toml``,
+``signoff/mgt_top_1125.toml``) have no [frozen] table. They include the
+locked limits, whose periods are upper bounds that 888.89 ps meets, and add
+their own goals: period_ns at most 0.88889 at both levels and, at the top,
+bench_lookups_per_cycle x 1.125 at least 4.5.
+
+A hardened partition is instantiated with no parameter override, so the
+grade has its own files wherever it differs: constraints
+(``constraints/<level>_1125.sdc``), design files
+(``designs/<level>_1125.json``), layout settings (``flow/<level>_1125``)
+and, for any module it changes, its own RTL file in ``rtl/grade_1125`` in
+place of the file of the same name. A file that both grades read changed
+only where release 1.0's output stays exactly as it was.
+
+Trial and pipe
+--------------
+
+The trial synthesized and placed the released RTL at 888.89 ps on the
+updated kit, with release 1.0's flow settings and the fixed outline (run
+mgt_lookup_1125_trial1). Synthesis gave 12,823 cells (release 1.0: 12,571 at
+941.18 ps) at 56.0% starting utilization in the fixed core, against release
+1.0's 55.8%. The table gives the worst setup slack at SS of every stage's
+endpoints (``scripts/stage_slack.tcl``), at the trial's placement with ideal
+clocks and on the closed layout at global route (``make stage-slack-1125``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 18 18 18
+
+   * - Edge
+     - Endpoints
+     - Trial, placed (ps)
+     - Closed, placed (ps)
+     - Closed, global route (ps)
+   * - E0
+     - ingress registers
+     - +269.3
+     - +230.9
+     - +147.0
+   * - E1
+     - pointer macro reads, e1 registers
+     - +555.7
+     - +594.1
+     - +357.2
+   * - E2
+     - pointer entry registers
+     - +101.3
+     - +103.3
+     - +57.5
+   * - E3
+     - record and dense reads, e3 registers
+     - +146.8
+     - +67.8
+     - +109.3
+   * - E4
+     - rotated record words
+     - +145.7
+     - +166.8
+     - +118.2
+   * - E5
+     - run-decoder OR (e5_mask)
+     - +20.5
+     - +32.4
+     - +31.1
+   * - E5
+     - prefix counts (u_bitmap)
+     - +42.9
+     - +57.3
+     - +37.6
+   * - E5
+     - other e5 registers
+     - +47.5
+     - +61.8
+     - +47.4
+   * - E6
+     - leaf select
+     - +97.8
+     - +135.7
+     - +128.5
+   * - E7
+     - partition output
+     - +290.6
+     - +217.8
+     - +137.1
+   * - E8
+     - top output (u_mask_out)
+     -
+     -
+     - +244.9
+
+Every stage kept positive slack at the trial, so the grade changes no RTL:
+the review's estimate of some -21 ps in the partition took release 1.0's
+margin as fixed, while a fresh run repairs against the slower wires from
+synthesis on. The least is E5's run-decoder OR; the leaf select in E6 has
+four times as much, so moving part of the OR into E6 would give E5 room,
+but a registered partial OR costs about 192 flops (some 70 um2) in an
+outline that cannot grow, for margin the closed layout does not need. The
+rotate behind the macro read keeps its clock advance. Latency stays 9 core
+cycles.
+
+Partition budgets of the 1.125 GHz grade
+----------------------------------------
+
+The top's share of each partition port path is a wire and buffer delay in
+ps, which the faster clock does not shorten, so the headers (410 ps) and
+the table-write and reset inputs (550 ps) keep release 1.0's budgets. The
+mask and error outputs keep the rule that the top gets half the period,
+444 ps. The scan ports are derived from the measured run across the north
+strip. Their block pins have 470 ps in and 423 ps out, and the routed top
+of the grade measured up to 186 ps from a block scan input to a partition
+scan_in and up to 209 ps from a partition scan_out to its block pin at SS
+(``scripts/strip_run.tcl`` on run mgt_top_1125_full1, before the strip's
+repeaters were planned). The partition's budgets are these sums rounded up
+to 10 ps: 660 ps in and 640 ps out, which leaves the chain's first flop
+888.89 - 660 - 28 = 201 ps, less setup. With the strip's repeaters planned
+(below), the final top measured 179.6 ps in and 175.6 ps out (run
+strip_run2 on mgt_top_1125_record), inside both budgets. scan_en and
+test_mode keep the block pin's 470 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Partition ports
+     - Mode
+     - Budget (ps)
+     - Left inside the partition (ps)
+   * - hdr_valid, hdr_group, hdr_tag (in)
+     - func
+     - 410
+     - 451, less setup
+   * - tw_*, rst_n (in)
+     - func
+     - 550
+     - 311, less setup
+   * - mask_*, perr_* (out)
+     - func
+     - 444
+     - 417
+   * - scan_in (in)
+     - func
+     - 660
+     - 201, less setup
+   * - scan_out (out)
+     - func
+     - 640
+     - 221
+   * - scan_en, test_mode (in)
+     - func
+     - 470
+     - 391, less setup
+   * - every port, in and out
+     - shift
+     - 3,000
+     -
+
+The chains' first and last flops are where the stitching by place puts
+them, at the north ends of their strips, and the pin placer of release 1.0
+put the scan pins on the north edge near them. Measured on the grade's
+routed partition, a chain's first flop stands at most 49.7 um from its
+scan_in pin and its last at most 57.9 um from its scan_out pin
+(``scripts/check_floorplan.py``, release 1.0: 72.5 and 78.8 um). The
+grade keeps release 1.0's pins, so moving the ends further would take a
+stitching of its own, which was not done.
+
+Partition layout
+----------------
+
+At release 1.0's density the placer packed the E5 logic in the middle of the
+core, global routing overflowed M3 and M5 there and the router left 227
+end-of-line and spacing markers on M2 (run mgt_lookup_1125_route1). A lower
+density spread the cells but left the markers (route2). A site of padding on
+each side of every cell in global and detailed placement gives the router
+the room to reach the pins, and the route is clean (route3). Repair keeps
+15 ps of setup and 15 ps of hold in hand after the tree and at global
+route; with the 700 ps scan_in budget of the first runs that left the scan
+inputs too narrow a window between setup and hold (margin1), which the
+derived 660 ps budget no longer does. Every filler of the updated kit is an
+even number of sites wide, so an odd gap takes the three-site tap filler.
+
+Top layout
+----------
+
+The top's tree balances the four partition clock pins against the
+partition's own insertion delay (``flow/mgt_top_1125/clock_balance.tcl``):
+after the tree, each pin is aimed at the time at which the partition's
+longest clock tree path, from its slow view, ends with the top's mean
+register arrival, and a pin that arrives early gets clock buffers beside it
+until it is there within half a buffer. The partition's registers then lie
+with the top's. The cfg_clk gate is clocked near the root of the tree,
+while its enable cfg_phase comes from a block pin whose 470 ps count from
+the mean register arrival, and no repair can shorten a path that is only a
+port buffer: its clock is delayed by one buffer (``gate_clock_delay.tcl``),
+which moves cfg_clk later by the same amount. The 32 scan nets across the
+north strip get their repeaters before placement
+(``strip_repeaters.tcl``): the first beside the driver and the others in
+equal legs of at most 40 um on the line to the load, fixed and kept from
+resizing. Left free, the placer pulled such chains into the header band.
+Repair keeps every buffer (it took cfg_phase's port buffer otherwise),
+15 ps of setup after the tree, and 25 ps of setup and 20 ps of hold on
+extracted wires: sign-off's extraction puts the mean register arrival that
+the port budgets count from some 11 ps earlier at FF than the flow's, and
+flat timing takes in the partitions' registers too.
+
+Results of the 1.125 GHz grade
+------------------------------
+
+Both grade configurations passed sign-off with their records written
+(mgt_lookup_1125_record and mgt_top_1125_record, commit 6d350e3), and the
+project's checks passed on the same layouts. Setup is at SS, hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Partition
+     - Top
+     - Flat
+   * - Setup slack, func
+     - +26.3 ps (scan_in[3])
+     - +30.9 ps (scan_in[15] into u_lookup3)
+     - +28.8 ps (flat_timing_1125)
+   * - Worst register-to-register setup
+     - +62.0 ps (E4 into E5 prefix counts)
+     - +59.0 ps (into a scrub queue entry gate)
+     - at least +28.8 ps
+   * - Worst crossing setup
+     - +37.5 ps (tw_sel[0])
+     - +94.8 ps (hdr3_valid into u_lookup3)
+     -
+   * - Hold slack
+     - +7.0 ps (a scan input)
+     - +17.2 ps
+     - +15.0 ps
+   * - Cell area
+     - 1,904.7 um2, 62.3% of the core
+     - 2,657.3 um2
+     -
+   * - IR drop, power on the workload at TT
+     - 0.569%, 69.9 mW
+     - 2.01%, 306.7 mW for the block
+     -
+
+At global route every pipe stage keeps positive slack (table above). The
+partition clock pins arrive within 8.4 ps of each other at SS and 9.7 ps
+at FF (release 1.0 ECO'd: 38.3 and 34.8 ps), and the skew over every core_clk
+register of the block is 38.1 ps at SS and 35.4 ps at FF (61.7 and 58.0 ps);
+*Sacele-MGT integration notes* has the table.

@@ -7,102 +7,118 @@ returns four 192-bit link masks nine cycles later. Four identical lookup pipes
 group tables for 1,024 groups, kept as compressed records (run lists and
 two-level bitmaps) or full masks. The top (mgt_top) holds the master tables,
 the table controller and scrubber that keep the copies equal to them, the
-AXI4-Lite registers and the link-state masking. The kit is ASAP7 and the core
-clock is 1.0625 GHz.
+AXI4-Lite registers and the link-state masking. The kit is ASAP7. The block
+comes in two speed grades: 1.0625 GHz (release 1.0) and 1.125 GHz (release
+1.1), both on the same floorplan, pins and driver software.
 
-<img src="runs/mgt_top_eco.png" alt="ECO'd block on the updated kit: four lookup partitions along the south edge, top logic and master SRAMs along the north" width="320">
+<img src="runs/mgt_top_1125.png" alt="The 1.125 GHz grade on the updated kit: four lookup partitions along the south edge, top logic and master SRAMs along the north" width="320">
 
-The design was closed on the kit as installed, frozen, and then taken onto
+Release 1.0 was closed on the kit as installed, frozen, and then taken onto
 the updated kit (fractional drives and SLVT sequential cells banned, M1 to M5
 wire capacitance up by 12%) by a scripted ECO on each frozen routed
-database. Only SIGNOFF PASS of the ECO'd configurations
-(`signoff/mgt_lookup_eco.toml`, `signoff/mgt_top_eco.toml`) signs the job
-off. **Release 1.0 is commit 60db9c2**: from a clean checkout of it, `make
-signoff` gave SIGNOFF PASS on the frozen and the ECO'd configurations of
-both levels with every project check passing, and `signoff run --release`
-passed on both ECO'd configurations ([runs/release_1_0.rst](runs/release_1_0.rst)).
-The job is signed off.
+database. **Release 1.0 is commit 60db9c2** and is signed off: from a clean
+checkout of it, `make signoff` gave SIGNOFF PASS on the frozen and the
+ECO'd configurations of both levels with every project check passing, and
+`signoff run --release` passed on both ECO'd configurations
+([runs/release_1_0.rst](runs/release_1_0.rst)).
+
+The 1.125 GHz grade is implemented in full on the updated kit from synthesis
+on, with release 1.0's RTL, outlines and pins, and its own constraints and
+layout settings (`signoff/mgt_lookup_1125.toml`, `signoff/mgt_top_1125.toml`).
+Both levels pass sign-off (runs `mgt_lookup_1125_record` and
+`mgt_top_1125_record`, commit 6d350e3). **Release 1.1** is not recorded yet: its run, `make signoff` from a clean
+checkout of 5fd9745 with the lock beside it and then `signoff run --release`
+on both grade configurations, has not finished.
 
 ## Targets and results
 
-ECO'd figures come from the runs `mgt_lookup_eco_record` and
-`mgt_top_eco_record` and the project's scripts on the same layouts (commit
-60db9c2, and the same in the release run `make_signoff2`); frozen figures from `mgt_lookup_record4`, `mgt_top_record2` and
-`flat_timing1`, all in [runs/runs.csv](runs/runs.csv) and
-[runs/signoff.csv](runs/signoff.csv). Timing is at SS (0.63 V, 100 C) with
-5% OCV, hold also at FF.
+Figures of the 1.125 GHz grade come from the runs `mgt_lookup_1125_record`,
+`mgt_top_1125_record` and `flat_timing_1125` and the project's scripts on the
+same layouts (commit 6d350e3); release 1.0's ECO'd figures from
+`mgt_lookup_eco_record`, `mgt_top_eco_record` and `flat_timing_eco1`
+(commit 60db9c2, the same in the release run `make_signoff2`); frozen
+figures from `mgt_lookup_record4`, `mgt_top_record2` and `flat_timing1`,
+all in [runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv).
+Timing is at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty,
+hold at SS and FF with 8 ps. A cell reads "partition / top".
 
-| Target | Specification | Partition, ECO'd (frozen) | Top, ECO'd (frozen) | Run or script |
+| Target | Specification | 1.125 GHz grade | Release 1.0, ECO'd (frozen) | Run or script |
 |---|---|---|---|---|
-| Throughput | at least 4.25 G lookups/s | | 4.25 (4 lookups a cycle) | bench, test=workload |
-| Latency, group ID to mask at the pins | at most 12 core cycles | | 9 | bench, test=workload |
-| Setup slack, func, 28 ps uncertainty | at least 0 | +31.1 ps (+47.2) | +19.9 ps (+33.1) | sign-off slack |
-| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +13.1 ps (+6.3) | +5.9 ps (+7.3) | sign-off slack |
-| Flat timing across the hierarchy, func and shift, SS and FF | at least 0 | | func +23.9 ps setup, +3.0 ps hold; shift met (+43.8, +2.7) | `make flat-timing-eco`, `flat-timing` |
-| Banned cells after the ECO | none at any level | 0 (4,808 FILLERxp5) | 0 (6,054 FILLERxp5) | scripts/banned_cells.py |
-| Outline, pins, macro placement after the ECO | as frozen | unchanged | unchanged | sign-off frozen, scripts/macro_placement.py |
-| Cells after synthesis | planned 12,571 and 11,113 | 12,571 (N_RUN = 12) | 11,113 own | sign-off size |
-| SLVT share of cells | at most 28% | 1.2% (1.1%) | 6.5% (5.6%) | scripts/slvt_share.py |
-| Partition outline and utilization | 1:2, starting at 56% | 60.318 x 120.960 um core, 55.8% at start, 58.6% after the ECO | | scripts/check_floorplan.py |
-| Block aspect | about 2:1 | | 1.43:1, a miss (see the specification, section Aspect ratio) | scripts/check_floorplan.py |
-| Channels between partitions | at most 10 um | | 5.01 um | scripts/check_floorplan.py |
+| core_clk, cfg_clk | 888.89 ps and 941.18 ps grades, cfg_clk divided by two | 888.89 ps, 1,777.78 ps | 941.18 ps, 1,882.36 ps | sign-off goals period_ns |
+| Throughput | 4.5 and 4.25 G lookups/s | 4.5 (4 lookups a cycle) | 4.25 | bench, test=workload; goal lookups_gps_1125 |
+| Latency, group ID to mask at the pins | 9 core cycles (at most 12) | 9 | 9 | bench (every result's edge) |
+| Setup slack, func | at least 0 | +26.3 / +30.9 ps | +31.1 / +19.9 ps (+47.2 / +33.1) | sign-off slack |
+| Worst register-to-register setup | | +62.0 / +59.0 ps | +31.1 / +23.9 ps (+47.2 / +45.8) | scripts/worst_paths.py, runs/paths_*.txt |
+| Worst crossing between the levels, setup | | +37.5 / +94.8 ps | +49.2 / +162.2 ps (+51.7 / +167.3) | scripts/worst_paths.py |
+| Hold slack, SS and FF | at least 0 | +7.0 / +17.2 ps | +13.1 / +5.9 ps (+6.3 / +7.3) | sign-off slack |
+| Flat timing across the hierarchy, func and shift, SS and FF | at least 0 | func +28.8 ps setup, +15.0 ps hold; shift met | func +23.9 ps, +3.0 ps (+43.8, +2.7); shift met | `make flat-timing-1125`, `flat-timing-eco`, `flat-timing` |
+| Partition clock pins, block-wide core_clk register skew, SS | balanced | pins within 8.4 ps, skew 38.1 ps (FF 9.7, 35.4) | pins within 38.3 ps, skew 61.7 ps (FF 34.8, 58.0) | `make clock-report` |
+| Port budgets | the specification's, in ns | as release 1.0 | met | sign-off constrained |
+| Outline, pins | release 1.0's for the grade | both fixed: die 62.478 x 123.120 and 269.298 x 188.190 um, every pin as in release 1.0 | as frozen after the ECO | `make targets-check-1125`, sign-off frozen |
+| Banned cells | none on the updated kit | 0 / 0 | 0 / 0 | scripts/banned_cells.py |
+| Cells after synthesis | planned 12,571 and 11,113 | 12,814 / 11,130 | 12,571 / 11,113 | sign-off size |
+| SLVT share of cells | at most 28% | 6.7% / 9.2% | 1.2% / 6.5% (1.1% / 5.6%) | scripts/slvt_share.py |
+| Partition utilization | 56% at the start | 56.0% at the start, 58.8% placed, 62.3% at sign-off | 55.8% at the start, 58.6% after the ECO | floorplan log, scripts/check_floorplan.py |
+| Block aspect | about 2:1 | 1.43:1, a miss | 1.43:1, a miss (see the specification, section Aspect ratio) | scripts/check_floorplan.py |
+| Channels between partitions | at most 10 um | 5.01 um | 5.01 um | scripts/check_floorplan.py |
 | Pin edges | headers south, masks north, AXI and links west | met | met | scripts/check_floorplan.py |
-| Routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7 | scripts/check_floorplan.py, sign-off routing |
-| Static IR drop | 3% a rail, shared as 0.7% and 2.3% | 0.541% (0.541%) | 1.92% (1.91%) | sign-off ir |
-| Power on the workload, TT | | 66.6 mW (66.6) | 292.4 mW for the block (292.2) | sign-off power |
-| DRC and router markers | none beyond a stock block's | 0 | 0 | sign-off drc, routing |
-| Scan | full scan, chains of about 700 at most | 4 chains of 369 to 370 | 6 own chains of 605 to 606 | `make scan-sim-eco`, `scan-sim` |
-| No control output unknown after reset | | | pass, 1,496 cycles | `make reset-sim` |
-| Coverage, all runs | 90% of lines and branches | 100% | 99.25% lines, 98.92% branches | sign-off coverage |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | M6 / M7 | M6 / M7 | scripts/check_floorplan.py, sign-off routing |
+| Static IR drop | 0.7% and 2.3% | 0.569% / 2.01% | 0.541% / 1.92% (0.541% / 1.91%) | sign-off ir |
+| Power on the workload, TT | | 69.9 mW / 306.7 mW for the block | 66.6 / 292.4 mW (66.6 / 292.2) | sign-off power |
+| DRC and router markers | none beyond a stock block's | 0 / 0 | 0 / 0 | sign-off drc, routing |
+| Scan | full scan, chains of about 700 at most | 4 chains of 369 to 370 / 6 own of 605 to 606, all 22 shifted | the same | `make scan-sim-1125`, `scan-sim-eco` |
+| No control output unknown after reset | | pass, 1,496 cycles | pass, 1,496 cycles | `make reset-sim-1125`, `reset-sim` |
+| Coverage, all runs | 90% of lines and branches | 100% / 99.25% lines, 98.92% branches | the same | sign-off coverage |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 / 29 of 30, 20 of 20 | the same | sign-off mutants |
 
 Figures that rest on the SRAM macros' single typical view, power and IR
 among them, are estimates. The mutants that sign-off still counts as
 survivors only add macro reads; the bench's own macro-read check catches
 them (`make macro-reads-test`), which sign-off's bench may not run because
-it reaches inside the design.
+it reaches inside the design. The top's worst func setup in both grades is a
+scan port into a partition, which carries no data in func; the rows for the
+worst register-to-register path and the worst crossing give the functional
+margin beside it.
 
 ## Status
 
-RTL freeze stands at commit 553ef4e, the last change to `rtl/`. No RTL
-change was needed for the ECO. The outlines at the freeze are:
-
-| Level | Die (um) | Core (um) | Utilization |
-|---|---|---|---|
-| mgt_lookup | 62.478 x 123.120 | 60.318 x 120.960 | 55.8% of the core at the start (cells with scan flops, plus macros); 58.5% frozen and 58.6% ECO'd |
-| mgt_top | 269.298 x 188.190 | 264.978 x 183.870 | set by the four partitions, 5 um channels and the 55.08 um north strip, not by area; partitions, macros and cells fill 75.7% of the core |
+RTL freeze stands at commit 553ef4e, the last change to `rtl/`. Neither the
+ECO nor the faster grade needed an RTL change (`rtl/grade_1125` holds none).
 
 Closed:
 
-- Frozen design: both levels scanned, clock-tree built, routed and streamed
-  to GDS, SIGNOFF PASS at both levels (recorded again after scan_en was
-  timed in the shift mode).
-- Kit update: `make kit` derives it from the installed kit
-  ([runs/kit_update.rst](runs/kit_update.rst)).
-- ECO of both levels on the updated kit, SIGNOFF PASS at both levels with the
-  [frozen] tables, and the project's checks on the ECO'd design: flat timing,
-  scan shift through all 22 chains, the reset simulation, SLVT share,
-  floorplan targets, banned count and macro placement
-  ([runs/mgt_lookup_eco.rst](runs/mgt_lookup_eco.rst),
-  [runs/mgt_top_eco.rst](runs/mgt_top_eco.rst)).
-- Review findings F1 to F4 (scan_en timed in shift, mutants that only add
-  macro reads, worst-path excerpts in `runs/paths_*.txt`, flat hold after
-  the ECO) are in [doc/design_review.rst](doc/design_review.rst).
-- Release 1.0: `make signoff` from a clean checkout of 60db9c2 (run
-  make_signoff2) and `signoff run --release` on both ECO'd configurations
-  passed; the figures above came out the same.
-- DRC coverage: two more draws of the DRC windows on each ECO'd GDS passed
-  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- Release 1.0 (frozen, ECO'd), signed off at 60db9c2, as recorded in
+  [runs/release_1_0.rst](runs/release_1_0.rst). Its review findings F1 to
+  F4 are in [doc/design_review.rst](doc/design_review.rst).
+- The 1.125 GHz grade: a trial at 888.89 ps with every stage's slack
+  (no RTL change was needed), both levels implemented in full on the updated
+  kit at release 1.0's outlines and pins, the partition's scan budgets
+  derived from the strip run and the strip's repeaters planned, the
+  partition clock pins balanced, SIGNOFF PASS at both levels with the
+  grade's goals, and the project's checks on the grade: flat timing, scan
+  shift through all 22 chains, the reset simulation, SLVT share, floorplan
+  targets with the fixed outline and pins, banned count and clock report
+  ([runs/mgt_lookup_1125.rst](runs/mgt_lookup_1125.rst),
+  [runs/mgt_top_1125.rst](runs/mgt_top_1125.rst), specification section
+  Speed grade 1.125 GHz, review rows G1 to G5).
+- The review of release 1.0: worst register-to-register and crossing paths
+  added to its records, its release record says the lock was not compared,
+  and the top's ECO is stamped on the partition GDS's content.
 
 Open:
 
-- The block aspect is 1.43:1 against about 2:1. The specification explains
-  why the fixed arrangement cannot reach it.
-- Both levels stay far below the early cell estimates (12,571 against
-  22,000 in a partition at the largest N_RUN the architecture allows, and
-  11,113 against 14,000 in the top). No logic was added to reach them.
-- Sign-off's DRC runs on a sample of windows. Three draws together covered
-  61.5% of the partition's windows and 32.2% of the top's.
+- The block aspect is 1.43:1 against about 2:1 in both grades. The
+  specification explains why the fixed arrangement cannot reach it.
+- In the grade's partition the scan chains' first and last flops stand up to
+  49.7 and 57.9 um from their scan pins (release 1.0: 72.5 and 78.8 um). The
+  grade keeps release 1.0's pins, and moving the chains' ends would take a
+  stitching of its own, which was not done; the budgets cover the paths.
+- Both levels stay far below the early cell estimates (12,814 against
+  22,000 in a partition and 11,130 against 14,000 in the top). No logic was
+  added to reach them.
+- Sign-off's DRC runs on a sample of windows; three draws covered 61.5% of
+  release 1.0's partition windows and 32.2% of its top's, and the grade was
+  drawn once a run.
 - Sign-off's mutant runs count the three mutants that only add macro reads
   as survivors, because the macro-read check reaches inside the design and
   runs only in the project's own bench.
@@ -119,10 +135,11 @@ synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model tests, the testbench with coverage and mutants at both levels, the reset check, the partition through global placement with its checks and equivalence, early sign-off at both levels, and the floorplan checks. `.ci/run` runs it step by step. |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS, then the kit update and the ECO of each level, runs `signoff` on the four configurations and the project's own checks on the frozen and the ECO'd design, and writes the hand-off views. |
+| `make ci` | The test command. Model tests, the testbench with coverage and mutants at both levels, the reset check, the partition of each grade through global placement with its checks and equivalence, early sign-off, and the floorplan checks. `.ci/run` runs it step by step. |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS: release 1.0 (frozen, then the kit update and the ECO of each level) and the 1.125 GHz grade, runs `signoff` on the six configurations and the project's own checks on each design, and writes the hand-off views. |
 | `make kit` | Derives the updated kit into `build/kit`. |
-| `make handoff` | Writes the hand-off views of both levels, frozen and ECO'd, into `build/handoff`. |
+| `make signoff-top-1125` | The 1.125 GHz grade alone, partition first, through its sign-off. |
+| `make handoff` | Writes the hand-off views of both levels, frozen, ECO'd and 1.125 GHz, into `build/handoff`. |
 
 `build/` may be a link to a folder elsewhere. Nothing under it is committed.
 
@@ -130,12 +147,12 @@ synthesis, layout, simulation and equivalence tools named in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file; `rtl/macros/` holds the SRAM models |
+| `rtl/` | Verilog, one module per file; `rtl/macros/` holds the SRAM models, and `rtl/grade_1125/` would hold the faster grade's own files (none) |
 | `tb/` | Self-checking testbench |
 | `model/` | Reference model in Python and the generator of `tests/cases/` |
 | `tests/` | Generated test cases and the inputs of the project's own checks |
-| `constraints/` | SDC of each level, with the func and shift modes |
-| `flow/` | Flow settings and Tcl hooks of each level, and the ECO scripts (`flow/eco`) |
+| `constraints/` | SDC of each level and grade (`*_1125.sdc`), with the func and shift modes |
+| `flow/` | Flow settings and Tcl hooks of each level, the ECO scripts (`flow/eco`) and the 1.125 GHz grade's (`flow/*_1125`) |
 | `tools/` | Everything that names a particular tool |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
