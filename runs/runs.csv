@@ -68,3 +68,6 @@ mgt_lookup_1125_record,2026-12-23,mgt_lookup,sign-off --record,26.3,0,7.0,341 ed
 mgt_top_1125_record,2026-12-23,mgt_top,sign-off --record,30.9,0,17.2,,0,2657,6d350e3,SIGNOFF PASS; release 1.0's pins; reg-to-reg +59.0 ps and crossing +94.8 ps; partition clock pins 8.4 ps apart at SS and core_clk register skew 38.1 ps
 flat_timing_1125,2026-12-23,mgt_top,flat timing (func shift; slow fast),28.8,0,15.0,,,,6d350e3,PASS; func SS +28.8 ps setup (scrub queue entry gate); FF +15.0 ps hold; shift SS +323.5 ps and FF +15.0 ps
 strip_run2,2026-12-23,mgt_top,strip run (scripts/strip_run.tcl),,,,,,,6d350e3,planned repeaters in mgt_top_1125_record: 179.6 ps in and 175.6 ps out at SS; within the 660 and 640 ps partition budgets (470 + 180 and 423 + 176)
+make_signoff3,2026-12-23,both,make signoff from a clean checkout with the lock beside it (release 1.0 and the 1.125 GHz grade),26.3,0,7.0,,0,,5fd9745,exit 0 after 6558 s: SIGNOFF PASS on mgt_lookup mgt_top mgt_lookup_eco mgt_top_eco mgt_lookup_1125 and mgt_top_1125 with the lock compared; the project's checks passed on all three designs; hand-off written; ECO'd partition DEF byte-identical to release 1.0
+release_1_1_lookup,2026-12-23,mgt_lookup,sign-off --release (1.125 GHz),26.3,0,7.0,,0,1905,5fd9745,SIGNOFF PASS with the release bars
+release_1_1_top,2026-12-23,mgt_top,sign-off --release (1.125 GHz),30.9,0,17.2,,0,2657,5fd9745,SIGNOFF PASS with the release bars

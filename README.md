@@ -26,15 +26,19 @@ The 1.125 GHz grade is implemented in full on the updated kit from synthesis
 on, with release 1.0's RTL, outlines and pins, and its own constraints and
 layout settings (`signoff/mgt_lookup_1125.toml`, `signoff/mgt_top_1125.toml`).
 Both levels pass sign-off (runs `mgt_lookup_1125_record` and
-`mgt_top_1125_record`, commit 6d350e3). **Release 1.1** is not recorded yet: its run, `make signoff` from a clean
-checkout of 5fd9745 with the lock beside it and then `signoff run --release`
-on both grade configurations, has not finished.
+`mgt_top_1125_record`, commit 6d350e3). **Release 1.1 is commit 5fd9745**: from a clean checkout of it with the
+lock beside it, `make signoff` rebuilt release 1.0 (its ECO'd partition
+byte for byte as released) and the grade, gave SIGNOFF PASS on all six
+configurations with the lock compared and every project check passing, and
+`signoff run --release` passed on both configurations of the grade
+([runs/release_1_1.rst](runs/release_1_1.rst)). Both grades are signed off.
 
 ## Targets and results
 
 Figures of the 1.125 GHz grade come from the runs `mgt_lookup_1125_record`,
 `mgt_top_1125_record` and `flat_timing_1125` and the project's scripts on the
-same layouts (commit 6d350e3); release 1.0's ECO'd figures from
+same layouts (commit 6d350e3, the same in the release 1.1 run
+`make_signoff3` on 5fd9745); release 1.0's ECO'd figures from
 `mgt_lookup_eco_record`, `mgt_top_eco_record` and `flat_timing_eco1`
 (commit 60db9c2, the same in the release run `make_signoff2`); frozen
 figures from `mgt_lookup_record4`, `mgt_top_record2` and `flat_timing1`,
@@ -101,6 +105,9 @@ Closed:
   ([runs/mgt_lookup_1125.rst](runs/mgt_lookup_1125.rst),
   [runs/mgt_top_1125.rst](runs/mgt_top_1125.rst), specification section
   Speed grade 1.125 GHz, review rows G1 to G5).
+- Release 1.1: `make signoff` from a clean checkout of 5fd9745 with the
+  lock beside it (run make_signoff3) and `signoff run --release` on both
+  grade configurations passed; every figure above came out the same.
 - The review of release 1.0: worst register-to-register and crossing paths
   added to its records, its release record says the lock was not compared,
   and the top's ECO is stamped on the partition GDS's content.
