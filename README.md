@@ -120,6 +120,11 @@ Open:
   49.7 and 57.9 um from their scan pins (release 1.0: 72.5 and 78.8 um). The
   grade keeps release 1.0's pins, and moving the chains' ends would take a
   stitching of its own, which was not done; the budgets cover the paths.
+- The grade's hand-off folders carry release 1.0's pin constraint script
+  (`flow/<level>/pins.tcl`), not `flow/<level>_1125/pins_1_0.tcl`, which
+  placed the grade's pins at release 1.0's places; the positions are the
+  same (`make targets-check-1125`), but the hand-off should carry the
+  script that placed them.
 - Both levels stay far below the early cell estimates (12,814 against
   22,000 in a partition and 11,130 against 14,000 in the top). No logic was
   added to reach them.
