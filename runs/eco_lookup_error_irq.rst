@@ -82,9 +82,14 @@ but levels, as for revision B's top in the same session. The frozen check
 read the start and the end the same in base layers, ports, pins, pin order,
 outline, clock tree and every shape of M6 to M9 and V5 to V8; its figures
 are cells_added 0, cells_resized 0, cells_moved 0 and nets_rerouted 110, and
-cells_removed 2, although the instance lists of both DEFs and of both
-netlists are the same (compared), a figure whose cause was not found. The
-masks that change are M1 to M5 and V1 to V4.
+cells_removed 2. The instance lists of both DEFs and of both netlists are
+the same, with the same masters and places. The two cells counted are the
+revision cell's bit 0 TIEHI and bit 1 TIELO: the ECO moves bit 0's net to
+its TIELO and bit 1's to its TIEHI (revision 0x01 to 0x02), which leaves
+those two ties with no net on any pin, and sign-off's netlist of the end
+lists them with no connection. Both are still placed and routed as before,
+and each is now the idle tie of its pair. The masks that change are M1 to
+M5 and V1 to V4.
 
 Equivalence proved the ECO'd netlist equal to the patched RTL synthesized,
 and the rtl check passed against the patched RTL. The patched testbench's

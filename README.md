@@ -163,9 +163,6 @@ Open:
 - Release 1.2 needs one uninterrupted `make signoff` at a commit with the
   corrected records; the run at 6336576 stopped before the ECO's sign-off
   on a stale record (runs/release_1_2.rst).
-- The ECO's frozen figures give cells_removed 2 while base layers, the
-  instance lists of both DEFs and of both netlists are the same; the
-  figure's cause was not found.
 - The patched testbench's check of the error-report registers against
   mask<p>_err runs in `make bench-1125b-eco` only, since sign-off's bench
   may not reach inside the design.
