@@ -177,9 +177,12 @@ Open:
 - Both levels stay far below the early cell estimates (12,814 against
   22,000 in a partition and 11,130 against 14,000 in the top). No logic was
   added to reach them.
-- Sign-off's DRC runs on a sample of windows; three draws covered 61.5% of
-  release 1.0's partition windows and 32.2% of its top's, and the grade was
-  drawn once a run.
+- Sign-off's DRC runs on a sample of windows. Three draws covered 61.5% of
+  release 1.0's partition windows and 32.2% of its top's, the grade was
+  drawn once a run, and for release 1.2 three draws covered 59.3% of
+  revision B's partition and five covered 43.1% of the ECO'd top, 97 of
+  the 224 windows under the ECO's wiring
+  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - Sign-off's mutant runs count the three mutants that only add macro reads
   as survivors, because the macro-read check reaches inside the design and
   runs only in the project's own bench.
