@@ -5,40 +5,55 @@ Release 1.2
 Release 1.2 holds revision B of the 1.125 GHz grade (both levels, with spare
 cells and the revision cell) and the metal-only ECO on revision B's top that
 adds the lookup-error interrupt (ID revision 0x02). It was built at commit
-6336576 from a clean checkout in /work/release12, with build/ empty and the
-specification's lock beside it (run make_signoff4, 8,496 s).
+8e30e4d from a clean checkout in /work/release12b, with build/ empty and the
+specification's lock beside it (run make_signoff5, exit 0 after 11,920 s).
 
 What the run gave
 =================
 
-* Release 1.0 (frozen and ECO'd) and release 1.1 were rebuilt and signed
-  off again: SIGNOFF PASS on mgt_lookup, mgt_top, mgt_lookup_eco,
-  mgt_top_eco, mgt_lookup_1125 and mgt_top_1125, the lock compared. Their
-  six routed DEFs are byte for byte those of the release 1.1 run
-  (sha256 compared).
-* mgt_lookup_1125b: SIGNOFF PASS.
-* mgt_top_1125b: every check passed but record: runs/signoff.csv held a
-  power of 27.0 mW from a working run whose levels check had not accepted
-  the partition (306.2 mW with it). make therefore did not start the ECO's
-  sign-off, which depends on it, and flat timing of the ECO'd top found no
-  run to read; make signoff exited 2.
-* In the same build folder, mgt_top_1125b was run again with --record
-  (SIGNOFF PASS, the same figures) and mgt_top_1125b_eco with --record
-  (SIGNOFF PASS), and make flat-timing-1125b passed. Every other project
-  check of release 1.2 passed in make_signoff4 itself: reset simulations,
-  scan shift through all 4 and 22 chains of revision B and of the ECO'd
-  top, both testbenches, the trial mapping, targets with chain ends and
-  spare reports, clock reports and the hand-off of every design.
-* The routed DEFs of revision B and of the ECO'd top are byte for byte
-  those of the working runs recorded in runs/revision_b.rst and
-  runs/eco_lookup_error_irq.rst.
+* Releases 1.0 (frozen and ECO'd) and 1.1 were rebuilt and signed off
+  again: SIGNOFF PASS on mgt_lookup, mgt_top, mgt_lookup_eco, mgt_top_eco,
+  mgt_lookup_1125 and mgt_top_1125, the lock compared.
+* SIGNOFF PASS on mgt_lookup_1125b, mgt_top_1125b and mgt_top_1125b_eco,
+  the lock compared and the records in runs/signoff.csv matched, so every
+  figure below came out as in the working runs.
+* Every project check passed: flat timing of every top (revision B +33.0 /
+  +5.9 ps, ECO'd +33.1 / +5.1 ps in func), reset simulations, scan shift
+  through all 4 and 22 chains of revision B and of the ECO'd top, both
+  testbenches, the trial mapping, targets with chain ends, spare reports
+  and clock reports, each negative test seen to fail on its bad input.
+* The hand-off views of every design, revision B and the ECO'd top among
+  them, were written into build/handoff.
 * signoff run --release passed on all three new configurations, their
-  records compared (runs release_1_2_lookup, release_1_2_top and
-  release_1_2_eco).
+  records compared (runs release_1_2_lookup2, release_1_2_top2 and
+  release_1_2_eco2).
 
-So release 1.2 comes from one clean build, but not from one uninterrupted
-make signoff: the run needs repeating at a commit whose records are right,
-which this one now has.
+The nine routed DEFs came out byte for byte as before (sha256, first 12
+digits):
+
+=====================  =======================  ============
+Configuration          Routed DEF               sha256
+=====================  =======================  ============
+mgt_lookup             release 1.0, frozen      31523091f664
+mgt_lookup_eco         release 1.0, ECO'd       c8678700c8b3
+mgt_top                release 1.0, frozen      8e0632bc1004
+mgt_top_eco            release 1.0, ECO'd       2b6d30423588
+mgt_lookup_1125        release 1.1              af647bec1528
+mgt_top_1125           release 1.1              f95a24120a29
+mgt_lookup_1125b       revision B               e3daa51adbdd
+mgt_top_1125b          revision B               f03b810fe9a1
+mgt_top_1125b_eco      revision B, ECO'd        bc8915305994
+=====================  =======================  ============
+
+The first six are those of the release 1.1 run, the last three those of
+the working runs in runs/revision_b.rst and runs/eco_lookup_error_irq.rst.
+
+An earlier build at commit 6336576 (run make_signoff4, 8,496 s) gave the
+same DEFs, but make signoff exited 2 there: revision B's top failed only
+its record, because runs/signoff.csv held a power of 27.0 mW from a
+working run whose levels check had not accepted the partition (306.2 mW
+with it), and make then skipped the ECO's sign-off. The record was
+corrected before this run.
 
 .. list-table::
    :header-rows: 1

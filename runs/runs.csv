@@ -80,3 +80,7 @@ mgt_top_1125b_eco_full,2026-12-23,mgt_top,sign-off --record (ECO'd top) in the r
 release_1_2_lookup,2026-12-23,mgt_lookup,sign-off --release (revision B),32.2,0,1.8,,0,1933,6336576,SIGNOFF PASS with the release bars
 release_1_2_top,2026-12-23,mgt_top,sign-off --release (revision B),26.8,0,9.6,,0,2651,6336576,SIGNOFF PASS with the release bars
 release_1_2_eco,2026-12-23,mgt_top,sign-off --release (ECO'd top),26.1,0,9.3,,0,2651,6336576,SIGNOFF PASS with the release bars; frozen held base layers and M6 to M9
+make_signoff5,2026-12-23,both,make signoff from a clean checkout with the lock beside it (releases 1.0 1.1 1.2),26.1,0,1.8,,0,,8e30e4d,exit 0 after 11920 s: SIGNOFF PASS on all nine configurations with the lock compared and records matched; every project check passed; hand-off written; all nine routed DEFs byte-identical to the earlier runs
+release_1_2_lookup2,2026-12-23,mgt_lookup,sign-off --release (revision B),32.2,0,1.8,,0,1933,8e30e4d,SIGNOFF PASS with the release bars
+release_1_2_top2,2026-12-23,mgt_top,sign-off --release (revision B),26.8,0,9.6,,0,2651,8e30e4d,SIGNOFF PASS with the release bars
+release_1_2_eco2,2026-12-23,mgt_top,sign-off --release (ECO'd top),26.1,0,9.3,,0,2651,8e30e4d,SIGNOFF PASS with the release bars; frozen held base layers and M6 to M9

@@ -9,7 +9,8 @@ two-level bitmaps) or full masks. The top (mgt_top) holds the master tables,
 the table controller and scrubber that keep the copies equal to them, the
 AXI4-Lite registers and the link-state masking. The kit is ASAP7. The block
 comes in two speed grades: 1.0625 GHz (release 1.0) and 1.125 GHz (release
-1.1), both on the same floorplan, pins and driver software.
+1.1, and its revision B with spare cells and a metal-only ECO in release
+1.2), all on the same floorplan and pins.
 
 <img src="runs/mgt_top_1125.png" alt="The 1.125 GHz grade on the updated kit: four lookup partitions along the south edge, top logic and master SRAMs along the north" width="320">
 
@@ -33,26 +34,28 @@ configurations with the lock compared and every project check passing, and
 `signoff run --release` passed on both configurations of the grade
 ([runs/release_1_1.rst](runs/release_1_1.rst)). Both grades are signed off.
 
-**Release 1.2 is commit 6336576**, built from a clean checkout with the lock
-beside it ([runs/release_1_2.rst](runs/release_1_2.rst)): revision B of the
-1.125 GHz grade, which carries spare-cell islands at both levels and a
-revision field that metal alone changes, and a metal-only ECO on revision
-B's top that adds the lookup-error interrupt (IRQ_STATUS[2], ID revision
-0x02). Every configuration of that build gave SIGNOFF PASS, but `make
-signoff` itself exited 2: revision B's top failed only its record (a stale
-power figure), so make skipped the ECO's sign-off, which was then run with
-`--record` in the same build folder; `signoff run --release` then passed
-on all three new configurations. Release 1.2 is therefore not yet
-signed off by one uninterrupted `make signoff`; releases 1.0 and 1.1 stay
-signed off, their routed DEFs rebuilt byte for byte.
+**Release 1.2 is commit 8e30e4d** and is signed off
+([runs/release_1_2.rst](runs/release_1_2.rst)): revision B of the 1.125 GHz
+grade, which carries spare-cell islands at both levels and a revision field
+that metal alone changes, and a metal-only ECO on revision B's top that
+adds the lookup-error interrupt (IRQ_STATUS[2], ID revision 0x02). From a
+clean checkout of it with build/ empty and the lock beside it, `make
+signoff` (run make_signoff5) rebuilt releases 1.0, 1.1 and 1.2, gave SIGNOFF
+PASS on all nine configurations with the lock compared and every project
+check passing, and wrote the hand-off views of each design. Every routed
+DEF came out byte for byte as before, releases 1.0 and 1.1 as released.
+`signoff run --release` then passed on revision B's partition and top and
+on the ECO'd top. The database for tape-out of the grade is revision B, and
+the ECO'd top is its first metal-only revision.
 
 <img src="runs/mgt_top_1125b_spares.png" alt="Revision B's top with its 24 spare islands marked" width="320">
 
 ### Revision B and the metal-only ECO
 
-Figures from the release 1.2 build (runs mgt_lookup_1125b_full,
-mgt_top_1125b_rec, mgt_top_1125b_eco_full, flat_timing_1125b, commit
-6336576); release 1.1 from its records. Setup at SS, hold at FF; a cell
+Figures from the runs mgt_lookup_1125b_full, mgt_top_1125b_rec,
+mgt_top_1125b_eco_full and flat_timing_1125b (commit 6336576), the same in
+the release 1.2 run make_signoff5 at 8e30e4d, whose record check compared
+them; release 1.1 from its records. Setup at SS, hold at FF; a cell
 reads "partition / top".
 
 | Target | Specification | Release 1.1 | Revision B | ECO'd top | Run or script |
@@ -151,18 +154,17 @@ Closed:
 
 - Revision B and its metal-only ECO (release 1.2): spare islands at both
   levels, the revision cell, chains ending within 10 um of their pins, the
-  trial mapping, the ECO on spares with its own routing session, every
-  configuration SIGNOFF PASS in the release 1.2 build
-  ([runs/revision_b.rst](runs/revision_b.rst),
+  trial mapping, the ECO on spares with its own routing session, and
+  release 1.2 signed off at 8e30e4d by one `make signoff` from a clean
+  checkout and `signoff run --release` on its three configurations
+  ([runs/release_1_2.rst](runs/release_1_2.rst),
+  [runs/revision_b.rst](runs/revision_b.rst),
   [runs/eco_lookup_error_irq.rst](runs/eco_lookup_error_irq.rst),
   specification section Revision B and the metal-only ECO, review rows M1
   to M5). Each hand-off now carries the script that placed its pins.
 
 Open:
 
-- Release 1.2 needs one uninterrupted `make signoff` at a commit with the
-  corrected records; the run at 6336576 stopped before the ECO's sign-off
-  on a stale record (runs/release_1_2.rst).
 - The patched testbench's check of the error-report registers against
   mask<p>_err runs in `make bench-1125b-eco` only, since sign-off's bench
   may not reach inside the design.
