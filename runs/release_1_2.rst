@@ -28,6 +28,29 @@ What the run gave
   records compared (runs release_1_2_lookup2, release_1_2_top2 and
   release_1_2_eco2).
 
+From the logs of make_signoff5 and of the three --release runs::
+
+  SIGNOFF PASS mgt_lookup: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mgt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS mgt_lookup_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS mgt_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS mgt_lookup_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mgt_top_1125: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS mgt_lookup_1125b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mgt_top_1125b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS mgt_top_1125b_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  Flat timing func slow: setup 33.1 ps (TNS 0.0 ps), hold 19.2 ps
+  Flat timing func fast: setup 156.1 ps (TNS 0.0 ps), hold 5.1 ps
+  real	198m39.665s
+
+  --release mgt_top_1125b_eco
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 299 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS mgt_top_1125b_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 The nine routed DEFs came out byte for byte as before (sha256, first 12
 digits):
 
