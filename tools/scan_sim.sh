@@ -6,7 +6,8 @@
 # SCAN_VARIANT=eco takes the ECO'd netlists in place of the frozen ones, and
 # SCAN_GRADE=1125 those of the 1.125 GHz grade (build/<level>_1125), and
 # SCAN_LOOKUP_VARIANT another variant for the partition than for the top
-# (base under the ECO'd top of revision B, eco_irq).
+# (base under the ECO'd top of revision B, eco_irq), and SCAN_LOOKUP_GRADE
+# another grade for the partition (1125c under revision B's ECO'd top).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
@@ -14,7 +15,9 @@ cells=$flow_home/platforms/asap7/verilog/stdcell
 level=${1:-}
 variant=${SCAN_VARIANT:-base}
 grade=${SCAN_GRADE:+_$SCAN_GRADE}
-lookup=$root/build/mgt_lookup$grade/results/asap7/mgt_lookup/${SCAN_LOOKUP_VARIANT:-$variant}/6_final.v
+lookup_grade=${SCAN_LOOKUP_GRADE:+_$SCAN_LOOKUP_GRADE}
+lookup_grade=${lookup_grade:-$grade}
+lookup=$root/build/mgt_lookup$lookup_grade/results/asap7/mgt_lookup/${SCAN_LOOKUP_VARIANT:-$variant}/6_final.v
 top=$root/build/mgt_top$grade/results/asap7/mgt_top/$variant/6_final.v
 
 case "$level" in
@@ -26,6 +29,9 @@ esac
 expect=pass
 cut=
 work=$root/build/checks/scan/$variant$grade/$level
+if [ "$lookup_grade" != "$grade" ]; then
+    work=$root/build/checks/scan/$variant$grade$lookup_grade/$level
+fi
 if [ "${2:-}" = "--bad" ]; then
     expect=fail
     cut="--cut $cut_chain:100"
