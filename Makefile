@@ -9,6 +9,7 @@ PYTHON ?= python3
 
 include tools/flow_1125.mk
 include tools/flow_1125b.mk
+include tools/flow_1125c.mk
 
 LOOKUP_PLACED_DEF = $(mgt_lookup_RESULTS)/3_4_place_resized.def
 
@@ -183,7 +184,7 @@ signoff-lookup: mgt_lookup-final mgt_lookup-routed-views
 	signoff run signoff/mgt_lookup.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_lookup_full
 
 signoff-top: signoff-lookup mgt_top-final
-	signoff run signoff/mgt_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_top_full
+	$(SIGNOFF_TOP_LOCK_A) signoff run signoff/mgt_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_top_full
 
 # The ECO'd levels on the updated kit, each after its frozen level, the
 # partition first again
@@ -192,7 +193,7 @@ signoff-lookup-eco: kit mgt_lookup-final mgt_lookup-eco mgt_lookup-eco-views
 	signoff run signoff/mgt_lookup_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_lookup_eco_full
 
 signoff-top-eco: signoff-lookup-eco mgt_top-final mgt_top-eco
-	signoff run signoff/mgt_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_top_eco_full
+	$(SIGNOFF_TOP_LOCK_A) signoff run signoff/mgt_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_top_eco_full
 
 # The 1.125 GHz grade on the updated kit, the partition first again
 .PHONY: signoff-lookup-1125 signoff-top-1125
@@ -200,14 +201,47 @@ signoff-lookup-1125: kit mgt_lookup_1125-final mgt_lookup_1125-routed-views
 	signoff run signoff/mgt_lookup_1125.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_lookup_1125_full
 
 signoff-top-1125: signoff-lookup-1125 mgt_top_1125-final
-	signoff run signoff/mgt_top_1125.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_top_1125_full
+	$(SIGNOFF_TOP_LOCK_A) signoff run signoff/mgt_top_1125.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mgt_top_1125_full
 
+# The releases are built side by side, each in its own build folders and
+# with its own log in build/signoff_logs: release 1.0, release 1.1, release
+# 1.2 and revision C's partition, then revision C's block, then the checks
+# that read several releases and the hand-off. At most two sign-off runs of
+# a top go at once, one for releases 1.0 and 1.1 and one for releases 1.2
+# and 1.3, since each takes up to 9 GB in one process and eight processes.
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
+SIGNOFF_TOP_LOCK_A = flock $(BUILD)/.signoff_top_a.lock
+SIGNOFF_TOP_LOCK_B = flock $(BUILD)/.signoff_top_b.lock
+SIGNOFF_1_0 = signoff-top signoff-top-eco reset-sim scan-sim scan-sim-eco flat-timing flat-timing-eco \
+    targets-check targets-check-eco
+SIGNOFF_1_1 = signoff-top-1125 reset-sim-1125 scan-sim-1125 flat-timing-1125 targets-check-1125
+SIGNOFF_1_2 = signoff-top-1125b-eco reset-sim-1125b scan-sim-1125b flat-timing-1125b targets-check-1125b \
+    bench-1125b bench-1125b-eco eco-irq-trial clock-report-1125b bench-1125c-reads-test \
+    power-1125b power-profile-1125b traffic-window
+SIGNOFF_1_3_LOOKUP = signoff-lookup-1125c bench-1125c bench-1125c-mutants-test power-profile-1125c
+SIGNOFF_1_3 = signoff-top-1125c bench-1125c-block reset-sim-1125c scan-sim-1125c flat-timing-1125c-cts \
+    flat-timing-1125c targets-check-1125c clock-report-1125c power-1125b-block \
+    lef-compare-1125c port-cells-check view-arcs-1125c insertion-delay-1125c
+SIGNOFF_LAST = clock-report handoff
+.PHONY: signoff
 signoff:
-	$(MAKE) -k signoff-top signoff-top-eco signoff-top-1125 signoff-top-1125b-eco \
-	    reset-sim reset-sim-1125 reset-sim-1125b scan-sim scan-sim-eco scan-sim-1125 scan-sim-1125b \
-	    flat-timing flat-timing-eco flat-timing-1125 flat-timing-1125b \
-	    targets-check targets-check-eco targets-check-1125 targets-check-1125b \
-	    bench-1125b bench-1125b-eco eco-irq-trial clock-report clock-report-1125b handoff
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory kit
+	status=0; \
+	$(MAKE) -k $(SIGNOFF_1_0) > $(SIGNOFF_LOGS)/release_1_0.log 2>&1 & r10=$$!; \
+	$(MAKE) -k $(SIGNOFF_1_1) > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & r11=$$!; \
+	$(MAKE) -k $(SIGNOFF_1_2) > $(SIGNOFF_LOGS)/release_1_2.log 2>&1 & r12=$$!; \
+	$(MAKE) -k $(SIGNOFF_1_3_LOOKUP) > $(SIGNOFF_LOGS)/release_1_3_lookup.log 2>&1 & r13=$$!; \
+	wait $$r12 || status=1; \
+	wait $$r13 || status=1; \
+	$(MAKE) -k $(SIGNOFF_1_3) > $(SIGNOFF_LOGS)/release_1_3.log 2>&1 || status=1; \
+	wait $$r10 || status=1; \
+	wait $$r11 || status=1; \
+	$(MAKE) -k $(SIGNOFF_LAST) > $(SIGNOFF_LOGS)/last.log 2>&1 || status=1; \
+	for log in release_1_0 release_1_1 release_1_2 release_1_3_lookup release_1_3 last; do \
+	    echo "== $$log"; grep -h "^SIGNOFF \|^make.*Error\|^Flat timing .*: \|^SCAN \|^LEF \|^Insertion" $(SIGNOFF_LOGS)/$$log.log; \
+	done; \
+	exit $$status
 
 # Hand-off views of the routed levels, frozen, ECO'd, of the 1.125 GHz grade,
 # of its revision B and of revision B's ECO'd top, each in a folder of its
@@ -241,7 +275,8 @@ handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-v
     mgt_lookup-eco mgt_lookup-eco-views mgt_top-eco mgt_top-eco-views \
     mgt_lookup_1125-final mgt_lookup_1125-routed-views mgt_top_1125-final mgt_top_1125-routed-views \
     mgt_lookup_1125b-final mgt_lookup_1125b-routed-views mgt_top_1125b-final mgt_top_1125b-routed-views \
-    mgt_top_1125b-eco mgt_top_1125b-eco-views
+    mgt_top_1125b-eco mgt_top_1125b-eco-views \
+    mgt_lookup_1125c-final mgt_lookup_1125c-routed-views mgt_top_1125c-gds mgt_top_1125c-views
 	rm -rf $(HANDOFF)
 	$(call handoff_level,mgt_lookup,$(HANDOFF)/frozen/mgt_lookup,$(mgt_lookup_RESULTS),$(mgt_lookup_VIEWS),$(BUILD)/signoff/mgt_lookup_full,,flow/mgt_lookup/pins.tcl)
 	$(call handoff_level,mgt_top,$(HANDOFF)/frozen/mgt_top,$(TOP_RESULTS),$(TOP_VIEWS),$(BUILD)/signoff/mgt_top_full,,flow/mgt_top/pins.tcl)
@@ -252,6 +287,8 @@ handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-v
 	$(call handoff_level,mgt_lookup,$(HANDOFF)/1125b/mgt_lookup,$(mgt_lookup_1125b_RESULTS),$(mgt_lookup_1125b_VIEWS),$(SIGNOFF_LOOKUP_1125B),_1125,flow/mgt_lookup_1125/pins_1_0.tcl)
 	$(call handoff_level,mgt_top,$(HANDOFF)/1125b/mgt_top,$(TOP_1125b_RESULTS),$(TOP_1125b_VIEWS),$(SIGNOFF_TOP_1125B),_1125,flow/mgt_top_1125/pins_1_0.tcl)
 	$(call handoff_level,mgt_top,$(HANDOFF)/1125b_eco/mgt_top,$(ECO_IRQ_RESULTS),$(BUILD)/mgt_top_1125b/eco_irq_views,$(SIGNOFF_TOP_1125B_ECO),_1125,flow/mgt_top_1125/pins_1_0.tcl)
+	$(call handoff_level,mgt_lookup,$(HANDOFF)/1125c/mgt_lookup,$(mgt_lookup_1125c_RESULTS),$(mgt_lookup_1125c_VIEWS),$(SIGNOFF_LOOKUP_1125C),_1125,flow/mgt_lookup_1125/pins_1_0.tcl)
+	$(call handoff_level,mgt_top,$(HANDOFF)/1125c/mgt_top,$(TOP_1125C_RESULTS),$(TOP_1125C_VIEWS),$(SIGNOFF_TOP_1125C),_1125,flow/mgt_top_1125/pins_1_0.tcl)
 
 # Kit update
 # Banned cells out of every view, M1 to M5 wire capacitance up by 12%
@@ -587,10 +624,10 @@ signoff-lookup-1125b: kit mgt_lookup_1125b-final mgt_lookup_1125b-routed-views
 	signoff run signoff/mgt_lookup_1125b.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOOKUP_1125B)
 
 signoff-top-1125b: signoff-lookup-1125b mgt_top_1125b-final
-	signoff run signoff/mgt_top_1125b.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_1125B)
+	$(SIGNOFF_TOP_LOCK_B) signoff run signoff/mgt_top_1125b.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_1125B)
 
 signoff-top-1125b-eco: signoff-top-1125b eco-irq-sources mgt_top_1125b_eco-synth mgt_top_1125b-eco
-	signoff run signoff/mgt_top_1125b_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_1125B_ECO)
+	$(SIGNOFF_TOP_LOCK_B) signoff run signoff/mgt_top_1125b_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_1125B_ECO)
 
 # Revision B's RTL list in a folder laid out as rtl/
 RTL_1125B_COPY = $(BUILD)/rtl_1125b
@@ -737,3 +774,415 @@ eco-irq-paths:
 	        sta -no_splash -exit scripts/flat_timing.tcl > $(ECO_IRQ_PATHS)/$$corner.log 2>&1 || exit 1; \
 	    echo "$$corner:"; grep -h "^Changed endpoint" $(ECO_IRQ_PATHS)/$$corner.log; \
 	done
+
+# Release 1.3: revision C of the 1.125 GHz grade
+# Revision C's partition in the landing test: placement checks, report,
+# equivalence, floorplan, pins and spares, early sign-off, and the testbench
+# on its RTL with the gated-clock probes.
+LOOKUP_1125C_PLACED_DEF = $(mgt_lookup_1125c_RESULTS)/3_4_place_resized.def
+.PHONY: mgt_lookup_1125c-check floorplan-check-1125c early-lookup-1125c
+mgt_lookup_1125c-check: mgt_lookup_1125c-place
+	$(mgt_lookup_1125c_FLOW) RUN_SCRIPT=$(ROOT)/flow/common/check_placed.tcl \
+	    RUN_LOG_NAME_STEM=3_4_check run
+	! grep -E "STA-0(363|366|473)|not found|does nothing" \
+	    $(BUILD)/mgt_lookup_1125c/logs/asap7/mgt_lookup/base/3_4_check.log
+
+floorplan-check-1125c: kit mgt_lookup_1125c-picture
+	$(PYTHON) scripts/check_floorplan.py --flow mgt_lookup_1125c --outline $(LOOKUP_OUTLINE_1125) --chain-ends 10 \
+	    mgt_lookup $(LOOKUP_1125C_PLACED_DEF) GRADE_KIT=$(GRADE_KIT)
+	$(PYTHON) scripts/pin_script.py $(LOOKUP_1125C_PLACED_DEF) --check flow/mgt_lookup_1125/pins_1_0.tcl
+	$(PYTHON) scripts/spare_report.py mgt_lookup $(LOOKUP_1125C_PLACED_DEF) > $(BUILD)/mgt_lookup_1125c/spares_placed.txt \
+	    || { tail -12 $(BUILD)/mgt_lookup_1125c/spares_placed.txt; exit 1; }
+	tail -1 $(BUILD)/mgt_lookup_1125c/spares_placed.txt
+
+early-lookup-1125c: mgt_lookup_1125c-picture
+	signoff run signoff/mgt_lookup_1125c.toml --early $(LOOKUP_1125C_PLACED_DEF) \
+	    --out $(BUILD)/signoff/early_mgt_lookup_1125c
+
+CI_STEPS += mgt_lookup_1125c-check mgt_lookup_1125c-report mgt_lookup_1125c-equivalence \
+    floorplan-check-1125c early-lookup-1125c bench-1125c bench-1125c-reads-test \
+    lef-compare-test power-profile-test traffic-window-test
+
+# Revision C's RTL list in a folder laid out as rtl/, and the block's
+# sources: the patched RTL, testbench and model of the lookup-error
+# interrupt with revision C's partition files in place
+RTL_1125C_COPY = $(BUILD)/rtl_1125c
+REVISION_C_BLOCK_SRC = $(BUILD)/revision_c_block/src
+GATED_READS = tests/revision_c/mgt_tb_reads_gated.sv
+.PHONY: rtl-1125c revision-c-block-sources bench-1125c bench-1125c-reads-test bench-1125c-block reset-sim-1125c
+rtl-1125c:
+	rm -rf $(RTL_1125C_COPY)
+	mkdir -p $(RTL_1125C_COPY)/rtl
+	cp $(RTL_1125c) $(RTL_1125C_COPY)/rtl/
+	cp -r rtl/macros $(RTL_1125C_COPY)/rtl/macros
+
+revision-c-block-sources: eco-irq-sources
+	rm -rf $(REVISION_C_BLOCK_SRC)
+	mkdir -p $(dir $(REVISION_C_BLOCK_SRC))
+	cp -r $(ECO_IRQ_SRC) $(REVISION_C_BLOCK_SRC)
+	rm -f $(REVISION_C_BLOCK_SRC)/done
+	cp $(wildcard $(REVISION_C_RTL_DIR)/*.v) $(REVISION_C_BLOCK_SRC)/rtl/
+
+# The testbench at 888.89 ps on revision C's RTL, with the macro-read probes
+# on the core clock and the check that every gated macro clock rises in
+# exactly the cycles that its enable asks for. On revision B's RTL, whose
+# macro clocks run every cycle, that check must fail.
+bench-1125c: rtl-1125c
+	BENCH_BUILD=$(BUILD)/bench_1125c BENCH_RTL_DIR=$(RTL_1125C_COPY)/rtl BENCH_READS=$(GATED_READS) \
+	    PERIOD_NS=0.88889 bash scripts/bench_copy.sh
+
+bench-1125c-reads-test: rtl-1125b
+	! BENCH_BUILD=$(BUILD)/bench_1125c_reads_test BENCH_RTL_DIR=$(RTL_1125B_COPY)/rtl BENCH_READS=$(GATED_READS) \
+	    PERIOD_NS=0.88889 bash scripts/bench_copy.sh workload
+	grep -q "read clock rose 1 times with the read enable 0" $(BUILD)/bench_1125c_reads_test/workload.log
+
+# The patched testbench on the block's sources, and the reset simulation
+bench-1125c-block: revision-c-block-sources
+	BENCH_BUILD=$(BUILD)/bench_1125c_block BENCH_TB=$(REVISION_C_BLOCK_SRC)/tb BENCH_RTL_DIR=$(REVISION_C_BLOCK_SRC)/rtl \
+	    BENCH_CASES=$(REVISION_C_BLOCK_SRC)/tests/cases BENCH_READS=$(GATED_READS) PERIOD_NS=0.88889 bash scripts/bench_copy.sh
+
+reset-sim-1125c: revision-c-block-sources
+	RESET_RTL=$(REVISION_C_BLOCK_SRC)/rtl RESET_WORK=$(BUILD)/checks/reset_x_1125c bash tools/reset_sim.sh
+	RESET_RTL=$(REVISION_C_BLOCK_SRC)/rtl RESET_WORK=$(BUILD)/checks/reset_x_1125c bash tools/reset_sim.sh --bad
+
+# Revision C's block: the ECO'd top of revision B, its DEF unchanged, with
+# revision C's partition GDS merged in
+TOP_1125C_RESULTS = $(BUILD)/mgt_top_1125b/results/asap7/mgt_top/revision_c
+TOP_1125C_LOGS = $(BUILD)/mgt_top_1125b/logs/asap7/mgt_top/revision_c
+LOOKUP_1125C_GDS = $(mgt_lookup_1125c_RESULTS)/6_final.gds
+.PHONY: mgt_top_1125c-gds
+mgt_top_1125c-gds: $(TOP_1125C_RESULTS)/6_final.gds
+
+$(eval $(call content_stamp,$(BUILD)/mgt_top_1125b/stamps/revision_c.sha,$(ECO_IRQ_RESULTS)/6_final.def $(LOOKUP_1125C_GDS),$(ECO_IRQ_RESULTS)/6_final.gds $(LOOKUP_1125C_GDS)))
+
+$(TOP_1125C_RESULTS)/6_final.gds: $(BUILD)/mgt_top_1125b/stamps/revision_c.sha
+	rm -rf $(TOP_1125C_RESULTS) $(TOP_1125C_LOGS)
+	mkdir -p $(TOP_1125C_RESULTS) $(TOP_1125C_LOGS)
+	cp $(ECO_IRQ_RESULTS)/6_final.def $(ECO_IRQ_RESULTS)/6_final.sdc $(ECO_IRQ_RESULTS)/6_final.v $(TOP_1125C_RESULTS)/
+	$(TOP_1125b_FLOW) FLOW_VARIANT=revision_c LOOKUP_GDS=$(LOOKUP_1125C_GDS) do-gds
+	cmp $(ECO_IRQ_RESULTS)/6_final.def $(TOP_1125C_RESULTS)/6_final.def
+
+$(LOOKUP_1125C_GDS):
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile mgt_lookup_1125c-final
+
+# Sign-off of revision C's partition, then of its block
+SIGNOFF_LOOKUP_1125C = $(BUILD)/signoff/mgt_lookup_1125c_full
+SIGNOFF_TOP_1125C = $(BUILD)/signoff/mgt_top_1125c_full
+.PHONY: signoff-lookup-1125c signoff-top-1125c
+signoff-lookup-1125c: kit mgt_lookup_1125c-final mgt_lookup_1125c-routed-views
+	signoff run signoff/mgt_lookup_1125c.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOOKUP_1125C)
+
+signoff-top-1125c: signoff-lookup-1125c revision-c-block-sources mgt_top_1125b_eco-synth mgt_top_1125b-eco mgt_top_1125c-gds
+	$(SIGNOFF_TOP_LOCK_B) signoff run signoff/mgt_top_1125c.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_1125C)
+
+# Flat timing of revision C's partition after the tree, before routing, under
+# the ECO'd top (its routed netlist and parasitics), in func and shift at SS
+# and FF. A tree setting is kept only when this passes.
+CTS_TIMING_1125C = $(BUILD)/mgt_lookup_1125c/cts_timing
+.PHONY: flat-timing-1125c-cts
+flat-timing-1125c-cts: mgt_lookup_1125c-cts
+	mkdir -p $(CTS_TIMING_1125C)
+	for corner in slow fast; do \
+	    $(mgt_lookup_1125c_FLOW) CORNERS=$$corner CTS_TIMING_DIR=$(CTS_TIMING_1125C) \
+	        RUN_SCRIPT=$(ROOT)/flow/revision_c/write_cts_parasitics.tcl \
+	        RUN_LOG_NAME_STEM=4_cts_parasitics_$$corner run || exit 1; \
+	done
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	        log=$(CTS_TIMING_1125C)/$${mode}_$$corner.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/mgt_top_1125.sdc \
+	        FLAT_LIB_DIR=$(GRADE_KIT)/asap7/lib/NLDM \
+	        FLAT_TOP_NETLIST=$(SIGNOFF_TOP_1125B_ECO)/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_TOP_1125B_ECO)/parasitics/$$spef.spef \
+	        FLAT_LOOKUP_NETLIST=$(CTS_TIMING_1125C)/4_cts.v FLAT_LOOKUP_SPEF=$(CTS_TIMING_1125C)/4_cts_$$corner.spef \
+	            sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	        grep -h "^Flat timing .*ps" $$log || tail -5 $$log; \
+	    done; \
+	done
+	! grep -L "^Flat timing .*: PASS" $(CTS_TIMING_1125C)/func_slow.log $(CTS_TIMING_1125C)/func_fast.log \
+	    $(CTS_TIMING_1125C)/shift_slow.log $(CTS_TIMING_1125C)/shift_fast.log | grep .
+
+# Scan shift through the partition's 4 chains and the block's 22, flat timing
+# of the block, and the clock report against revision B's ECO'd top
+.PHONY: scan-sim-1125c flat-timing-1125c clock-report-1125c
+scan-sim-1125c:
+	SCAN_GRADE=1125c bash tools/scan_sim.sh mgt_lookup
+	grep -q "^SCAN PASS: 4 chains" $(SCAN_1125B)/base_1125c/mgt_lookup/sim.log
+	SCAN_GRADE=1125c bash tools/scan_sim.sh mgt_lookup --bad
+	SCAN_GRADE=1125b SCAN_VARIANT=eco_irq SCAN_LOOKUP_GRADE=1125c SCAN_LOOKUP_VARIANT=base bash tools/scan_sim.sh mgt_top
+	grep -q "^SCAN PASS: 22 chains" $(SCAN_1125B)/eco_irq_1125b_1125c/mgt_top/sim.log
+	SCAN_GRADE=1125b SCAN_VARIANT=eco_irq SCAN_LOOKUP_GRADE=1125c SCAN_LOOKUP_VARIANT=base bash tools/scan_sim.sh mgt_top --bad
+
+flat-timing-1125c:
+	$(call flat_timing_1125_recipe,$(BUILD)/flat_timing_1125c,$(SIGNOFF_TOP_1125C),$(SIGNOFF_LOOKUP_1125C))
+
+clock-report-1125c:
+	$(call clock_report_recipe,1125c,$(GRADE_KIT)/asap7/lib/NLDM,$(SIGNOFF_TOP_1125C),$(SIGNOFF_LOOKUP_1125C),constraints/mgt_top_1125.sdc)
+	$(call clock_report_recipe,1125b_eco,$(GRADE_KIT)/asap7/lib/NLDM,$(SIGNOFF_TOP_1125B_ECO),$(SIGNOFF_LOOKUP_1125B),constraints/mgt_top_1125.sdc)
+
+# Floorplan, pins, chain ends, SLVT, banned cells and spares of revision C's
+# partition, the block's DEF unchanged from the ECO'd top's, and the
+# partition's abstract the same as revision B's
+.PHONY: targets-check-1125c
+targets-check-1125c: kit
+	$(PYTHON) scripts/check_floorplan.py --flow mgt_lookup_1125c --outline $(LOOKUP_OUTLINE_1125) --chain-ends 10 \
+	    mgt_lookup $(mgt_lookup_1125c_RESULTS)/6_final.def GRADE_KIT=$(GRADE_KIT)
+	$(PYTHON) scripts/check_floorplan.py --flow mgt_top_1125b --outline $(TOP_OUTLINE_1125) --chain-ends 10 \
+	    mgt_top $(TOP_1125C_RESULTS)/6_final.def LOOKUP_VIEWS=$(mgt_lookup_1125c_VIEWS) GRADE_KIT=$(GRADE_KIT)
+	$(PYTHON) scripts/slvt_share.py $(mgt_lookup_1125c_RESULTS)/6_final.def
+	$(PYTHON) scripts/banned_cells.py --banned $(KIT)/banned.txt \
+	    $(mgt_lookup_1125c_RESULTS)/6_final.def $(mgt_lookup_1125c_RESULTS)/6_final.v
+	$(PYTHON) scripts/pin_script.py $(mgt_lookup_1125c_RESULTS)/6_final.def --check flow/mgt_lookup_1125/pins_1_0.tcl
+	cmp $(ECO_IRQ_RESULTS)/6_final.def $(TOP_1125C_RESULTS)/6_final.def
+	mkdir -p $(BUILD)/checks/spares_1125c
+	$(PYTHON) scripts/spare_report.py mgt_lookup $(mgt_lookup_1125c_RESULTS)/6_final.def \
+	    > $(BUILD)/checks/spares_1125c/mgt_lookup.txt || { tail -12 $(BUILD)/checks/spares_1125c/mgt_lookup.txt; exit 1; }
+	tail -n 1 $(BUILD)/checks/spares_1125c/mgt_lookup.txt
+
+# Views of revision C's block, written as the ECO'd top's with revision C's
+# partition views, one corner a session
+TOP_1125C_VIEWS = $(BUILD)/mgt_top_1125b/revision_c_views
+.PHONY: mgt_top_1125c-views
+mgt_top_1125c-views: mgt_top_1125c-gds mgt_lookup_1125c-routed-views
+	cp $(ECO_IRQ_RESULTS)/6_final.odb $(ECO_IRQ_RESULTS)/6_final.spef $(TOP_1125C_RESULTS)/
+	mkdir -p $(TOP_1125C_VIEWS)
+	grep -v set_driving_cell $(ROOT)/constraints/mgt_top_1125.sdc > $(TOP_1125C_VIEWS)/mgt_top.sdc
+	for corner in fast typical slow; do \
+	    $(TOP_1125b_FLOW) FLOW_VARIANT=revision_c LOOKUP_VIEWS=$(mgt_lookup_1125c_VIEWS) CORNERS=$$corner \
+	        VIEW_SDC=$(TOP_1125C_VIEWS)/mgt_top.sdc \
+	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(mgt_lookup_1125c_VIEWS)/mgt_lookup_typical.lib' \
+	        VIEWS_DIR=$(TOP_1125C_VIEWS) RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
+	done
+
+# Revision B's power in the traffic window of the workload run
+# The window is the first and the last core_clk edge at which all four
+# partitions take a header. It must come out the same on the partition's
+# sign-off file list, revision B's RTL, the patched sources and from random
+# starts; other seeds move it. The idle run has no traffic, so the script
+# must fail there.
+POWER_WORK = $(BUILD)/power_work
+WINDOW_WORK = $(POWER_WORK)/window
+.PHONY: traffic-window traffic-window-test
+traffic-window: eco-irq-sources
+	WINDOW_WORK=$(WINDOW_WORK) bash scripts/traffic_window.sh released revision_b eco random ones seed2 seed3
+
+traffic-window-test:
+	mkdir -p $(POWER_WORK)
+	! WINDOW_TEST=idle WINDOW_WORK=$(WINDOW_WORK)_idle bash scripts/traffic_window.sh released > $(WINDOW_WORK)_idle.log
+	cat $(WINDOW_WORK)_idle.log
+	grep -q "^FAIL: released: no edge in run idle at which all four partitions take a header" $(WINDOW_WORK)_idle.log
+
+# Power of revision B's routed partition in the window and over the whole
+# run, and its profile by group, kind, unit and macro
+POWER_1125B_WINDOW = $(POWER_WORK)/mgt_lookup_1125b_window
+POWER_1125B_WHOLE = $(POWER_WORK)/mgt_lookup_1125b_whole
+.PHONY: power-1125b power-profile-1125b
+power-1125b: kit mgt_lookup_1125b-final
+	signoff run signoff/measure/mgt_lookup_1125b_window.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_1125B_WINDOW)
+	signoff run signoff/mgt_lookup_1125b.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_1125B_WHOLE)
+
+power-profile-1125b:
+	$(PYTHON) scripts/power_profile.py $(POWER_1125B_WINDOW) --config signoff/measure/mgt_lookup_1125b_window.toml \
+	    --output runs/power_profile_1125b_window.txt
+	$(PYTHON) scripts/power_profile.py $(POWER_1125B_WHOLE) --config signoff/mgt_lookup_1125b.toml \
+	    --output runs/power_profile_1125b_whole.txt
+
+# The profile of the small case must match, and a truncated, unparsable or
+# missing instance table and a missing figure must each stop the script.
+PROFILE_CASES = tests/cases/power_profile
+PROFILE_TEST = $(POWER_WORK)/profile_test
+define profile_bad_case
+	! $(PYTHON) scripts/power_profile.py $(PROFILE_TEST)/$(1) > $(PROFILE_TEST)/$(1).txt 2>&1
+	cat $(PROFILE_TEST)/$(1).txt
+	grep -q "^power_profile: FAIL: .*$(2)" $(PROFILE_TEST)/$(1).txt
+endef
+
+.PHONY: power-profile-test
+power-profile-test:
+	rm -rf $(PROFILE_TEST)
+	mkdir -p $(PROFILE_TEST)
+	$(PYTHON) scripts/power_profile.py $(PROFILE_CASES)/good --config $(PROFILE_CASES)/estimates.toml \
+	    > $(PROFILE_TEST)/good.txt
+	diff $(PROFILE_CASES)/good.expected $(PROFILE_TEST)/good.txt
+	for case in truncated unparsed missing_figure missing; do \
+	    cp -r $(PROFILE_CASES)/good $(PROFILE_TEST)/$$case || exit 1; \
+	    if [ -d $(PROFILE_CASES)/$$case ]; then cp -r $(PROFILE_CASES)/$$case/. $(PROFILE_TEST)/$$case/ || exit 1; fi; \
+	done
+	rm $(PROFILE_TEST)/missing/power/instances.tsv
+	$(call profile_bad_case,truncated,has no line in power/instances.tsv)
+	$(call profile_bad_case,unparsed,unparsed line)
+	$(call profile_bad_case,missing_figure,has no figure clock_power_mw)
+	$(call profile_bad_case,missing,instances.tsv is missing)
+
+# Revision C as a drop-in for revision B: the partition's LEF abstract, its
+# register insertion delay from the core_clk pin, and its timing views' port
+# arcs, each against revision B's
+DROPIN_WORK = $(BUILD)/dropin_work
+DROPIN_LOOKUP_1125B ?= $(SIGNOFF_LOOKUP_1125B)
+DROPIN_LOOKUP_1125C ?= $(SIGNOFF_LOOKUP_1125C)
+LEF_CASES = tests/cases/lef_compare
+.PHONY: lef-compare-1125c lef-compare-test insertion-delay-1125c insertion-delay-test \
+        view-arcs-1125c view-arcs-test
+
+lef-compare-1125c:
+	$(PYTHON) scripts/lef_compare.py $(mgt_lookup_1125b_VIEWS)/mgt_lookup.lef $(mgt_lookup_1125c_VIEWS)/mgt_lookup.lef
+
+# The good pair differs only in order, number style and comments
+lef-compare-test:
+	mkdir -p $(DROPIN_WORK)
+	$(PYTHON) scripts/lef_compare.py $(LEF_CASES)/good_a.lef $(LEF_CASES)/good_b.lef > $(DROPIN_WORK)/lef_good.log
+	grep -qx "LEF MATCH" $(DROPIN_WORK)/lef_good.log
+	! $(PYTHON) scripts/lef_compare.py $(LEF_CASES)/good_a.lef $(LEF_CASES)/pin_moved.lef > $(DROPIN_WORK)/lef_pin_moved.log
+	grep -q "PIN hdr_group\[1\]: LAYER M5 RECT 2.4 0 2.424 0.084 only in second" $(DROPIN_WORK)/lef_pin_moved.log
+	! $(PYTHON) scripts/lef_compare.py $(LEF_CASES)/good_a.lef $(LEF_CASES)/obs_removed.lef > $(DROPIN_WORK)/lef_obs_removed.log
+	grep -q "OBS: LAYER M4 RECT 0 0 9.5 24.3 only in first" $(DROPIN_WORK)/lef_obs_removed.log
+	! $(PYTHON) scripts/lef_compare.py $(LEF_CASES)/good_a.lef $(LEF_CASES)/truncated.lef > $(DROPIN_WORK)/lef_truncated.log
+	grep -q "file ends inside MACRO lookup_stub" $(DROPIN_WORK)/lef_truncated.log
+	! grep -q "LEF MATCH" $(DROPIN_WORK)/lef_pin_moved.log $(DROPIN_WORK)/lef_obs_removed.log $(DROPIN_WORK)/lef_truncated.log
+
+# $(1) report, $(2) partition's sign-off run, $(3) corner, $(4) constraints
+insertion_delay_run = CLOCK_LEVEL=mgt_lookup CLOCK_CORNER=$(3) CLOCK_LIB_DIR=$(GRADE_KIT)/asap7/lib/NLDM \
+    CLOCK_SDC=$(4) CLOCK_LOOKUP_NETLIST=$(2)/layout/final.v CLOCK_LOOKUP_SPEF=$(2)/parasitics/$(3).spef \
+    sta -threads 4 -no_splash -exit scripts/clock_report.tcl > $(1) 2>&1
+
+# $(1) revision B's report, $(2) revision C's, $(3) tolerance in ps
+insertion_delay_compare = awk -v tolerance=$(3) ' \
+    FNR == 1 { file++ } \
+    /^Clock arrival of core_clk at / { corner[file] = $$6 } \
+    /^registers / { mean[file] = $$4; rows[file]++ } \
+    END { \
+        if (file != 2 || rows[1] != 1 || rows[2] != 1) { print "insertion delay: no register row in a report"; exit 1 } \
+        if (corner[1] != corner[2]) { print "insertion delay: reports at " corner[1] " and " corner[2]; exit 1 } \
+        difference = mean[2] - mean[1]; \
+        verdict = (difference > tolerance || -difference > tolerance) ? "FAIL" : "PASS"; \
+        printf "%s: mean register insertion B %.1f ps, C %.1f ps, difference %+.1f ps, limit %.1f ps: %s\n", \
+            corner[1], mean[1], mean[2], difference, tolerance, verdict; \
+        exit verdict == "FAIL" }' $(1) $(2)
+
+INSERTION_TOLERANCE ?= 3
+insertion-delay-1125c:
+	mkdir -p $(DROPIN_WORK)
+	status=0; \
+	for corner in SS FF; do \
+	    for revision in 1125b 1125c; do \
+	        run=$$(case $$revision in 1125b) echo $(DROPIN_LOOKUP_1125B);; 1125c) echo $(DROPIN_LOOKUP_1125C);; esac); \
+	        log=$(DROPIN_WORK)/insertion_$${revision}_$$corner.log; \
+	        $(call insertion_delay_run,$$log,$$run,$$corner,constraints/mgt_lookup_1125.sdc) \
+	            || { tail -3 $$log; exit 1; }; \
+	        echo "$$revision:"; sed -n '/^Clock arrival/,$$p' $$log; \
+	    done; \
+	done; \
+	for corner in SS FF; do \
+	    $(call insertion_delay_compare,$(DROPIN_WORK)/insertion_1125b_$$corner.log,$(DROPIN_WORK)/insertion_1125c_$$corner.log,$(INSERTION_TOLERANCE)) \
+	        || status=1; \
+	done; \
+	exit $$status
+
+# A missing netlist must stop the report, revision B must match itself, and
+# revision B with 5 ps of source latency on its clock must miss the tolerance.
+INSERTION_TEST = $(DROPIN_WORK)/insertion_test
+insertion-delay-test:
+	mkdir -p $(INSERTION_TEST)
+	! $(call insertion_delay_run,$(INSERTION_TEST)/missing_netlist.log,$(INSERTION_TEST)/no_run,SS,constraints/mgt_lookup_1125.sdc)
+	grep -q "cannot read file .*no_run/layout/final.v" $(INSERTION_TEST)/missing_netlist.log
+	! grep -q "^Clock arrival" $(INSERTION_TEST)/missing_netlist.log
+	! $(call insertion_delay_compare,$(INSERTION_TEST)/missing_netlist.log,$(INSERTION_TEST)/missing_netlist.log,$(INSERTION_TOLERANCE))
+	$(call insertion_delay_run,$(INSERTION_TEST)/1125b_SS.log,$(DROPIN_LOOKUP_1125B),SS,constraints/mgt_lookup_1125.sdc)
+	$(call insertion_delay_compare,$(INSERTION_TEST)/1125b_SS.log,$(INSERTION_TEST)/1125b_SS.log,0)
+	cp constraints/mgt_lookup_1125.sdc $(INSERTION_TEST)/late_clock.sdc
+	echo 'set_clock_latency -source 5 [get_clocks core_clk]' >> $(INSERTION_TEST)/late_clock.sdc
+	$(call insertion_delay_run,$(INSERTION_TEST)/late_clock_SS.log,$(DROPIN_LOOKUP_1125B),SS,$(INSERTION_TEST)/late_clock.sdc)
+	! $(call insertion_delay_compare,$(INSERTION_TEST)/1125b_SS.log,$(INSERTION_TEST)/late_clock_SS.log,$(INSERTION_TOLERANCE)) \
+	    > $(INSERTION_TEST)/late_clock.txt
+	cat $(INSERTION_TEST)/late_clock.txt
+	grep -q "difference +5.0 ps, limit 3.0 ps: FAIL" $(INSERTION_TEST)/late_clock.txt
+
+# The arcs are listed, not judged
+view-arcs-1125c:
+	mkdir -p $(DROPIN_WORK)
+	for corner in slow typical fast; do \
+	    echo "$$corner:"; \
+	    $(PYTHON) scripts/view_arcs.py $(mgt_lookup_1125b_VIEWS)/mgt_lookup_$$corner.lib \
+	        $(mgt_lookup_1125c_VIEWS)/mgt_lookup_$$corner.lib --out $(DROPIN_WORK)/view_arcs_$$corner.txt || exit 1; \
+	done
+
+# Revision B's view against itself lists no difference, and a cut copy of it
+# must not be read
+view-arcs-test:
+	mkdir -p $(DROPIN_WORK)
+	$(PYTHON) scripts/view_arcs.py $(mgt_lookup_1125b_VIEWS)/mgt_lookup_fast.lib $(mgt_lookup_1125b_VIEWS)/mgt_lookup_fast.lib \
+	    > $(DROPIN_WORK)/view_arcs_self.txt
+	grep -q "^largest difference: +0.00 " $(DROPIN_WORK)/view_arcs_self.txt
+	head -n 20000 $(mgt_lookup_1125b_VIEWS)/mgt_lookup_fast.lib > $(DROPIN_WORK)/view_cut.lib
+	! $(PYTHON) scripts/view_arcs.py $(mgt_lookup_1125b_VIEWS)/mgt_lookup_fast.lib $(DROPIN_WORK)/view_cut.lib \
+	    > $(DROPIN_WORK)/view_arcs_cut.txt
+	grep -q "file ends inside" $(DROPIN_WORK)/view_arcs_cut.txt
+
+# Sign-off's bench leaves four mutants of revision C alive, since each
+# changes only what a macro reads or its idle pins and never an output: a
+# macro's read or write enable pin stuck at 1 behind its clock gate, and the
+# dense and a pointer read enable stuck at 1. The project's bench, with its
+# macro-read probes and the gated-clock check, must fail on each.
+MUTANTS_1125C = $(BUILD)/mutants_1125c
+.PHONY: bench-1125c-mutants-test
+bench-1125c-mutants-test: rtl-1125c
+	rm -rf $(MUTANTS_1125C)
+	for mutant in read_enable dense_read write_enable pointer_read; do \
+	    mkdir -p $(MUTANTS_1125C)/$$mutant && cp -r $(RTL_1125C_COPY)/rtl $(MUTANTS_1125C)/$$mutant/rtl || exit 1; \
+	done
+	sed -i "s/\.ren_in    (rd_en)/.ren_in    (1'b1)/" $(MUTANTS_1125C)/read_enable/rtl/mgt_sram_1r1w_128x64.v
+	sed -i "s/wire entry_dense = entry_format == FORMAT_DENSE;/wire entry_dense = 1'b1;/" \
+	    $(MUTANTS_1125C)/dense_read/rtl/mgt_lookup_pointer.v
+	sed -i "s/\.wen_in    (wr_en)/.wen_in    (1'b1)/" $(MUTANTS_1125C)/write_enable/rtl/mgt_sram_1r1w_64x64.v
+	sed -i "s/pointer_read\[1\] <= rst_n & hdr_valid & hdr_group\[9\];/pointer_read[1] <= 1'b1;/" \
+	    $(MUTANTS_1125C)/pointer_read/rtl/mgt_lookup_ingress.v
+	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_sram_1r1w_128x64.v $(MUTANTS_1125C)/read_enable/rtl/mgt_sram_1r1w_128x64.v
+	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_sram_1r1w_64x64.v $(MUTANTS_1125C)/write_enable/rtl/mgt_sram_1r1w_64x64.v
+	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_lookup_ingress.v $(MUTANTS_1125C)/pointer_read/rtl/mgt_lookup_ingress.v
+	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_lookup_pointer.v $(MUTANTS_1125C)/dense_read/rtl/mgt_lookup_pointer.v
+	for mutant in read_enable dense_read write_enable pointer_read; do \
+	    ! BENCH_BUILD=$(MUTANTS_1125C)/$$mutant/bench BENCH_RTL_DIR=$(MUTANTS_1125C)/$$mutant/rtl \
+	        BENCH_READS=$(GATED_READS) PERIOD_NS=0.88889 BENCH_CFLAGS=-O0 bash scripts/bench_copy.sh workload || exit 1; \
+	done
+	grep -q "read clock rose 0 times with the read enable 1\|macro read with no lookup that needs it" \
+	    $(MUTANTS_1125C)/read_enable/bench/workload.log
+	grep -q "macro read with no lookup that needs it" $(MUTANTS_1125C)/dense_read/bench/workload.log
+	grep -q "write clock rose 0 times with the write enable 1" $(MUTANTS_1125C)/write_enable/bench/workload.log
+	grep -q "macro read with no lookup that needs it" $(MUTANTS_1125C)/pointer_read/bench/workload.log
+
+# Revision C's power over the whole run, measured by a run of its own whose
+# configuration is revision C's without the window, and the profiles of
+# revision C in the window (its sign-off run) and over the whole run
+POWER_1125C_WHOLE = $(POWER_WORK)/mgt_lookup_1125c_whole
+.PHONY: power-1125c power-profile-1125c power-1125b-block
+power-1125c: kit mgt_lookup_1125c-final
+	mkdir -p $(POWER_WORK)
+	sed -e '/^from_ns = /d' -e '/^to_ns = /d' signoff/mgt_lookup_1125c.toml > $(POWER_WORK)/mgt_lookup_1125c_whole.toml
+	signoff run $(POWER_WORK)/mgt_lookup_1125c_whole.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_1125C_WHOLE)
+
+power-profile-1125c: power-1125c
+	$(PYTHON) scripts/power_profile.py $(SIGNOFF_LOOKUP_1125C) --config signoff/mgt_lookup_1125c.toml \
+	    --output runs/power_profile_1125c_window.txt
+	$(PYTHON) scripts/power_profile.py $(POWER_1125C_WHOLE) --config signoff/mgt_lookup_1125c.toml \
+	    --output runs/power_profile_1125c_whole.txt
+
+# Revision B's ECO'd block in the traffic window, each partition counted at
+# its own power in the window
+power-1125b-block:
+	$(SIGNOFF_TOP_LOCK_B) signoff run signoff/measure/mgt_top_1125b_eco_window.toml --only power -j $(SIGNOFF_JOBS) \
+	    --out $(POWER_WORK)/mgt_top_1125b_eco_window
+
+# Revision C's port cells come from revision B's routed partition: the list
+# must be what revision B's DEF gives, and the script must fail on a DEF
+# without its nets.
+.PHONY: port-cells-check
+port-cells-check: mgt_lookup_1125b-final
+	mkdir -p $(DROPIN_WORK)
+	$(PYTHON) scripts/port_cells.py $(mgt_lookup_1125b_RESULTS)/6_final.def --skip core_clk --skip test_mode \
+	    --output $(DROPIN_WORK)/port_cells_b.txt
+	tail -n +2 flow/revision_c/port_cells_b.txt > $(DROPIN_WORK)/port_cells_committed.txt
+	tail -n +2 $(DROPIN_WORK)/port_cells_b.txt | diff $(DROPIN_WORK)/port_cells_committed.txt -
+	sed '/^NETS /,$$d' $(mgt_lookup_1125b_RESULTS)/6_final.def > $(DROPIN_WORK)/no_nets.def
+	! $(PYTHON) scripts/port_cells.py $(DROPIN_WORK)/no_nets.def --output $(DROPIN_WORK)/no_nets.txt 2> $(DROPIN_WORK)/no_nets.log
+	grep -q "has no complete NETS section" $(DROPIN_WORK)/no_nets.log
