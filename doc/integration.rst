@@ -659,3 +659,23 @@ each.
 ``make spare-report-1125b`` lists each island's cells by function and what
 is left after the ECO; runs/mgt_lookup_1125b_spares.png and
 runs/mgt_top_1125b_spares.png mark them.
+
+Revision C (release 1.3)
+========================
+
+Revision C is a new partition under the same top. The chip keeps the ECO'd
+revision B top's masks (its DEF is unchanged byte for byte) and takes four
+copies of revision C's partition, whose masks are all new. The top's
+outline, pins, budgets, register map and ID (0x4D47_5402) stay as in the
+ECO'd revision B, so the driver needs nothing new. Once release 1.3 is
+signed off, the tape-out database of the grade is revision C's block
+(build/handoff/1125c/mgt_top with build/handoff/1125c/mgt_lookup); until
+then it stays the ECO'd revision B.
+
+The partition's abstract is revision B's, its clock pin drives the same two
+cells, and every port but mask_tag[4] has revision B's cell beside it. Its
+mean register insertion delay is 0.9 ps earlier at SS and 3.4 ps earlier at
+FF than revision B's, which takes 1.1 ps from the block's flat hold margin
+at FF (+4.0 ps on link_up[31]). In the traffic window each partition draws
+33.7 mW at TT against revision B's 77.9 mW, and the block 164.5 mW; these
+are estimates that rest on the macros' Liberty and the per-macro estimates.

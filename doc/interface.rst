@@ -549,6 +549,11 @@ Revisions
 ---------
 
 ID[31:8] reads 0x4D47_54 in every revision, and ID[7:0] gives the revision.
+The revision field names the register interface, not the mask set: it moves
+only when a register or field that software sees changes. Revision C
+re-hardens the partition for power and changes only the partition's masks,
+so it reads 0x02 as the ECO'd revision B does, and a driver for 0x02 needs
+nothing new.
 
 .. list-table::
    :header-rows: 1
@@ -564,6 +569,10 @@ ID[31:8] reads 0x4D47_54 in every revision, and ID[7:0] gives the revision.
    * - Revision B with the lookup-error interrupt (metal-only ECO)
      - 0x4D47_5402
      - IRQ_STATUS[2:0] and IRQ_ENABLE[2:0]
+   * - Revision C (revision B's ECO'd top with the power-recovered
+       partition)
+     - 0x4D47_5402
+     - As the ECO'd revision B
 
 AXI4-Lite behaviour
 ===================

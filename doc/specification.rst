@@ -1319,3 +1319,126 @@ pin. Revision B keeps M6 off region west, where most fixes will be, so that
 the register block's nets stay on M1 to M5. The routing session routes the
 nets behind its last markers once more, and the mapping leaves out the
 spares that eco/lookup_error_irq/avoid.txt lists with their reason.
+
+Revision C and power recovery
+=============================
+
+No release before revision C worked on power: each closed timing and left
+power where closure put it. Revision C is the next full-mask revision of the
+1.125 GHz grade. It re-hardens the partition alone for power and places it
+four times under the ECO'd revision B top, whose layout stays as it is on
+every layer. The lookup function, the interface and every cycle at the ports
+stay exactly as in the ECO'd revision B, so the testbench and its cases are
+not changed.
+
+Measuring in the traffic window
+-------------------------------
+
+The workload run lasts 32,368 core edges, and all four pipes take a header
+in only 3,020 of them, edges 29,322 to 32,341 (26,037.492 to 28,718.364 ns),
+after reset and the table load. A whole-run average scales any gain in the
+lookup cycles by about 0.09, so revision C's configurations set [power]
+from_ns and to_ns to that window, and IR drop is judged at that power.
+scripts/traffic_window.sh finds the window from the simulation with a probe
+of our own (tests/window), not from a change to the testbench. It comes out
+the same on the partition's sign-off file list, on revision B's RTL, on the
+patched sources of the lookup-error interrupt and from random and all-ones
+start states. The bench's own random choices shift it (80 edges earlier
+with simulator seed 2), so it holds for the simulator and seed that
+sign-off's power run uses. Revision B is measured in the same window by a
+run of its own (signoff/measure), and the released configurations and
+records stay as they are.
+
+Profile of revision B
+---------------------
+
+scripts/power_profile.py splits a routed partition's power by group and
+kind from sign-off's figures, and by unit and macro from sign-off's
+instance power. Its groups add up to sign-off's power_mw. In the window,
+revision B's partition draws 77.88 mW (69.81 mW over the whole run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - mW
+     - Of which
+   * - Macros, Liberty
+     - 55.95
+     - 54.5 mW on the 18 clock pins, 1.345 pJ an edge, every cycle
+   * - Macros, per-macro estimates
+     - 12.00
+     - 1.5 mW a 128 x 64 and 1.0 mW a 64 x 64 macro, fixed
+   * - Combinational
+     - 5.52
+     - u_expand 3.46 mW, repair buffers 1.11 mW
+   * - Registers
+     - 2.85
+     - u_expand 1.34 mW, u_fetch 0.68 mW
+   * - Clock network
+     - 1.56
+     - register tree 1.17 mW, macro branch 0.38 mW
+
+Each macro's read and write clock pins are on the ungated core_clk, and the
+kit's Liberty charges each pin on every edge whatever the enables. The
+macros' clock pins are therefore the first measure. The standard cells hold
+9.9 mW in all, so no measure on them alone could reach the target, and the
+expanders are not split: the fetch stage's body register is shared by the
+record and dense formats, and the expander folds the format into one mask.
+
+Macro clock gates
+-----------------
+
+Each SRAM wrapper of the partition gates its macro's read clock with the
+macro's read enable and its write clock with its write enable, through the
+clock-gate wrapper, open in shift as the others are (rtl/revision_c). The
+enables come straight from flops: the pointer reads from E0, the record and
+dense reads from E2, and the writes from the table-write register. In the
+traffic window no table write arrives, and a lookup reads one pointer macro,
+the record banks that its length reaches or the three dense macros.
+
+In layout the 18 gates stay off the clock net while the register tree is
+built, and then take the place of the buffer beside each macro in the
+macros' own branch (section Macro clock advance). The wrapper's gate is the
+kit's smallest, and at a macro's 25 fF clock pin it was some 60 ps slower
+at FF than the BUFx12f it replaces, which left an advance of -2.6 to 7.7 ps.
+Each macro gate is therefore sized up to ICGx4 (LVT) when it is placed, and
+the advance is 47 to 57 ps at FF after the tree.
+
+What stays fixed
+----------------
+
+The partition keeps revision B's outline, pins, pin shapes and order,
+obstructions and routing layers, so its abstract is revision B's
+(scripts/lef_compare.py: 340 pins, 428 pin shapes and 12 obstruction shapes
+compared, no difference), and every timing target of revision B.
+
+The top is frozen, so the partition must look to it as revision B did. The
+tree is built on revision B's root cell (a BUFx8 beside the macros' BUFx16f
+root at the clock port), given to the tree builder as its root. A first
+build that swapped the root after the tree was built came out 9.0 ps later
+at SS and 3.2 ps at FF than revision B. Every port keeps revision B's cell
+beside it (flow/revision_c/port_cells_b.txt, from revision B's DEF), and
+the port nets are held from repair, so hold buffers go behind the port
+cell. One port, mask_tag[4], had an inverter there in revision B and a
+buffer in revision C, and keeps its own. Without this step the top's net
+from u_lookup0/mask_tag[1] broke the 320 ps slew limit by 3 ps.
+
+Results of revision C
+---------------------
+
+Both revision C configurations passed sign-off (runs mgt_lookup_1125c_full
+and mgt_top_1125c_full). The partition draws 33.66 mW in the traffic window,
+43.2% of revision B's 77.88 mW, against the goal of 75%. The macros' Liberty
+power fell from 55.95 to 11.80 mW and the standard cells' from 9.94 to
+9.86 mW, so the whole gain rests on the macros' model. Setup is +10.0 ps and
+hold +13.5 ps in the partition, +24.4 and +9.3 ps at the block, and flat
+timing of the block gives +30.6 ps setup at SS and +4.0 ps hold at FF.
+
+The mean register insertion delay is 249.6 ps at SS and 140.9 ps at FF,
+against revision B's 250.5 and 144.3 ps, so the 3 ps bound is missed by
+0.4 ps at FF. Revision B's tree has a late tail of registers (136.8 to
+151.8 ps at FF) that revision C's (137.7 to 146.4 ps) lacks. The trees that
+were tried are listed in the run record *Revision C: power recovery of the
+partition*, and the miss is on the pending list.

@@ -5,7 +5,7 @@ Release 1.2
 Release 1.2 holds revision B of the 1.125 GHz grade (both levels, with spare
 cells and the revision cell) and the metal-only ECO on revision B's top that
 adds the lookup-error interrupt (ID revision 0x02). It was built at commit
-8e30e4d from a clean checkout in /work/release12b, with build/ empty and the
+8e30e4d from a clean checkout of that commit, with build/ empty and the
 specification's lock beside it (run make_signoff5, exit 0 after 11,920 s).
 
 What the run gave

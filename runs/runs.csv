@@ -84,3 +84,14 @@ make_signoff5,2026-12-23,both,make signoff from a clean checkout with the lock b
 release_1_2_lookup2,2026-12-23,mgt_lookup,sign-off --release (revision B),32.2,0,1.8,,0,1933,8e30e4d,SIGNOFF PASS with the release bars
 release_1_2_top2,2026-12-23,mgt_top,sign-off --release (revision B),26.8,0,9.6,,0,2651,8e30e4d,SIGNOFF PASS with the release bars
 release_1_2_eco2,2026-12-23,mgt_top,sign-off --release (ECO'd top),26.1,0,9.3,,0,2651,8e30e4d,SIGNOFF PASS with the release bars; frozen held base layers and M6 to M9
+traffic_window1,2026-12-23,mgt_lookup,simulation (revision B),,,,,,,on fdf4953 (uncommitted),all four pipes take a header at edges 29322 to 32341 (26037.492 to 28718.364 ns) of the workload run; the same on the sign-off file list, revision B's RTL, the patched sources and from random and all-ones starts
+mgt_lookup_1125b_window,2026-12-23,mgt_lookup,sign-off power only (revision B measured in the window),,,,,,,on fdf4953 (uncommitted),77.884 mW in the window (macros 67.945 of it: Liberty 55.945 and estimates 12.000); whole run 69.811 mW (mgt_lookup_1125b_whole)
+revc_build1,2026-12-23,mgt_lookup,clock tree (stopped; revision C),,,,,,,on fdf4953 (uncommitted),each macro's gates in place of its buffer left an advance of -2.6 to 7.7 ps at FF (FLW-0943); the wrapper's ICGx1 at a 25 fF clock pin
+revc_build2,2026-12-23,mgt_lookup,detailed route (revision C),11.2,0,9.3,,0,,on fdf4953 (uncommitted),macro gates sized to ICGx4 LVT: advance 46.5 to 55.9 ps at FF; the tree builder put a BUFx12f at the root where revision B has a BUFx8
+revc_build3,2026-12-23,mgt_lookup,detailed route (revision C),11.7,0,12.5,,0,1946,on fdf4953 (uncommitted),root swapped to BUFx8 after the tree: mean register insertion 9.0 ps late at SS and 3.2 ps at FF against revision B; window power 33.836 mW; the block's sign-off then broke the slew limit on u_lookup0/mask_tag[1] by 3 ps
+revc_e2_rootbuf,2026-12-23,mgt_lookup,detailed route (trial; revision C),,,,,,,on fdf4953 (uncommitted),BUFx8 given to the tree builder as its root (-root_buf): insertion -2.4 ps at SS and -3.4 ps at FF (flow parasitics)
+revc_e3_notiming,2026-12-23,mgt_lookup,detailed route (trial; revision C),,,,,,,on fdf4953 (uncommitted),the same with the tree built without timing (-no_timing): -10.9 and -10.1 ps; dropped
+revc_build5,2026-12-23,mgt_lookup,sign-off (revision C),10.0,0,13.5,,0,1939,on fdf4953 (uncommitted),root given to the tree builder and revision B's port cells held (335 of 336 ports): SIGNOFF PASS with the record written; window power 33.661 mW; insertion -0.9 ps at SS and -3.4 ps at FF (sign-off parasitics)
+revc_cts_flat,2026-12-23,both,flat timing of the post-CTS partition under the ECO'd top (revision C),28.0,0,6.5,,,,on fdf4953 (uncommitted),func and shift at SS and FF passed before routing
+revc_e9_e10_trunk,2026-12-23,mgt_lookup,detailed route (trials; revision C),,,,,,,on fdf4953 (uncommitted),the tree's trunk resized after the tree to BUFx12f (-2.3 and -4.4 ps) or BUFx8 (+11.6 and +2.1 ps): neither met both corners; dropped
+mgt_top_1125c_full,2026-12-23,mgt_top,sign-off (revision C block),24.4,0,9.3,,0,2651,on fdf4953 (uncommitted),SIGNOFF PASS with the record written; 164.48 mW for the block in the window; the ECO'd top's DEF unchanged byte for byte

@@ -1,0 +1,155 @@
+==========================================
+Revision C: power recovery of the partition
+==========================================
+
+Revision C re-hardens the lookup partition of the 1.125 GHz grade for power
+and places it four times under revision B's ECO'd top, whose DEF is used as
+it is. The runs below were made on this machine between commits fdf4953 and
+the commit that adds revision C; each is a row of runs.csv.
+
+Measurement and profile
+=======================
+
+scripts/traffic_window.sh runs the workload with a probe of our own and
+finds the edges at which all four pipes take a header: edges 29,322 to
+32,341, 3,020 in a row (26,037.492 to 28,718.364 ns). The window came out
+the same on the partition's sign-off file list, on revision B's RTL, on the
+patched sources of the lookup-error interrupt and from random and all-ones
+starts. With simulator seeds 2 and 3 the bench's own random draws move it
+80 and 68 edges earlier, so it holds for the seed that sign-off's power run
+uses. The simulator's own Verilator mode draws another random sequence and
+put the window 72 to 78 edges late, so this step runs in Verilator
+(tools/README.rst).
+
+Revision B's partition was measured in that window by its own run
+(signoff/measure/mgt_lookup_1125b_window.toml, run
+mgt_lookup_1125b_window). The profile (runs/power_profile_1125b_window.txt,
+scripts/power_profile.py) is the basis of every change::
+
+  group                            mW      %
+  clock network                 1.562    2.0
+  registers                     2.854    3.7
+  combinational                 5.524    7.1
+  macros, Liberty              55.945   71.8
+  macros, per-macro estimates  12.000   15.4
+  total                        77.884  100.0
+
+Each macro costs 6.06 mW in the window whatever it does, 4 x 1.345 pJ a
+cycle on its read and write clock pins, so the RTL change of revision C
+cites the line "macros, Liberty 55.945" of that profile.
+
+Macro clock gates
+=================
+
+The first layout (revc_build1) stopped in the clock tree stage: with each
+macro's two gates in the place of its BUFx12f, the advance on the mean
+register arrival was -2.6 to 7.7 ps at FF against the 40 ps floor. The
+wrapper's ICGx1 (RVT) drives the macro's 25 fF clock pin about 60 ps slower
+than the buffer did. Each macro gate is now sized to ICGx4 (LVT) as it is
+placed beside its pin, and the advance is 47.4 to 56.8 ps at FF::
+
+  Macro clocks: 18 gates taken off the clock net
+  Macro clocks: fed from core_clk                     advance 47.4 to 56.8 ps (fast)
+
+Clock root and insertion delay
+==============================
+
+The tree builder put a BUFx12f at the root where revision B has a BUFx8
+(revc_build2). Swapping the root after the tree was built (revc_build3)
+kept the port's load but left the tree 9.0 ps late at SS and 3.2 ps at FF
+against revision B, with one level more than revision B's seven. Given to
+the tree builder as its root (-root_buf), the tree has seven levels and
+comes within the 3 ps at SS, but the mean is still 3.4 ps early at FF::
+
+  SS: mean register insertion B 250.5 ps, C 249.6 ps, difference -0.9 ps, limit 3.0 ps: PASS
+  FF: mean register insertion B 144.3 ps, C 140.9 ps, difference -3.4 ps, limit 3.0 ps: FAIL
+
+The spread explains it. At FF revision B's registers arrive between 136.8
+and 151.8 ps and revision C's between 137.7 and 146.4 ps, so revision C
+lacks revision B's late tail. Two further trees did not close it: built
+without timing the tree came out 10.9 and 10.1 ps early, and resizing its
+trunk after the tree gave -2.3 and -4.4 ps (BUFx12f) or +11.6 and +2.1 ps
+(BUFx8), since the repair that follows moves with it. The miss stays in
+signoff/pending with this figure. Flat timing of the routed block passes,
+and hold on link_up[31] into u_link_in, the path that the plan's bound
+protects, reads +4.0 ps at FF against +5.1 ps with revision B's partition.
+Flat timing of the post-CTS partition under the ECO'd top passed before
+routing (func at SS +28.0 ps setup, at FF +6.5 ps hold; shift met).
+
+Port cells
+==========
+
+With revision C's first partition under the frozen top, the block's
+sign-off broke the 320 ps slew limit on the top's net from
+u_lookup0/mask_tag[1] (322.6 ps), where repair had given revision C a
+BUFx3 (RVT) in the place of revision B's BUFx2 (LVT). Every port now keeps
+revision B's cell (flow/revision_c/port_cells_b.txt, written by
+scripts/port_cells.py from revision B's DEF), and repair leaves the cell and
+the port's net alone, so that hold buffers go behind it. 335 of 336 ports
+match. mask_tag[4] had an inverter at its port in revision B and keeps its
+buffer. The port arcs of the views are listed beside revision B's by `make
+view-arcs-1125c`. The largest differences are on mask_tag, whose bits come
+through different logic (up to 112 ps at the largest load of the slow
+table).
+
+Results
+=======
+
+Sign-off runs mgt_lookup_1125c_full and mgt_top_1125c_full, both SIGNOFF
+PASS with their records written. Setup at SS, hold at FF. Power at TT, in
+the traffic window unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision B
+     - Revision C
+   * - Partition power in the window
+     - 77.88 mW
+     - 33.66 mW (43.2%, goal at most 58.41 mW)
+   * - Partition power over the whole run
+     - 69.81 mW
+     - 16.39 mW (run mgt_lookup_1125c_whole)
+   * - Partition macros in the window (Liberty, estimates)
+     - 55.95, 12.00 mW
+     - 11.80, 12.00 mW
+   * - Partition standard cells in the window
+     - 9.94 mW (clock 1.56, registers 2.85, combinational 5.52)
+     - 9.86 mW (clock 1.52, registers 2.82, combinational 5.53)
+   * - Partition setup, hold
+     - +32.2, +1.8 ps
+     - +10.0, +13.5 ps
+   * - Block setup, hold
+     - +26.1, +9.3 ps (ECO'd top)
+     - +24.4, +9.3 ps
+   * - Flat timing, func
+     - +33.1, +5.1 ps
+     - +30.6, +4.0 ps
+   * - Block power in the window
+     - measured in release 1.3
+     - 164.5 mW
+   * - Mean register insertion, SS and FF
+     - 250.5, 144.3 ps
+     - 249.6, 140.9 ps
+   * - Cells after synthesis, cell area
+     - 12,814, 1,932.7 um2
+     - 12,713, 1,938.7 um2
+   * - SLVT share, banned cells
+     - 7.8%, 0
+     - 6.0%, 0
+   * - IR drop
+     - 0.570% (window)
+     - 0.24% (window); block 1.73%
+
+Every power figure rests on the macros' Liberty, which charges 1.345 pJ an
+edge on each clock pin, and on the specification's 12 mW of per-macro
+estimates, so it is an estimate. Of revision C's gain of 44.22 mW in the
+window, 44.14 mW is the macros' Liberty clock-pin power and 0.08 mW the
+standard cells, whose 18 new gates the tree and repair changes offset.
+
+The two survivors of sign-off's mutants in the partition and two in the
+block change only what a macro reads or its idle pins behind a gate. They
+stay within the bars, and the project's bench fails on each (`make
+bench-1125c-mutants-test`).

@@ -9,8 +9,9 @@ two-level bitmaps) or full masks. The top (mgt_top) holds the master tables,
 the table controller and scrubber that keep the copies equal to them, the
 AXI4-Lite registers and the link-state masking. The kit is ASAP7. The block
 comes in two speed grades: 1.0625 GHz (release 1.0) and 1.125 GHz (release
-1.1, and its revision B with spare cells and a metal-only ECO in release
-1.2), all on the same floorplan and pins.
+1.1, its revision B with spare cells and a metal-only ECO in release 1.2,
+and revision C, whose partition is re-hardened for power), all on the same
+floorplan and pins.
 
 <img src="runs/mgt_top_1125.png" alt="The 1.125 GHz grade on the updated kit: four lookup partitions along the south edge, top logic and master SRAMs along the north" width="320">
 
@@ -70,6 +71,37 @@ reads "partition / top".
 | Held masks after the ECO | M6 to M9, V5 to V8, base layers | | | unchanged; M1 to M5, V1 to V4 changed | sign-off frozen |
 | IR drop, power on the workload at TT | 0.7% and 2.3% | 0.569% / 2.01%, 306.7 mW | 0.569% / 2.008%, 306.2 mW | 2.008%, 306.2 mW | sign-off ir, power |
 | Scan, reset, testbench | | pass | 4 and 22 chains; reset; 10 runs | 22 chains; reset; 12 runs | `make scan-sim-1125b`, `reset-sim-1125b`, `bench-1125b(-eco)` |
+
+### Revision C: power recovery of the partition
+
+Revision C re-hardens the partition of the 1.125 GHz grade for power as a
+drop-in under the ECO'd revision B top, whose DEF it keeps byte for byte:
+each macro's read and write clock is gated by that macro's own enable
+(`rtl/revision_c`), because the kit's Liberty charges every macro clock pin
+on every edge. Power is judged in the traffic window, the 3,020 cycles in
+which all four pipes look up (`make traffic-window`), where revision B draws
+77.88 mW a partition. Figures from the runs mgt_lookup_1125c_full,
+mgt_top_1125c_full, mgt_lookup_1125b_window and flat_timing_1125c, made
+from the tree of the commit that adds revision C
+([runs/revision_c.rst](runs/revision_c.rst)). Power is at TT and an
+estimate, since it rests on the macros' Liberty and the specification's
+per-macro estimates.
+
+| Figure | Target | Revision B | Revision C | Run or script |
+|---|---|---|---|---|
+| Partition power, traffic window | at most 75% of revision B's (58.41 mW) | 77.88 mW | 33.66 mW (43.2%) | sign-off power, goal power_mw |
+| of it macros (Liberty, estimates) | | 55.95, 12.00 mW | 11.80, 12.00 mW | scripts/power_profile.py |
+| of it clock network, registers, combinational | | 1.56, 2.85, 5.52 mW | 1.52, 2.82, 5.53 mW | scripts/power_profile.py |
+| Partition power, whole run | | 69.81 mW | 16.39 mW (23.5%) | sign-off power (measurement runs) |
+| Block power, traffic window | reported | release 1.3 | 164.5 mW | sign-off power |
+| Setup, partition / block | at least 0 | +32.2 / +26.1 ps | +10.0 / +24.4 ps | sign-off slack |
+| Hold, partition / block | at least 0 | +1.8 / +9.3 ps | +13.5 / +9.3 ps | sign-off slack |
+| Flat func, setup and hold | at least 0 | +33.1, +5.1 ps | +30.6, +4.0 ps | `make flat-timing-1125c` |
+| Mean register insertion, SS and FF | within 3 ps of revision B's | 250.5, 144.3 ps | 249.6, 140.9 ps: **missed by 0.4 ps at FF** | `make insertion-delay-1125c` |
+| Abstract, clock root, port cells | revision B's | | same LEF; BUFx8 root; 335 of 336 port cells | `make lef-compare-1125c`, `port-cells-check` |
+| Cells after synthesis, utilization | | 12,814, 62.9% | 12,713, 62.9% | sign-off size, placement |
+| SLVT share, banned cells | at most 28%, none | 7.8%, 0 | 6.0%, 0 | scripts/slvt_share.py, banned_cells.py |
+| IR drop, window | 0.7% | 0.570% | 0.242% (block 1.73%) | sign-off ir |
 
 ## Targets and results
 
@@ -163,8 +195,27 @@ Closed:
   specification section Revision B and the metal-only ECO, review rows M1
   to M5). Each hand-off now carries the script that placed its pins.
 
+- Revision C of the 1.125 GHz grade: the traffic window, revision B's
+  power profile and measurement in it, the macro clock gates with the
+  macros' branch built through them, revision B's clock root and port
+  cells, SIGNOFF PASS on revision C's partition (33.66 mW in the window
+  against revision B's 77.88 mW) and on its block, and the project's checks
+  on both ([runs/revision_c.rst](runs/revision_c.rst), specification
+  section Revision C and power recovery, review rows P1 to P4).
+
 Open:
 
+- Release 1.3 (revision C with releases 1.0 to 1.2 rebuilt by one `make
+  signoff` from a clean checkout, and `signoff run --release` on revision
+  C's two configurations) is not yet recorded.
+- Revision C's mean register insertion delay is 3.4 ps under revision B's
+  at FF (0.9 ps at SS) against the specification's 3 ps, after the trees
+  listed in the run record; it is in `signoff/pending`. Flat timing of the
+  block passes, with +4.0 ps of hold at FF on link_up[31].
+- Sign-off's frozen check refuses a start equal to the final layout, so
+  revision C's block holds its ports, netlist and clock tree in sign-off,
+  and its layers only by the byte comparison of its DEF with the ECO'd
+  top's (a 'tool:' row in `signoff/pending`).
 - The patched testbench's check of the error-report registers against
   mask<p>_err runs in `make bench-1125b-eco` only, since sign-off's bench
   may not reach inside the design.
@@ -189,7 +240,8 @@ Open:
   as survivors, because the macro-read check reaches inside the design and
   runs only in the project's own bench.
 
-`signoff/pending` holds the block aspect miss alone.
+`signoff/pending` holds the block aspect miss, revision C's insertion delay
+and the frozen check's refusal of an unchanged layout.
 
 ## Building
 
@@ -202,7 +254,8 @@ synthesis, layout, simulation and equivalence tools named in
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Model tests, the testbench with coverage and mutants at both levels, the reset check, the partition of each grade through global placement with its checks and equivalence, early sign-off, and the floorplan checks. `.ci/run` runs it step by step. |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS: release 1.0 (frozen, then the kit update and the ECO of each level), the 1.125 GHz grade, its revision B and the metal-only ECO, runs `signoff` on the nine configurations and the project's own checks on each design, and writes the hand-off views. |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS, the releases side by side with a log each in `build/signoff_logs`: release 1.0 (frozen, then the kit update and the ECO of each level), the 1.125 GHz grade, its revision B and the metal-only ECO, and revision C, runs `signoff` on the eleven configurations and the project's own checks on each design, and writes the hand-off views. |
+| `make signoff-top-1125c` | Revision C's partition and block through their sign-off (revision B's ECO'd top first). |
 | `make signoff-top-1125b-eco` | Revision B, partition first, then its top and the ECO'd top, through their sign-off. |
 | `make kit` | Derives the updated kit into `build/kit`. |
 | `make signoff-top-1125` | The 1.125 GHz grade alone, partition first, through its sign-off. |
@@ -214,12 +267,12 @@ synthesis, layout, simulation and equivalence tools named in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file; `rtl/macros/` holds the SRAM models, `rtl/revision_b/` revision B's own files (the revision cell), and `rtl/grade_1125/` would hold the faster grade's own files (none) |
+| `rtl/` | Verilog, one module per file; `rtl/macros/` holds the SRAM models, `rtl/revision_b/` revision B's own files (the revision cell), `rtl/revision_c/` revision C's (the gated SRAM wrappers), and `rtl/grade_1125/` would hold the faster grade's own files (none) |
 | `tb/` | Self-checking testbench |
 | `model/` | Reference model in Python and the generator of `tests/cases/` |
 | `tests/` | Generated test cases and the inputs of the project's own checks |
 | `constraints/` | SDC of each level and grade (`*_1125.sdc`), with the func and shift modes |
-| `flow/` | Flow settings and Tcl hooks of each level, the ECO scripts (`flow/eco`), the 1.125 GHz grade's (`flow/*_1125`), revision B's (`flow/revision_b`, `flow/*_1125b`) and its metal-only ECO (`flow/mgt_top_1125b_eco`) |
+| `flow/` | Flow settings and Tcl hooks of each level, the ECO scripts (`flow/eco`), the 1.125 GHz grade's (`flow/*_1125`), revision B's (`flow/revision_b`, `flow/*_1125b`), its metal-only ECO (`flow/mgt_top_1125b_eco`) and revision C's (`flow/revision_c`, `flow/mgt_lookup_1125c`) |
 | `eco/` | The lookup-error interrupt as patches of revision B's RTL, the testbench and the model, and its added logic for the metal-only ECO |
 | `tools/` | Everything that names a particular tool |
 | `scripts/` | The project's own checks |
