@@ -22,12 +22,14 @@ space := $(subst ,, )
 PICTURE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Checksum stamp: $(1) the stamp, $(2) the files it stands for, $(3) those
-# of them that are built here and must be made first
+# of them that are built here and must be made first. Releases built side by
+# side each check the kit's stamp, so the new sum goes to a file of the
+# shell's own before it replaces the stamp.
 define content_stamp
 $(1): FORCE $(3)
 	@mkdir -p $$(@D)
-	@cd / && sha256sum $(2) | sed 's|  .*/|  |' > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@cd / && sha256sum $(2) | sed 's|  .*/|  |' > $(1).new.$$$$$$$$ && \
+	    if cmp -s $(1).new.$$$$$$$$ $(1); then rm $(1).new.$$$$$$$$; else mv $(1).new.$$$$$$$$ $(1); fi
 endef
 
 .PHONY: FORCE
