@@ -99,7 +99,7 @@ per-macro estimates.
 | Flat func, setup and hold | at least 0 | +33.1, +5.1 ps | +30.6, +4.0 ps | `make flat-timing-1125c` |
 | Mean register insertion, SS and FF | within 3 ps of revision B's | 250.5, 144.3 ps | 249.6, 140.9 ps: **missed by 0.4 ps at FF** | `make insertion-delay-1125c` |
 | Abstract, clock root, port cells | revision B's | | same LEF; BUFx8 root; 335 of 336 port cells | `make lef-compare-1125c`, `port-cells-check` |
-| Cells after synthesis, utilization | | 12,814, 62.9% | 12,713, 62.9% | sign-off size, placement |
+| Cells after synthesis, utilization | | 12,814, 62.8% | 12,713, 62.9% | sign-off size, placement |
 | SLVT share, banned cells | at most 28%, none | 7.8%, 0 | 6.0%, 0 | scripts/slvt_share.py, banned_cells.py |
 | IR drop, window | 0.7% | 0.570% | 0.242% (block 1.73%) | sign-off ir |
 
