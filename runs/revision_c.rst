@@ -76,6 +76,19 @@ protects, reads +4.0 ps at FF against +5.1 ps with revision B's partition.
 Flat timing of the post-CTS partition under the ECO'd top passed before
 routing (func at SS +28.0 ps setup, at FF +6.5 ps hold; shift met).
 
+At the block, `make clock-report-1125c` reads both blocks flat. The
+partition clock pins arrive as with revision B's partition (228.8 to
+235.7 ps at SS, 135.3 to 139.4 ps at FF, within 0.2 ps of revision B's),
+since the pin drives the same two cells. The partitions' registers arrive
+at a mean of 444.3 ps at SS and 261.4 ps at FF (revision B 444.0 and
+264.4 ps) with a skew of 13.8 and 8.7 ps inside each copy (19.2 and 15.0
+ps), and the skew over every core_clk register of the block is 46.3 ps at
+SS and 32.8 ps at FF (47.2 and 34.1 ps)::
+
+  group                      pins      min     mean      max     skew
+  u_lookup* registers        6056    257.1    261.4    269.0     11.9   (revision C, FF)
+  u_lookup* registers        6056    255.8    264.4    274.0     18.2   (revision B, FF)
+
 Port cells
 ==========
 
@@ -128,7 +141,7 @@ the traffic window unless marked.
      - +33.1, +5.1 ps
      - +30.6, +4.0 ps
    * - Block power in the window
-     - measured in release 1.3
+     - 341.4 mW (measurement run in make_signoff6)
      - 164.5 mW
    * - Mean register insertion, SS and FF
      - 250.5, 144.3 ps

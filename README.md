@@ -49,6 +49,20 @@ DEF came out byte for byte as before, releases 1.0 and 1.1 as released.
 on the ECO'd top. The database for tape-out of the grade is revision B, and
 the ECO'd top is its first metal-only revision.
 
+**Release 1.3 is commit 23595e7**: revision C of the 1.125 GHz grade, whose
+partition gates its macro clocks and draws 33.66 mW in the traffic window
+against revision B's 77.88 mW, under the ECO'd revision B top, unchanged.
+From a clean checkout of it with build/ empty and the lock beside it, `make
+signoff` (run make_signoff6) rebuilt releases 1.0 to 1.2 and revision C side
+by side, gave SIGNOFF PASS on all eleven configurations with the lock
+compared and the records matched, and every routed DEF came out as before.
+`signoff run --release` passed on mgt_lookup_1125c and mgt_top_1125c
+([runs/release_1_3.rst](runs/release_1_3.rst)). One project check fails, as
+listed: revision C's mean register insertion delay is 3.4 ps under revision
+B's at FF against the specification's 3 ps, so revision C is **not signed
+off on that bound**, and the tape-out database of the grade stays the
+ECO'd revision B until it is met or waived.
+
 <img src="runs/mgt_top_1125b_spares.png" alt="Revision B's top with its 24 spare islands marked" width="320">
 
 ### Revision B and the metal-only ECO
@@ -82,7 +96,8 @@ on every edge. Power is judged in the traffic window, the 3,020 cycles in
 which all four pipes look up (`make traffic-window`), where revision B draws
 77.88 mW a partition. Figures from the runs mgt_lookup_1125c_full,
 mgt_top_1125c_full, mgt_lookup_1125b_window and flat_timing_1125c, made
-from the tree of the commit that adds revision C
+from the tree of commit a021d28 and the same in the release 1.3 run
+make_signoff6 at 23595e7, whose record check compared them
 ([runs/revision_c.rst](runs/revision_c.rst)). Power is at TT and an
 estimate, since it rests on the macros' Liberty and the specification's
 per-macro estimates.
@@ -93,7 +108,7 @@ per-macro estimates.
 | of it macros (Liberty, estimates) | | 55.95, 12.00 mW | 11.80, 12.00 mW | scripts/power_profile.py |
 | of it clock network, registers, combinational | | 1.56, 2.85, 5.52 mW | 1.52, 2.82, 5.53 mW | scripts/power_profile.py |
 | Partition power, whole run | | 69.81 mW | 16.39 mW (23.5%) | sign-off power (measurement runs) |
-| Block power, traffic window | reported | release 1.3 | 164.5 mW | sign-off power |
+| Block power, traffic window | reported | 341.4 mW | 164.5 mW | sign-off power (revision B: measurement run) |
 | Setup, partition / block | at least 0 | +32.2 / +26.1 ps | +10.0 / +24.4 ps | sign-off slack |
 | Hold, partition / block | at least 0 | +1.8 / +9.3 ps | +13.5 / +9.3 ps | sign-off slack |
 | Flat func, setup and hold | at least 0 | +33.1, +5.1 ps | +30.6, +4.0 ps | `make flat-timing-1125c` |
@@ -205,9 +220,10 @@ Closed:
 
 Open:
 
-- Release 1.3 (revision C with releases 1.0 to 1.2 rebuilt by one `make
-  signoff` from a clean checkout, and `signoff run --release` on revision
-  C's two configurations) is not yet recorded.
+- In make_signoff6 the hand-off step, a make session of its own after the
+  releases, wrote the partitions' views again, and the newer files made
+  the layout flow redo the tops from the tree on; runs/release_1_3.rst says
+  how that ended. The hand-off's view targets should not be redone there.
 - Revision C's mean register insertion delay is 3.4 ps under revision B's
   at FF (0.9 ps at SS) against the specification's 3 ps, after the trees
   listed in the run record; it is in `signoff/pending`. Flat timing of the
