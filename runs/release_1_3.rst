@@ -6,7 +6,7 @@ Release 1.3 holds revision C of the 1.125 GHz grade: revision B's ECO'd top,
 its DEF unchanged, with four copies of a partition whose macro clocks are
 gated. It was built at commit 23595e7 from a clean checkout of that commit,
 with build/ empty and the specification's lock beside it (run
-make_signoff6, started at 23:48 UTC).
+make_signoff6, exit 2 after 190.5 minutes, through the one listed miss).
 
 What the run gave
 =================
@@ -88,8 +88,9 @@ In the run recorded here, the last step (the clock report of release 1.0
 and 1.1 and the hand-off) is a make session of its own. There the phony
 view targets of each level ran again and wrote the partitions' views anew,
 and the layout flow, which judges by dates, then redid the tops of releases
-1.0 and 1.1 from the clock tree on. The DEF table above was read before
-that step, and the hand-off step was still running when this record was written.
+1.0 and 1.1 from the clock tree on. The tops came out byte for byte as
+before (the table holds after that step too), the hand-off views of every
+design were written, and the step ended without an error.
 
 The run's sign-off of revision C's block also ran revision C's partition
 sign-off a second time, since its phony prerequisite is redone in that

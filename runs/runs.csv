@@ -95,7 +95,7 @@ revc_build5,2026-12-23,mgt_lookup,sign-off (revision C),10.0,0,13.5,,0,1939,on f
 revc_cts_flat,2026-12-23,both,flat timing of the post-CTS partition under the ECO'd top (revision C),28.0,0,6.5,,,,on fdf4953 (uncommitted),func and shift at SS and FF passed before routing
 revc_e9_e10_trunk,2026-12-23,mgt_lookup,detailed route (trials; revision C),,,,,,,on fdf4953 (uncommitted),the tree's trunk resized after the tree to BUFx12f (-2.3 and -4.4 ps) or BUFx8 (+11.6 and +2.1 ps): neither met both corners; dropped
 mgt_top_1125c_full,2026-12-23,mgt_top,sign-off (revision C block),24.4,0,9.3,,0,2651,on fdf4953 (uncommitted),SIGNOFF PASS with the record written; 164.48 mW for the block in the window; the ECO'd top's DEF unchanged byte for byte
-make_signoff6,2026-12-24,both,make signoff from a clean checkout with the lock beside it (releases 1.0 to 1.3),24.4,0,9.3,,0,,23595e7,SIGNOFF PASS on all eleven configurations with records matched; insertion-delay-1125c failed as listed (-3.4 ps at FF); hand-off step redid the release 1.0 and 1.1 tops from the tree (see runs/release_1_3.rst)
+make_signoff6,2026-12-24,both,make signoff from a clean checkout with the lock beside it (releases 1.0 to 1.3),24.4,0,9.3,,0,,23595e7,SIGNOFF PASS on all eleven configurations with records matched; insertion-delay-1125c failed as listed (-3.4 ps at FF); exit 2 after 190.5 min; the hand-off step redid the release 1.1 top from the tree, byte-identical (runs/release_1_3.rst)
 release_1_3_lookup,2026-12-24,mgt_lookup,sign-off --release (revision C),10.0,0,13.5,,0,1939,23595e7,SIGNOFF PASS with the release bars
 release_1_3_top,2026-12-24,mgt_top,sign-off --release (revision C block),24.4,0,9.3,,0,2651,23595e7,SIGNOFF PASS with the release bars
 mgt_top_1125b_eco_window,2026-12-24,mgt_top,sign-off power only (revision B block measured in the window),,,,,,,23595e7,341.37 mW with each partition at its own 77.884 mW in the window

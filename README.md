@@ -222,8 +222,9 @@ Open:
 
 - In make_signoff6 the hand-off step, a make session of its own after the
   releases, wrote the partitions' views again, and the newer files made
-  the layout flow redo the tops from the tree on; runs/release_1_3.rst says
-  how that ended. The hand-off's view targets should not be redone there.
+  the layout flow redo the tops of releases 1.0 and 1.1 from the tree on.
+  They came out byte for byte as before, but the step took half an hour
+  that it need not, and the view targets should not be redone there.
 - Revision C's mean register insertion delay is 3.4 ps under revision B's
   at FF (0.9 ps at SS) against the specification's 3 ps, after the trees
   listed in the run record; it is in `signoff/pending`. Flat timing of the
