@@ -87,8 +87,8 @@ was started again from an empty build/.
 In the run recorded here, the last step (the clock report of release 1.0
 and 1.1 and the hand-off) is a make session of its own. There the phony
 view targets of each level ran again and wrote the partitions' views anew,
-and the layout flow, which judges by dates, then redid the tops of releases
-1.0 and 1.1 from the clock tree on. The tops came out byte for byte as
+and the layout flow, which judges by dates, then redid tops from the clock
+tree on, release 1.1's among them. The tops came out byte for byte as
 before (the table holds after that step too), the hand-off views of every
 design were written, and the step ended without an error.
 

@@ -222,7 +222,7 @@ Open:
 
 - In make_signoff6 the hand-off step, a make session of its own after the
   releases, wrote the partitions' views again, and the newer files made
-  the layout flow redo the tops of releases 1.0 and 1.1 from the tree on.
+  the layout flow redo tops from the tree on (release 1.1's among them).
   They came out byte for byte as before, but the step took half an hour
   that it need not, and the view targets should not be redone there.
 - Revision C's mean register insertion delay is 3.4 ps under revision B's
