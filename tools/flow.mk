@@ -121,8 +121,13 @@ $(1)$(2)-routed-picture: $(1)$(2)-final
 # Views of the routed level for the level above
 # One laypnr session a corner, or every view gets the slow clock-to-output.
 # write_timing_model counts the clock port's driving cell into every arc, so
-# the SDC is read without set_driving_cell.
-$(1)$(2)-routed-views: $(1)$(2)-final
+# the SDC is read without set_driving_cell. The views are written again only
+# when the routed database, its parasitics, the SDC or the script change in
+# content, since the level above redoes its layout from newer views.
+$(1)$(2)-routed-views: $$($(1)$(2)_VIEWS)/views.sha
+
+$$($(1)$(2)_VIEWS)/views.sha: $(BUILD)/$(1)$(2)/stamps/views.sha
+	rm -f $$@
 	mkdir -p $$($(1)$(2)_VIEWS)
 	grep -v set_driving_cell $(ROOT)/constraints/$$($(1)$(2)_SDC_NAME).sdc > $$($(1)$(2)_VIEWS)/$(1).sdc
 	for corner in fast typical slow; do \
@@ -130,6 +135,9 @@ $(1)$(2)-routed-views: $(1)$(2)-final
 	        VIEWS_DIR=$$($(1)$(2)_VIEWS) RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
 	        RUN_LOG_NAME_STEM=6_views_$$$$corner run || exit 1; \
 	done
+	cp $(BUILD)/$(1)$(2)/stamps/views.sha $$@
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)$(2)/stamps/views.sha,$$($(1)$(2)_RESULTS)/6_final.odb $$($(1)$(2)_RESULTS)/6_final.spef $(ROOT)/constraints/$$($(1)$(2)_SDC_NAME).sdc $(ROOT)/flow/common/write_views.tcl,$(1)$(2)-final))
 
 # Equivalence
 # eqcheck refuses paths through links and inputs in its own folder, so it

@@ -43,8 +43,12 @@ $$($(1)_ECO_RESULTS)/6_final.gds: $(BUILD)/$(1)/stamps/eco.sha
 	$$($(1)_ECO_FLOW) do-gds
 
 # Views of the ECO'd level, one laypnr session a corner, from an SDC without
-# set_driving_cell, as for the frozen level
-$(1)-eco-views: $(1)-eco
+# set_driving_cell, as for the frozen level, and written again only when
+# their inputs change in content
+$(1)-eco-views: $$($(1)_ECO_VIEWS)/views.sha
+
+$$($(1)_ECO_VIEWS)/views.sha: $(BUILD)/$(1)/stamps/eco_views.sha
+	rm -f $$@
 	mkdir -p $$($(1)_ECO_VIEWS)
 	grep -v set_driving_cell $(ROOT)/constraints/$(1).sdc > $$($(1)_ECO_VIEWS)/$(1).sdc
 	for corner in fast typical slow; do \
@@ -52,6 +56,9 @@ $(1)-eco-views: $(1)-eco
 	        VIEWS_DIR=$$($(1)_ECO_VIEWS) RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
 	        RUN_LOG_NAME_STEM=6_views_$$$$corner run || exit 1; \
 	done
+	cp $(BUILD)/$(1)/stamps/eco_views.sha $$@
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/eco_views.sha,$$($(1)_ECO_RESULTS)/6_final.odb $$($(1)_ECO_RESULTS)/6_final.spef $(ROOT)/constraints/$(1).sdc $(ROOT)/flow/common/write_views.tcl,$(1)-eco))
 
 $(1)-eco-picture: $(1)-eco
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_ECO_RESULTS)/6_final.def \
