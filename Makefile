@@ -218,7 +218,8 @@ SIGNOFF_1_1 = signoff-top-1125 reset-sim-1125 scan-sim-1125 flat-timing-1125 tar
 SIGNOFF_1_2 = signoff-top-1125b-eco reset-sim-1125b scan-sim-1125b flat-timing-1125b targets-check-1125b \
     bench-1125b bench-1125b-eco eco-irq-trial clock-report-1125b bench-1125c-reads-test \
     power-1125b power-profile-1125b traffic-window
-SIGNOFF_1_3_LOOKUP = signoff-lookup-1125c bench-1125c bench-1125c-mutants-test power-profile-1125c
+SIGNOFF_1_3_LOOKUP = signoff-lookup-1125c bench-1125c bench-1125c-mutants-test power-profile-1125c \
+    stage-activity-test power-stages-test
 SIGNOFF_1_3 = signoff-top-1125c bench-1125c-block reset-sim-1125c scan-sim-1125c flat-timing-1125c-cts \
     flat-timing-1125c targets-check-1125c clock-report-1125c power-1125b-block \
     lef-compare-1125c port-cells-check view-arcs-1125c insertion-delay-1125c
@@ -801,7 +802,7 @@ early-lookup-1125c: mgt_lookup_1125c-picture
 
 CI_STEPS += mgt_lookup_1125c-check mgt_lookup_1125c-report mgt_lookup_1125c-equivalence \
     floorplan-check-1125c early-lookup-1125c bench-1125c bench-1125c-reads-test \
-    lef-compare-test power-profile-test traffic-window-test
+    lef-compare-test power-profile-test traffic-window-test power-stages-test
 
 # Revision C's RTL list in a folder laid out as rtl/, and the block's
 # sources: the patched RTL, testbench and model of the lookup-error
@@ -809,6 +810,7 @@ CI_STEPS += mgt_lookup_1125c-check mgt_lookup_1125c-report mgt_lookup_1125c-equi
 RTL_1125C_COPY = $(BUILD)/rtl_1125c
 REVISION_C_BLOCK_SRC = $(BUILD)/revision_c_block/src
 GATED_READS = tests/revision_c/mgt_tb_reads_gated.sv
+ISOLATION_CHECK = tests/revision_c/mgt_tb_isolation.sv
 .PHONY: rtl-1125c revision-c-block-sources bench-1125c bench-1125c-reads-test bench-1125c-block reset-sim-1125c
 rtl-1125c:
 	rm -rf $(RTL_1125C_COPY)
@@ -829,7 +831,7 @@ revision-c-block-sources: eco-irq-sources
 # macro clocks run every cycle, that check must fail.
 bench-1125c: rtl-1125c
 	BENCH_BUILD=$(BUILD)/bench_1125c BENCH_RTL_DIR=$(RTL_1125C_COPY)/rtl BENCH_READS=$(GATED_READS) \
-	    PERIOD_NS=0.88889 bash scripts/bench_copy.sh
+	    BENCH_EXTRA=$(ISOLATION_CHECK) PERIOD_NS=0.88889 bash scripts/bench_copy.sh
 
 bench-1125c-reads-test: rtl-1125b
 	! BENCH_BUILD=$(BUILD)/bench_1125c_reads_test BENCH_RTL_DIR=$(RTL_1125B_COPY)/rtl BENCH_READS=$(GATED_READS) \
@@ -839,7 +841,8 @@ bench-1125c-reads-test: rtl-1125b
 # The patched testbench on the block's sources, and the reset simulation
 bench-1125c-block: revision-c-block-sources
 	BENCH_BUILD=$(BUILD)/bench_1125c_block BENCH_TB=$(REVISION_C_BLOCK_SRC)/tb BENCH_RTL_DIR=$(REVISION_C_BLOCK_SRC)/rtl \
-	    BENCH_CASES=$(REVISION_C_BLOCK_SRC)/tests/cases BENCH_READS=$(GATED_READS) PERIOD_NS=0.88889 bash scripts/bench_copy.sh
+	    BENCH_CASES=$(REVISION_C_BLOCK_SRC)/tests/cases BENCH_READS=$(GATED_READS) BENCH_EXTRA=$(ISOLATION_CHECK) \
+	    PERIOD_NS=0.88889 bash scripts/bench_copy.sh
 
 reset-sim-1125c: revision-c-block-sources
 	RESET_RTL=$(REVISION_C_BLOCK_SRC)/rtl RESET_WORK=$(BUILD)/checks/reset_x_1125c bash tools/reset_sim.sh
@@ -872,8 +875,15 @@ SIGNOFF_TOP_1125C = $(BUILD)/signoff/mgt_top_1125c_full
 signoff-lookup-1125c: kit mgt_lookup_1125c-final mgt_lookup_1125c-routed-views
 	signoff run signoff/mgt_lookup_1125c.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOOKUP_1125C)
 
-signoff-top-1125c: signoff-lookup-1125c revision-c-block-sources mgt_top_1125b_eco-synth mgt_top_1125b-eco mgt_top_1125c-gds
+# The block reads the partition's sign-off report. make signoff runs the
+# partition's sign-off in a chain of its own before the block's, so the
+# block's run starts it only when no report is there.
+signoff-top-1125c: $(SIGNOFF_LOOKUP_1125C)/report.json revision-c-block-sources mgt_top_1125b_eco-synth \
+    mgt_top_1125b-eco mgt_top_1125c-gds
 	$(SIGNOFF_TOP_LOCK_B) signoff run signoff/mgt_top_1125c.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_1125C)
+
+$(SIGNOFF_LOOKUP_1125C)/report.json:
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff-lookup-1125c
 
 # Flat timing of revision C's partition after the tree, before routing, under
 # the ECO'd top (its routed netlist and parasitics), in func and shift at SS
@@ -953,6 +963,130 @@ mgt_top_1125c-views: mgt_top_1125c-gds mgt_lookup_1125c-routed-views
 	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(mgt_lookup_1125c_VIEWS)/mgt_lookup_typical.lib' \
 	        VIEWS_DIR=$(TOP_1125C_VIEWS) RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
 	        RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
+	done
+
+# Power of a layout stage of revision C's partition in the traffic window
+# (item 3.2 of the power recovery): the stage's netlist simulated in the
+# workload run, its partition's nets dumped in the window, and the power
+# estimated at the typical corner from the placement or the global routes.
+#   make stage-power-1125c STAGE=5_1_grt VARIANT=base
+# VARIANT names a FLOW_VARIANT of the partition's layout (scripts/power_stages.sh).
+STAGE ?= 5_1_grt
+VARIANT ?= base
+STAGE_POWER = $(BUILD)/stage_power
+STAGE_POWER_DIR = $(STAGE_POWER)/$(VARIANT)/$(STAGE)
+STAGE_RESULTS = $(BUILD)/mgt_lookup_1125c/results/asap7/mgt_lookup/$(VARIANT)
+.PHONY: stage-power-1125c
+stage-power-1125c:
+	test -f $(STAGE_RESULTS)/$(STAGE).odb
+	rm -rf $(STAGE_POWER_DIR) && mkdir -p $(STAGE_POWER_DIR)
+	$(mgt_lookup_1125c_FLOW) FLOW_VARIANT=$(VARIANT) STAGE_ODB=$(STAGE_RESULTS)/$(STAGE).odb STAGE_DIR=$(STAGE_POWER_DIR) \
+	    RUN_SCRIPT=$(ROOT)/flow/stage_power/stage_netlist.tcl RUN_LOG_NAME_STEM=stage_netlist_$(STAGE) run \
+	    > $(STAGE_POWER_DIR)/netlist.log 2>&1 || { tail -20 $(STAGE_POWER_DIR)/netlist.log; exit 1; }
+	bash tools/stage_activity.sh $(STAGE_POWER_DIR) signoff/mgt_lookup_1125c.toml
+	read -r from_ps to_ps < $(STAGE_POWER_DIR)/window_ps.txt && \
+	$(mgt_lookup_1125c_FLOW) FLOW_VARIANT=$(VARIANT) CORNERS=typical STAGE_ODB=$(STAGE_RESULTS)/$(STAGE).odb \
+	    STAGE_DIR=$(STAGE_POWER_DIR) STAGE_FROM_PS=$$from_ps STAGE_TO_PS=$$to_ps \
+	    STAGE_SDC=$(ROOT)/constraints/mgt_lookup_1125.sdc \
+	    RUN_SCRIPT=$(ROOT)/flow/stage_power/stage_power.tcl RUN_LOG_NAME_STEM=stage_power_$(STAGE) run \
+	    > $(STAGE_POWER_DIR)/power.log 2>&1 || { tail -20 $(STAGE_POWER_DIR)/power.log; exit 1; }
+	cat $(STAGE_POWER_DIR)/power.txt
+
+# A trial of revision C's partition layout as a FLOW_VARIANT of its own: the
+# base layout's files up to FROM_STAGE are taken as they are (3_place: the
+# placement, so the tree and what follows are redone), the flow is run to
+# global routing with VARIANT_ARGS added, and the stage's power is estimated.
+#   make power-trial-1125c VARIANT=recover FROM_STAGE=3_place VARIANT_ARGS=POWER_RECOVERY_PERCENT=100
+# Settings with spaces go by the environment, as CTS_TRIAL_ARGS does:
+#   CTS_TRIAL_ARGS='-sink_clustering_size 30' make power-trial-1125c VARIANT=cluster30
+FROM_STAGE ?= 3_place
+VARIANT_ARGS ?=
+BASE_RESULTS_1125C = $(BUILD)/mgt_lookup_1125c/results/asap7/mgt_lookup/base
+.PHONY: power-trial-1125c
+power-trial-1125c: mgt_lookup_1125c-grt
+	test "$(VARIANT)" != base
+	rm -rf $(STAGE_RESULTS) $(BUILD)/mgt_lookup_1125c/logs/asap7/mgt_lookup/$(VARIANT) \
+	    $(BUILD)/mgt_lookup_1125c/reports/asap7/mgt_lookup/$(VARIANT)
+	mkdir -p $(STAGE_RESULTS)
+	cd $(BASE_RESULTS_1125C) && cp -p $$(ls | awk -v last=$(FROM_STAGE) '{ print } $$0 == last ".sdc" { exit }') $(STAGE_RESULTS)/
+	test -f $(STAGE_RESULTS)/$(FROM_STAGE).odb
+	$(mgt_lookup_1125c_FLOW) FLOW_VARIANT=$(VARIANT) $(VARIANT_ARGS) $(STAGE_RESULTS)/5_1_grt.odb \
+	    > $(STAGE_RESULTS)/flow.log 2>&1 || { tail -30 $(STAGE_RESULTS)/flow.log; exit 1; }
+	$(MAKE) --no-print-directory stage-power-1125c STAGE=5_1_grt VARIANT=$(VARIANT)
+
+# Insertion delay of a trial, estimated before sign-off: the trial is routed
+# to its final database, and the clock report's partition mode reads the
+# flow's netlist and parasitics of revision B's layout and of the trial at
+# SS and FF, as insertion-delay-1125c reads sign-off's.
+INSERTION_ESTIMATE = $(BUILD)/stage_power/$(VARIANT)/insertion
+.PHONY: insertion-estimate-1125c
+insertion-estimate-1125c:
+	test -f $(STAGE_RESULTS)/5_1_grt.odb
+	test -f $(mgt_lookup_1125b_RESULTS)/6_final.v && test -f $(mgt_lookup_1125b_RESULTS)/6_final.spef
+	$(mgt_lookup_1125c_FLOW) FLOW_VARIANT=$(VARIANT) $(VARIANT_ARGS) finish \
+	    > $(STAGE_RESULTS)/finish.log 2>&1 || { tail -30 $(STAGE_RESULTS)/finish.log; exit 1; }
+	rm -rf $(INSERTION_ESTIMATE)
+	for revision in 1125b 1125c; do \
+	    results=$$(case $$revision in 1125b) echo $(mgt_lookup_1125b_RESULTS);; 1125c) echo $(STAGE_RESULTS);; esac); \
+	    mkdir -p $(INSERTION_ESTIMATE)/$$revision/layout $(INSERTION_ESTIMATE)/$$revision/parasitics; \
+	    ln -s $$results/6_final.v $(INSERTION_ESTIMATE)/$$revision/layout/final.v; \
+	    for corner in SS FF; do ln -s $$results/6_final.spef $(INSERTION_ESTIMATE)/$$revision/parasitics/$$corner.spef; done; \
+	done
+	status=0; \
+	for corner in SS FF; do \
+	    for revision in 1125b 1125c; do \
+	        $(call insertion_delay_run,$(INSERTION_ESTIMATE)/$${revision}_$$corner.log,$(INSERTION_ESTIMATE)/$$revision,$$corner,constraints/mgt_lookup_1125.sdc) \
+	            || { tail -3 $(INSERTION_ESTIMATE)/$${revision}_$$corner.log; exit 1; }; \
+	    done; \
+	    $(call insertion_delay_compare,$(INSERTION_ESTIMATE)/1125b_$$corner.log,$(INSERTION_ESTIMATE)/1125c_$$corner.log,$(INSERTION_TOLERANCE)) \
+	        || status=1; \
+	done; \
+	exit $$status
+
+# Every trial of flow/stage_power/trials.txt, one after the other (each
+# trial's flow runs on LAYOUT_THREADS), and the table of their power by
+# stage and insertion delay: runs/power_stages_1125c.txt. A '@' in a
+# setting stands for a space.
+POWER_TRIALS = flow/stage_power/trials.txt
+.PHONY: power-stages-1125c
+power-stages-1125c: mgt_lookup_1125c-grt
+	$(MAKE) --no-print-directory stage-power-1125c STAGE=3_4_place_resized VARIANT=base
+	$(MAKE) --no-print-directory stage-power-1125c STAGE=5_1_grt VARIANT=base
+	$(MAKE) --no-print-directory insertion-estimate-1125c VARIANT=base
+	bash scripts/power_trials.sh $(POWER_TRIALS) $(STAGE_POWER)
+	$(PYTHON) scripts/power_stages.py $(STAGE_POWER) --trials $(POWER_TRIALS) --output runs/power_stages_1125c.txt
+
+# The stage's activity must fail on a window of another length than the
+# netlist's run gives: here the configured window starts one edge late.
+STAGE_ACTIVITY_TEST = $(BUILD)/checks/stage_activity_test
+.PHONY: stage-activity-test
+stage-activity-test: mgt_lookup_1125c-grt
+	rm -rf $(STAGE_ACTIVITY_TEST) && mkdir -p $(STAGE_ACTIVITY_TEST)
+	$(mgt_lookup_1125c_FLOW) STAGE_ODB=$(BASE_RESULTS_1125C)/5_1_grt.odb STAGE_DIR=$(STAGE_ACTIVITY_TEST) \
+	    RUN_SCRIPT=$(ROOT)/flow/stage_power/stage_netlist.tcl RUN_LOG_NAME_STEM=stage_netlist_test run \
+	    > $(STAGE_ACTIVITY_TEST)/netlist.log 2>&1 || { tail -20 $(STAGE_ACTIVITY_TEST)/netlist.log; exit 1; }
+	awk '/^from_ns = / { printf "from_ns = %.3f\n", $$3 + 0.888; next } { print }' signoff/mgt_lookup_1125c.toml \
+	    > $(STAGE_ACTIVITY_TEST)/late.toml
+	! bash tools/stage_activity.sh $(STAGE_ACTIVITY_TEST) $(STAGE_ACTIVITY_TEST)/late.toml > $(STAGE_ACTIVITY_TEST)/late.log 2>&1
+	cat $(STAGE_ACTIVITY_TEST)/late.log
+	grep -q "^FAIL: the netlist's window holds 3020 edges over 2680.872 ns, the configuration's 3019 over" \
+	    $(STAGE_ACTIVITY_TEST)/late.log
+
+# The table must come out as recorded on a good stage, and fail on a
+# truncated report, on groups that don't add up to the total and on a
+# missing insertion estimate.
+POWER_STAGES_CASES = tests/cases/power_stages
+.PHONY: power-stages-test
+power-stages-test:
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/power_stages.py $(POWER_STAGES_CASES)/good --trials $(POWER_STAGES_CASES)/trials.txt \
+	    > $(BUILD)/checks/power_stages_good.txt
+	diff $(POWER_STAGES_CASES)/good.expected $(BUILD)/checks/power_stages_good.txt
+	for case in truncated unbalanced no_insertion; do \
+	    ! $(PYTHON) scripts/power_stages.py $(POWER_STAGES_CASES)/$$case --trials $(POWER_STAGES_CASES)/trials.txt \
+	        > $(BUILD)/checks/power_stages_$$case.txt 2>&1 || exit 1; \
+	    cat $(BUILD)/checks/power_stages_$$case.txt; \
+	    grep -q '^FAIL: ' $(BUILD)/checks/power_stages_$$case.txt || exit 1; \
 	done
 
 # Revision B's power in the traffic window of the workload run
@@ -1128,7 +1262,7 @@ MUTANTS_1125C = $(BUILD)/mutants_1125c
 .PHONY: bench-1125c-mutants-test
 bench-1125c-mutants-test: rtl-1125c
 	rm -rf $(MUTANTS_1125C)
-	for mutant in read_enable dense_read write_enable pointer_read; do \
+	for mutant in read_enable dense_read write_enable pointer_read run_isolation bitmap_isolation; do \
 	    mkdir -p $(MUTANTS_1125C)/$$mutant && cp -r $(RTL_1125C_COPY)/rtl $(MUTANTS_1125C)/$$mutant/rtl || exit 1; \
 	done
 	sed -i "s/\.ren_in    (rd_en)/.ren_in    (1'b1)/" $(MUTANTS_1125C)/read_enable/rtl/mgt_sram_1r1w_128x64.v
@@ -1137,19 +1271,28 @@ bench-1125c-mutants-test: rtl-1125c
 	sed -i "s/\.wen_in    (wr_en)/.wen_in    (1'b1)/" $(MUTANTS_1125C)/write_enable/rtl/mgt_sram_1r1w_64x64.v
 	sed -i "s/pointer_read\[1\] <= rst_n & hdr_valid & hdr_group\[9\];/pointer_read[1] <= 1'b1;/" \
 	    $(MUTANTS_1125C)/pointer_read/rtl/mgt_lookup_ingress.v
+	sed -i "s/wire is_run = in_format == FORMAT_RUN;/wire is_run = 1'b1;/" \
+	    $(MUTANTS_1125C)/run_isolation/rtl/mgt_lookup_expand.v
+	sed -i "s/wire is_bitmap = in_format == FORMAT_BITMAP;/wire is_bitmap = 1'b1;/" \
+	    $(MUTANTS_1125C)/bitmap_isolation/rtl/mgt_lookup_expand.v
 	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_sram_1r1w_128x64.v $(MUTANTS_1125C)/read_enable/rtl/mgt_sram_1r1w_128x64.v
 	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_sram_1r1w_64x64.v $(MUTANTS_1125C)/write_enable/rtl/mgt_sram_1r1w_64x64.v
 	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_lookup_ingress.v $(MUTANTS_1125C)/pointer_read/rtl/mgt_lookup_ingress.v
 	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_lookup_pointer.v $(MUTANTS_1125C)/dense_read/rtl/mgt_lookup_pointer.v
-	for mutant in read_enable dense_read write_enable pointer_read; do \
+	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_lookup_expand.v $(MUTANTS_1125C)/run_isolation/rtl/mgt_lookup_expand.v
+	! cmp -s $(RTL_1125C_COPY)/rtl/mgt_lookup_expand.v $(MUTANTS_1125C)/bitmap_isolation/rtl/mgt_lookup_expand.v
+	for mutant in read_enable dense_read write_enable pointer_read run_isolation bitmap_isolation; do \
 	    ! BENCH_BUILD=$(MUTANTS_1125C)/$$mutant/bench BENCH_RTL_DIR=$(MUTANTS_1125C)/$$mutant/rtl \
-	        BENCH_READS=$(GATED_READS) PERIOD_NS=0.88889 BENCH_CFLAGS=-O0 bash scripts/bench_copy.sh workload || exit 1; \
+	        BENCH_READS=$(GATED_READS) BENCH_EXTRA=$(ISOLATION_CHECK) PERIOD_NS=0.88889 BENCH_CFLAGS=-O0 \
+	        bash scripts/bench_copy.sh workload || exit 1; \
 	done
 	grep -q "read clock rose 0 times with the read enable 1\|macro read with no lookup that needs it" \
 	    $(MUTANTS_1125C)/read_enable/bench/workload.log
 	grep -q "macro read with no lookup that needs it" $(MUTANTS_1125C)/dense_read/bench/workload.log
 	grep -q "write clock rose 0 times with the write enable 1" $(MUTANTS_1125C)/write_enable/bench/workload.log
 	grep -q "macro read with no lookup that needs it" $(MUTANTS_1125C)/pointer_read/bench/workload.log
+	grep -q "run fields .* reach the run decoders" $(MUTANTS_1125C)/run_isolation/bench/workload.log
+	grep -q "summary .* reaches the prefix counts" $(MUTANTS_1125C)/bitmap_isolation/bench/workload.log
 
 # Revision C's power over the whole run, measured by a run of its own whose
 # configuration is revision C's without the window, and the profiles of

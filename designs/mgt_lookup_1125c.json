@@ -6,7 +6,7 @@
     "rtl/mgt_lookup_bitmap.v",
     "rtl/mgt_lookup_check.v",
     "rtl/mgt_lookup_dense.v",
-    "rtl/mgt_lookup_expand.v",
+    "rtl/revision_c/mgt_lookup_expand.v",
     "rtl/mgt_lookup_fetch.v",
     "rtl/mgt_lookup_ingress.v",
     "rtl/mgt_lookup_output.v",

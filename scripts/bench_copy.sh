@@ -23,13 +23,19 @@ CASES=$(absolute "${BENCH_CASES:-$(dirname "$TB")/tests/cases}")
 # The macro-read probes: the bench's own, or another file that defines them
 READS=$(absolute "${BENCH_READS:-$TB/mgt_tb_reads.sv}")
 
+# Further checks of the caller's, bound into the RTL (space-separated files)
+EXTRA=
+for file in ${BENCH_EXTRA:-}; do
+    EXTRA="$EXTRA $(absolute "$file")"
+done
+
 # The revision cell instantiates tie cells, so the simple cells come in
 # beside the sequential ones that hold the clock gate.
 STDCELL=$FLOW_HOME/platforms/asap7/verilog/stdcell
 CELLS="$STDCELL/asap7sc7p5t_SEQ_RVT_TT_220101.v $STDCELL/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 
 # Inputs
-for file in "$TB/mgt_tb.sv" "$READS" $CELLS; do
+for file in "$TB/mgt_tb.sv" "$READS" $EXTRA $CELLS; do
     [ -f "$file" ] || { echo "bench_copy: $file is missing"; exit 1; }
 done
 [ -d "$CASES" ] || { echo "bench_copy: cases folder $CASES is missing"; exit 1; }
@@ -48,7 +54,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-exit \
     --output-groups 4 --output-split-cfuncs 1000 -CFLAGS "$CFLAGS" \
     --timescale 1ns/1ps --top-module mgt_tb -I"$TB" -Mdir "$BUILD/obj" \
     +define+MGT_MACRO_READS +define+MGT_REPORT_CHECK \
-    "$READS" "$TB/mgt_tb.sv" $RTL_FILES $CELLS \
+    "$READS" $EXTRA "$TB/mgt_tb.sv" $RTL_FILES $CELLS \
     > "$BUILD/build.log" 2>&1 || { tail -40 "$BUILD/build.log"; exit 1; }
 
 # The bench opens its cases as tests/cases/NAME, so each run starts in a

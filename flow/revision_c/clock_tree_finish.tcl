@@ -1,5 +1,10 @@
 # After the clock tree: port budgets, macro clocks, repair
 
+# Clock trunk, where the level's settings shift it
+if {[info exists ::env(CLOCK_TRUNK_SHIFT)] && $::env(CLOCK_TRUNK_SHIFT) ne ""} {
+    source [file join [file dirname [info script]] clock_trunk_shift.tcl]
+}
+
 # Port budgets
 # The SDC is read again with the tree standing, so that every port delay
 # counts from the mean clock arrival at the registers.
@@ -39,6 +44,11 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Power recovery in repair, where the level's settings ask for it
+if {[info exists ::env(POWER_RECOVERY_PERCENT)] && $::env(POWER_RECOVERY_PERCENT) ne ""} {
+    source [file join [file dirname [info script]] power_recovery.tcl]
+}
 
 report_clock_skew
 report_worst_slack -max

@@ -7,12 +7,28 @@ module mgt_window_probe;
 
   // A partition takes a header at an edge where hdr_valid is high at its
   // pin and its own reset register has let go, as its ingress stage does.
+  // A netlist has no register of that name (WINDOW_NETLIST), so the probe
+  // keeps its own copy of each partition's reset register.
+`ifdef WINDOW_NETLIST
+  reg [PIPES-1:0] rst_n_q = '0;
+  always @(posedge mgt_tb.dut.core_clk) begin
+    rst_n_q <= {mgt_tb.dut.u_lookup3.rst_n, mgt_tb.dut.u_lookup2.rst_n,
+                mgt_tb.dut.u_lookup1.rst_n, mgt_tb.dut.u_lookup0.rst_n};
+  end
+  wire [PIPES-1:0] taken = rst_n_q & {
+    mgt_tb.dut.u_lookup3.hdr_valid,
+    mgt_tb.dut.u_lookup2.hdr_valid,
+    mgt_tb.dut.u_lookup1.hdr_valid,
+    mgt_tb.dut.u_lookup0.hdr_valid
+  };
+`else
   wire [PIPES-1:0] taken = {
     mgt_tb.dut.u_lookup3.hdr_valid & mgt_tb.dut.u_lookup3.rst_n_q,
     mgt_tb.dut.u_lookup2.hdr_valid & mgt_tb.dut.u_lookup2.rst_n_q,
     mgt_tb.dut.u_lookup1.hdr_valid & mgt_tb.dut.u_lookup1.rst_n_q,
     mgt_tb.dut.u_lookup0.hdr_valid & mgt_tb.dut.u_lookup0.rst_n_q
   };
+`endif
 
   longint all_edges = 0;
   longint any_edges = 0;
@@ -26,9 +42,11 @@ module mgt_window_probe;
   always @(posedge mgt_tb.dut.core_clk) begin
     // The header group register has no reset, so its value at the first
     // edge shows whether the run started from a random state.
+`ifndef WINDOW_NETLIST
     if (mgt_tb.edge_no == 1) begin
       $display("WINDOW start_group %h", mgt_tb.dut.u_lookup0.u_ingress.group);
     end
+`endif
     if (mgt_tb.edge_no == 2) begin
       period_ns = $realtime - previous_ns;
     end
