@@ -7,8 +7,9 @@ Each finding is a concrete case worked through the plan that fails, and each
 was fixed in the plan. R1 to R13 come from the first review and S1 to S4 from
 a second reading of the fixed plan. F1 to F4 come from the review of the
 first full pass, before the kit update's ECO, G1 to G5 from the review
-of the plan for the 1.125 GHz grade, and M1 to M5 from the review of the
-plan for revision B's spare cells and its metal-only ECO. Every fix is part of *Sacele-MGT
+of the plan for the 1.125 GHz grade, M1 to M5 from the review of the
+plan for revision B's spare cells and its metal-only ECO, and P1 to P4 from
+the review of the plan for revision C's power recovery. Every fix is part of *Sacele-MGT
 specification* and *Sacele-MGT interface*. The last column names the
 testbench run (formats to idle), the landing check (floorplan-check,
 mgt_lookup-check, early-top, reset-sim, function-lookup and function-top for
@@ -327,3 +328,58 @@ the block passed in both modes at both corners (run flat_timing1).
      - sign-off equiv and rtl of mgt_top_1125b_eco; make bench-1125b-eco
        (the check runs in every run there, under MGT_REPORT_CHECK; the
        sign-off bench cannot reach into the design, so it runs without it)
+   * - P1
+     - The plan's measures cannot reach its target. Each of the nine macros
+       has its read and write clock pins on the ungated core_clk, and the
+       kit's Liberty charges 1.345 pJ on every edge of each, whatever the
+       enables: 18 pins at 2.69 pJ a cycle is 54.5 mW at 1.125 GHz, beside
+       the specification's fixed 12 mW of macro estimates. The standard cells
+       hold too little for a 10% cut by gating the expanders alone, and the
+       fetch stage's body register is shared by the record and dense
+       formats, so there is little to split.
+     - high
+     - The profile comes first. The macro clocks are the first measure: each
+       clock pin is gated by its own macro's enable through the clock-gate
+       wrapper. Splitting the expanders is dropped as a planned measure; the
+       run decoders and the bitmap's prefix counts are isolated by format
+       instead, once the profile of the gated partition showed the mask
+       expansion as the largest unit of the standard cells.
+     - runs/power_profile_1125b_window.txt (by group and macro); sign-off
+       power of mgt_lookup_1125c; runs/power_stages_1125c.txt
+   * - P2
+     - The measured figure is mostly idle. The workload run lasts 32,368
+       cycles and lookups run in about 3,000 of them, so a whole-run average
+       scales a gain in the lookup cycles by about 0.09.
+     - high
+     - Revision C's configurations measure in the traffic window ([power]
+       from_ns and to_ns), revision B is measured in the same window by a run
+       of its own, and the target is set on the window: at most 75% of
+       revision B's. The whole-run figure is kept beside it.
+     - make traffic-window and traffic-window-test; make power-1125b
+       (signoff/measure); sign-off power of mgt_lookup_1125c; make power-1125c
+       (whole run)
+   * - P3
+     - A 10 ps tolerance on the partition's insertion delay exceeds the frozen
+       top's flat hold margin of +5.1 ps at FF: 62% of the block's registers
+       are in the partitions, so a partition tree 10 ps shorter moves the mean
+       about 6 ps and fails flat hold on link_up into u_link_in, and nothing
+       can be repaired in a top frozen on every layer.
+     - high
+     - Revision B's clock root cell is kept, the mean register insertion
+       delay stays within 3 ps of revision B's at SS and FF, the port arcs are
+       listed beside revision B's views, and a tree setting is accepted only
+       when flat timing at SS and FF passes on the post-CTS partition under
+       the ECO'd top. The macro gates take the place of the buffer beside
+       each macro, so the register tree's delay from the port is unchanged.
+     - make insertion-delay-1125c, flat-timing-1125c-cts, flat-timing-1125c,
+       clock-report-1125c and view-arcs-1125c
+   * - P4
+     - The plan listed a mutant bar missed by power-enable mutants as
+       pending, but a pending row gives SIGNOFF OPEN, which the release bars
+       refuse.
+     - medium
+     - The clause is dropped: a survivor gets a better test outside the
+       locked files, or stays within the bars.
+     - sign-off mutants of mgt_lookup_1125c; make bench-1125c-mutants-test
+       (the project's bench fails on six mutants of the enables and the
+       isolation)

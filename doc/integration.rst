@@ -673,9 +673,12 @@ signed off, the tape-out database of the grade is revision C's block
 then it stays the ECO'd revision B.
 
 The partition's abstract is revision B's, its clock pin drives the same two
-cells, and every port but mask_tag[4] has revision B's cell beside it. Its
-mean register insertion delay is 0.9 ps earlier at SS and 3.4 ps earlier at
-FF than revision B's, which takes 1.1 ps from the block's flat hold margin
-at FF (+4.0 ps on link_up[31]). In the traffic window each partition draws
-33.7 mW at TT against revision B's 77.9 mW, and the block 164.5 mW; these
-are estimates that rest on the macros' Liberty and the per-macro estimates.
+cells, and every port but mask_tag[4] has revision B's cell beside it,
+within 10 um of its pin, so that the top's nets see revision B's pin loads
+(inputs within 1 fF). Its mean register insertion delay is 1.3 ps later at
+SS and 2.7 ps earlier at FF than revision B's, within the specification's
+3 ps. In the traffic window each partition draws 31.7 mW at TT against
+revision B's 77.9 mW; these are estimates that rest on the macros' Liberty
+and the per-macro estimates. Inside the partition the run decoders and the
+bitmap's prefix counts are isolated by format, which changes nothing at the
+ports.

@@ -1386,6 +1386,8 @@ macros' clock pins are therefore the first measure. The standard cells hold
 9.9 mW in all, so no measure on them alone could reach the target, and the
 expanders are not split: the fetch stage's body register is shared by the
 record and dense formats, and the expander folds the format into one mask.
+What the standard cells hold is taken on after the macro clocks (section
+Operand isolation and the further measures).
 
 Macro clock gates
 -----------------
@@ -1406,6 +1408,39 @@ at FF than the BUFx12f it replaces, which left an advance of -2.6 to 7.7 ps.
 Each macro gate is therefore sized up to ICGx4 (LVT) when it is placed, and
 the advance is 47 to 57 ps at FF after the tree.
 
+Operand isolation and the further measures
+------------------------------------------
+
+With the macro clocks gated, the mask expansion (u_expand) is the largest
+unit of the standard cells: 3.46 mW of combinational power in revision B's
+profile. At E5 its twelve run decoders and the bitmap's prefix counts work
+on the E4 body for every entry, although the format select then keeps only
+one of the run mask, the bitmap leaves and the dense mask. In revision C
+(rtl/revision_c/mgt_lookup_expand.v) the run decoders see the body's run
+fields, and the prefix counts the bitmap summary, only for an entry of
+their own format; for any other entry their inputs are held at zero. The
+format comes from an E4 register, and the E5 paths through the decoders are
+not the partition's latest (those end at the error row of the parity
+checks), so the 220 AND gates cost no timing. The function at every port
+and register that the format keeps is unchanged. A check bound into the
+project's bench (tests/revision_c) fails when run fields or a summary reach
+a unit of another format, since no output shows it.
+
+Each further measure is a scripted stage of the partition's layout, judged
+at placement or at global routing with the traffic window's activity before
+routing: the stage's netlist is simulated in the workload run, its nets'
+activity in the window is read by the layout tool, and the power is
+estimated from the placement or the global routes at TT
+(flow/stage_power). The trials and their figures are in the run record
+*Revision C: power recovery of the partition*. Operand isolation took the
+standard cells from 10.12 to 8.07 mW at global routing. Power recovery in
+repair (downsizing and higher threshold voltages on spare setup slack)
+saved nothing at TT, where leakage is a few microwatts, and took setup slack;
+it is not used. Larger or smaller register clusters, other slew aims and
+the tree's non-default rules changed the clock network's power by under
+0.1 mW but moved the insertion delay by up to 30 ps, so the tree keeps its
+settings.
+
 What stays fixed
 ----------------
 
@@ -1418,7 +1453,13 @@ The top is frozen, so the partition must look to it as revision B did. The
 tree is built on revision B's root cell (a BUFx8 beside the macros' BUFx16f
 root at the clock port), given to the tree builder as its root. A first
 build that swapped the root after the tree was built came out 9.0 ps later
-at SS and 3.2 ps at FF than revision B. Every port keeps revision B's cell
+at SS and 3.2 ps at FF than revision B. Operand isolation changed the
+placement, and the register tree came out with 440 um less wire and 5 to
+7 ps earlier than before. The tree's own settings move SS about twice as
+far as FF, but the wire into and out of the trunk buffer delays both
+corners alike, so the trunk buffer is moved 16 um west after the tree is
+built (flow/revision_c/clock_trunk_shift.tcl), before the port budgets are
+counted from the tree's mean arrival. Every port keeps revision B's cell
 beside it (flow/revision_c/port_cells_b.txt, from revision B's DEF), and
 the port nets are held from repair, so hold buffers go behind the port
 cell. One port, mask_tag[4], had an inverter there in revision B and a
@@ -1429,16 +1470,14 @@ Results of revision C
 ---------------------
 
 Both revision C configurations passed sign-off (runs mgt_lookup_1125c_full
-and mgt_top_1125c_full). The partition draws 33.66 mW in the traffic window,
-43.2% of revision B's 77.88 mW, against the goal of 75%. The macros' Liberty
-power fell from 55.95 to 11.80 mW and the standard cells' from 9.94 to
-9.86 mW, so the whole gain rests on the macros' model. Setup is +10.0 ps and
-hold +13.5 ps in the partition, +24.4 and +9.3 ps at the block, and flat
-timing of the block gives +30.6 ps setup at SS and +4.0 ps hold at FF.
+and mgt_top_1125c_full of release 1.3). The partition draws 31.65 mW in the
+traffic window, 40.6% of revision B's 77.88 mW, against the goal of 75%.
+The macros' Liberty power fell from 55.95 to 11.81 mW and the standard
+cells' from 9.94 to 7.85 mW, most of that by operand isolation, so 44.14 mW
+of the 46.23 mW gain rests on the macros' model. Setup is +15.6 ps and hold
++13.5 ps in the partition.
 
-The mean register insertion delay is 249.6 ps at SS and 140.9 ps at FF,
-against revision B's 250.5 and 144.3 ps, so the 3 ps bound is missed by
-0.4 ps at FF. Revision B's tree has a late tail of registers (136.8 to
-151.8 ps at FF) that revision C's (137.7 to 146.4 ps) lacks. The trees that
-were tried are listed in the run record *Revision C: power recovery of the
-partition*, and the miss is on the pending list.
+The mean register insertion delay is 251.8 ps at SS and 141.6 ps at FF,
+against revision B's 250.5 and 144.3 ps: +1.3 and -2.7 ps, within the 3 ps
+bound. Revision B's tree has a late tail of registers at FF that revision
+C's lacks, which keeps FF the nearer corner to the bound.

@@ -5,7 +5,10 @@ Revision C: power recovery of the partition
 Revision C re-hardens the lookup partition of the 1.125 GHz grade for power
 and places it four times under revision B's ECO'd top, whose DEF is used as
 it is. The runs below were made on this machine between commits fdf4953 and
-the commit that adds revision C; each is a row of runs.csv.
+the commit that adds revision C, and the further measures of the second
+pass (operand isolation, the stage estimates and their trials, the clock
+trunk and the port cells' places) after commit 4bd8aaf; each is a row of
+runs.csv.
 
 Measurement and profile
 =======================
@@ -51,6 +54,59 @@ placed beside its pin, and the advance is 47.4 to 56.8 ps at FF::
   Macro clocks: 18 gates taken off the clock net
   Macro clocks: fed from core_clk                     advance 47.4 to 56.8 ps (fast)
 
+Further measures, judged by stage
+=================================
+
+With the macro clocks gated, revision C's profile in the window
+(run mgt_lookup_1125c_full at 23595e7) gave the standard cells 9.86 mW of
+33.66 mW, and the mask expansion the largest unit of them: "u_expand 9361
+cells, comb 3.5032 mW". Each further measure is a scripted stage of the
+partition's layout and was judged before routing with the window's
+activity (`make stage-power-1125c`):
+
+* flow/stage_power/stage_netlist.tcl writes the stage's netlist from its
+  database;
+* tools/stage_activity.sh runs the workload with that netlist in all four
+  pipes in the simulator, four states from X, finds the traffic window with
+  the probe of tests/window, and dumps u_lookup0's nets in the window. The
+  simulator's run puts the traffic 38 edges later than Verilator's (edges
+  29,360 to 32,379), so the window is taken from its own run, and the
+  script fails unless it holds the configured 3,020 edges over 2,680.872
+  ns (`make stage-activity-test` shows it failing on a window one edge
+  late). Verilator did not serve here: with the routed netlist every
+  lookup came back with no links, and the cause was not found;
+* flow/stage_power/stage_power.tcl reads the dump into the stage's
+  database, with wires from the placement or from the global routes, and
+  reports power by group at TT.
+
+On the layout of 23595e7 the estimate at global routing gave the standard
+cells 10.12 mW (clock network 1.62, registers 2.84, combinational 5.66),
+where sign-off's extraction of the routed layout gave 9.86 mW (1.52, 2.82,
+5.53), and the macros' Liberty 11.83 mW against 11.80 mW.
+
+`make power-stages-1125c` runs the trials of flow/stage_power/trials.txt,
+each a layout variant that takes the base's placement and redoes the tree
+and what follows, and writes runs/power_stages_1125c.txt, with each trial's
+insertion delay estimated from the flow's routed parasitics:
+
+* Operand isolation (rtl/revision_c/mgt_lookup_expand.v): the run decoders
+  see the body's run fields, and the bitmap's prefix counts its summary,
+  only for an entry of their own format. At placement the combinational
+  power fell from 5.12 to 3.50 mW, at global routing the standard cells
+  from 10.12 to 8.07 mW. It is kept. A check bound into the project's bench
+  (tests/revision_c/mgt_tb_isolation.sv) fails when run fields or a summary
+  reach a unit of another format, and `make bench-1125c-mutants-test` shows
+  it failing on both isolations removed.
+* Power recovery in repair (flow/revision_c/power_recovery.tcl,
+  POWER_RECOVERY_PERCENT): downsizing and threshold swaps on spare setup
+  slack after the tree. Leakage at TT is 0.02 mW of the standard cells, so
+  the swaps save nothing there, and the trials gave no gain worth the
+  setup slack they took (runs/power_stages_1125c.txt). Not used.
+* The clock tree's clustering, slew aim and non-default rules: every trial
+  moved the clock network's power by about a tenth of a milliwatt either
+  way, while the insertion delay moved by up to 34 ps at SS and 17 ps at FF
+  against revision B's. The tree keeps its settings.
+
 Clock root and insertion delay
 ==============================
 
@@ -69,12 +125,27 @@ and 151.8 ps and revision C's between 137.7 and 146.4 ps, so revision C
 lacks revision B's late tail. Two further trees did not close it: built
 without timing the tree came out 10.9 and 10.1 ps early, and resizing its
 trunk after the tree gave -2.3 and -4.4 ps (BUFx12f) or +11.6 and +2.1 ps
-(BUFx8), since the repair that follows moves with it. The miss stays in
-signoff/pending with this figure. Flat timing of the routed block passes,
-and hold on link_up[31] into u_link_in, the path that the plan's bound
-protects, reads +4.0 ps at FF against +5.1 ps with revision B's partition.
-Flat timing of the post-CTS partition under the ECO'd top passed before
-routing (func at SS +28.0 ps setup, at FF +6.5 ps hold; shift met).
+(BUFx8), since the repair that follows moves with it. That was the state
+of the first record of release 1.3 (23595e7), with the miss in
+signoff/pending.
+
+Operand isolation changed the placement, and the register tree came out
+with 3,148 um of wire against 3,589 um, and 5.2 ps early at SS and 6.7 ps
+at FF against revision B (estimated from the flow's parasitics, which read
+revision B's tree 3.7 and 0.5 ps later than sign-off's extraction does).
+The tree's own settings move SS about twice as far as FF (clusters of 24
+sinks: +28.5 and +9.7 ps; a slew aim of 45 ps: +3.1 and -1.2 ps), which no
+setting can turn into a shift inside 3 ps at both corners. Wire delay does
+not change with the corner, so the trunk buffer that the root drives is
+moved after the tree is built, before the port budgets are counted
+(flow/revision_c/clock_trunk_shift.tcl): 8 um west gave -1.3 and -4.1 ps,
+16 um west +1.9 and -1.6 ps. With 16 um, sign-off's extraction reads::
+
+  SS: mean register insertion B 250.5 ps, C 251.8 ps, difference +1.3 ps, limit 3.0 ps: PASS
+  FF: mean register insertion B 144.3 ps, C 141.6 ps, difference -2.7 ps, limit 3.0 ps: PASS
+
+(runs revc_trunk16_signoff and, with the port cells beside their pins,
+the release run; see Results).
 
 At the block, `make clock-report-1125c` reads both blocks flat. The
 partition clock pins arrive as with revision B's partition (228.8 to
@@ -104,6 +175,16 @@ buffer. The port arcs of the views are listed beside revision B's by `make
 view-arcs-1125c`. The largest differences are on mask_tag, whose bits come
 through different logic (up to 112 ps at the largest load of the slow
 table).
+
+With operand isolation the placement left 148 port cells more than 10 um
+from their pins, up to 67 um, and the wire between them went into the pins'
+loads: tw_row[6] read 9.8 fF in the slow view against revision B's 1.0 fF,
+and the block's sign-off broke the slew limit on the top's net into it
+(326.7 ps against 308.6 ps) and on its driver (320.7 against 320 ps). Each
+port cell further than PORT_CELL_REACH (10 um) from its pin is now moved
+beside it after the tree, before repair and legalization. The inputs' pin
+loads are then within 1 fF of revision B's (largest tw_data[10], 1.92
+against 0.92 fF).
 
 Results
 =======

@@ -99,3 +99,8 @@ make_signoff6,2026-12-24,both,make signoff from a clean checkout with the lock b
 release_1_3_lookup,2026-12-24,mgt_lookup,sign-off --release (revision C),10.0,0,13.5,,0,1939,23595e7,SIGNOFF PASS with the release bars
 release_1_3_top,2026-12-24,mgt_top,sign-off --release (revision C block),24.4,0,9.3,,0,2651,23595e7,SIGNOFF PASS with the release bars
 mgt_top_1125b_eco_window,2026-12-24,mgt_top,sign-off power only (revision B block measured in the window),,,,,,,23595e7,341.37 mW with each partition at its own 77.884 mW in the window
+revc_iso_grt,2026-12-24,mgt_lookup,global route (revision C with operand isolation; stage estimate),,,,,,,on 4bd8aaf (uncommitted),standard cells at global routing 8.07 mW in the window against 10.12 mW on the layout of 23595e7 (combinational 3.83 against 5.66 mW); tree wire 3148 um against 3589; insertion estimated -5.2 ps at SS and -6.7 ps at FF
+revc_tree_trials1,2026-12-24,mgt_lookup,detailed route (tree trials on the isolated layout; estimates),,,,,,,on 4bd8aaf (uncommitted),insertion SS/FF against revision B from the flow's parasitics: clusters of 18 +16.3/+6.8; 24 +28.5/+9.7; 32 +27.6/+9.2; diameter 20 +17.0/+3.2; 30 -0.7/-4.6; 60 -4.6/-7.1; slew 40 +5.5/+0.5; 45 +3.1/-1.2; load ratio 0.8 +7.3/+1.7; no NDR -3.7/-6.1; trunk 8 um west -1.3/-4.1; 16 um west +1.9/-1.6; clock network 1.38 to 1.58 mW against 1.40
+revc_recover1,2026-12-24,mgt_lookup,global route (power recovery trial on the layout of 23595e7),,,,,,,on 4bd8aaf (uncommitted),repair_timing -recover_power 100 after the tree: combinational 5.72 mW against 5.66 and setup 3.3 ps against 16.2 ps after the tree; not used
+revc_trunk16_signoff,2026-12-24,mgt_lookup,sign-off (revision C with isolation and the trunk 16 um west),15.6,0,13.5,,0,1976,on 4bd8aaf (uncommitted),every check passed but record (the recorded figures were 23595e7's); window power 31.654 mW; insertion +1.3 ps at SS and -2.7 ps at FF (sign-off parasitics)
+revc_top_pre1,2026-12-24,mgt_top,sign-off (revision C block on that partition),,,,,,,on 4bd8aaf (uncommitted),stopped: electrical failed on the top's slew into u_lookup0/tw_row[6] (326.7 ps against 308.6 ps) and its driver (320.7 against 320 ps); the partition's pin read 9.8 fF against revision B's 1.0 fF with its port cell 45 um from the pin

@@ -47,18 +47,18 @@ mgt_lookup_1125b,wire_length_um,178279
 mgt_lookup_1125c,bench_cycles,32368
 mgt_lookup_1125c,bench_latency_cycles,9
 mgt_lookup_1125c,bench_lookups_per_cycle,4
-mgt_lookup_1125c,cell_area_um2,1938.7
+mgt_lookup_1125c,cell_area_um2,1968.5
 mgt_lookup_1125c,core_area_um2,7296.07
 mgt_lookup_1125c,die_area_um2,7692.29
 mgt_lookup_1125c,excepted_endpoints,0
 mgt_lookup_1125c,exceptions,1
-mgt_lookup_1125c,hold_slack_ns,0.013535
+mgt_lookup_1125c,hold_slack_ns,0.01381
 mgt_lookup_1125c,period_ns,0.88889
-mgt_lookup_1125c,power_mw,33.6612
-mgt_lookup_1125c,setup_slack_ns,0.01004
-mgt_lookup_1125c,synth_cells,12713
+mgt_lookup_1125c,power_mw,31.664
+mgt_lookup_1125c,setup_slack_ns,0.014084
+mgt_lookup_1125c,synth_cells,13394
 mgt_lookup_1125c,timed_endpoints,9464
-mgt_lookup_1125c,wire_length_um,176484
+mgt_lookup_1125c,wire_length_um,183605
 mgt_lookup_eco,bench_cycles,32368
 mgt_lookup_eco,bench_latency_cycles,9
 mgt_lookup_eco,bench_lookups_per_cycle,4
@@ -158,8 +158,8 @@ mgt_top_1125c,lookups_gps,4.25
 mgt_top_1125c,lookups_gps_1125,4.5
 mgt_top_1125c,max_delays_ns,4.41
 mgt_top_1125c,period_ns,0.88889
-mgt_top_1125c,power_mw,164.475
-mgt_top_1125c,setup_slack_ns,0.024364
+mgt_top_1125c,power_mw,156.487
+mgt_top_1125c,setup_slack_ns,0.021884
 mgt_top_1125c,synth_cells,11268
 mgt_top_1125c,timed_endpoints,22001
 mgt_top_1125c,wire_length_um,395911
