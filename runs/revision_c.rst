@@ -99,13 +99,36 @@ insertion delay estimated from the flow's routed parasitics:
   it failing on both isolations removed.
 * Power recovery in repair (flow/revision_c/power_recovery.tcl,
   POWER_RECOVERY_PERCENT): downsizing and threshold swaps on spare setup
-  slack after the tree. Leakage at TT is 0.02 mW of the standard cells, so
-  the swaps save nothing there, and the trials gave no gain worth the
-  setup slack they took (runs/power_stages_1125c.txt). Not used.
-* The clock tree's clustering, slew aim and non-default rules: every trial
-  moved the clock network's power by about a tenth of a milliwatt either
-  way, while the insertion delay moved by up to 34 ps at SS and 17 ps at FF
-  against revision B's. The tree keeps its settings.
+  slack after the tree, then hold repaired again. Leakage at TT is
+  0.02 mW of the standard cells, so the swaps save nothing there. With
+  swaps the standard cells came to 8.070 mW against the base's 8.086 mW
+  and the slack at global routing to +10.1 ps against +14.3 ps; downsizing
+  alone gave 8.103 mW and +9.6 ps. Not used.
+* The clock tree's clustering, slew aim and non-default rules: the clock
+  network's power moved by -0.01 to +0.13 mW against the base's 1.40 mW,
+  while the insertion estimate moved by up to +29.8 ps at SS and +12.7 ps
+  at FF (clusters of 24 sinks). The tree keeps its settings.
+
+The table, from the trials as the release commit builds them (every trial
+on top of the base's isolation, trunk shift and port cells; run
+revc_trials2)::
+
+  trial        stage               wires          clock   regs   comb  macros  cells   total ins SS ins FF  settings
+  ------------ ------------------- ------------- ------ ------ ------ ------- ------ ------- ------ ------  --------
+  base         3_4_place_resized   placement      0.328  2.846  3.505  11.814  6.678  30.492   +2.3   -1.4  -
+  base         5_1_grt             global routes  1.402  2.833  3.851  11.834  8.086  31.920   +2.3   -1.4  -
+  recover      5_1_grt             global routes  1.402  2.825  3.844  11.834  8.070  31.904   +4.8   -0.3  POWER_RECOVERY_PERCENT=100
+  recover_size 5_1_grt             global routes  1.402  2.831  3.870  11.835  8.103  31.938   +2.6   -1.1  POWER_RECOVERY_PERCENT=100 POWER_RECOVERY_ARGS=-skip_vt_swap
+  cl18         5_1_grt             global routes  1.528  2.826  3.831  11.835  8.184  32.019  +22.0  +10.7  CTS_TRIAL_ARGS=-sink_clustering_size 18
+  cl24         5_1_grt             global routes  1.392  2.829  3.908  11.834  8.129  31.964  +32.1  +11.3  CTS_TRIAL_ARGS=-sink_clustering_size 24
+  cdia30       5_1_grt             global routes  1.434  2.840  3.844  11.835  8.118  31.952   +6.9   +0.2  CTS_TRIAL_ARGS=-sink_clustering_max_diameter 30
+  cd60         5_1_grt             global routes  1.421  2.835  3.854  11.834  8.110  31.944   +1.8   -3.2  CTS_TRIAL_ARGS=-sink_clustering_max_diameter 60
+  sl45         5_1_grt             global routes  1.431  2.827  3.877  11.834  8.134  31.968   +6.5   +1.4  CTS_TRIAL_ARGS=-max_slew 45
+  lr08         5_1_grt             global routes  1.474  2.825  3.834  11.834  8.132  31.966  +14.2   +6.8  CTS_TRIAL_ARGS=-load_ratio 0.8
+  ndrnone      5_1_grt             global routes  1.402  2.836  3.859  11.834  8.097  31.931   +5.0   +0.0  CTS_TRIAL_ARGS=-apply_ndr none
+  tw0          5_1_grt             global routes  1.401  2.834  3.859  11.833  8.094  31.927   -3.5   -6.0  CLOCK_TRUNK_SHIFT=0 0
+  tw8          5_1_grt             global routes  1.400  2.835  3.855  11.834  8.090  31.924   -0.9   -3.9  CLOCK_TRUNK_SHIFT=-8 0
+
 
 Clock root and insertion delay
 ==============================
@@ -139,13 +162,15 @@ setting can turn into a shift inside 3 ps at both corners. Wire delay does
 not change with the corner, so the trunk buffer that the root drives is
 moved after the tree is built, before the port budgets are counted
 (flow/revision_c/clock_trunk_shift.tcl): 8 um west gave -1.3 and -4.1 ps,
-16 um west +1.9 and -1.6 ps. With 16 um, sign-off's extraction reads::
+16 um west +1.9 and -1.6 ps (run revc_tree_trials1), and sign-off's
+extraction read +1.3 and -2.7 ps (run revc_trunk16_signoff). With the port
+cells beside their pins (see Port cells) the estimates are -3.5 and -6.0 ps
+for the trunk where the tree builder put it, -0.9 and -3.9 ps at 8 um and
++2.3 and -1.4 ps at 16 um (the table above), and the release run's
+sign-off extraction reads::
 
-  SS: mean register insertion B 250.5 ps, C 251.8 ps, difference +1.3 ps, limit 3.0 ps: PASS
-  FF: mean register insertion B 144.3 ps, C 141.6 ps, difference -2.7 ps, limit 3.0 ps: PASS
-
-(runs revc_trunk16_signoff and, with the port cells beside their pins,
-the release run; see Results).
+  SS: mean register insertion B 250.5 ps, C 252.0 ps, difference +1.5 ps, limit 3.0 ps: PASS
+  FF: mean register insertion B 144.3 ps, C 141.8 ps, difference -2.5 ps, limit 3.0 ps: PASS
 
 At the block, `make clock-report-1125c` reads both blocks flat. The
 partition clock pins arrive as with revision B's partition (228.8 to
@@ -189,59 +214,79 @@ against 0.92 fF).
 Results
 =======
 
-Sign-off runs mgt_lookup_1125c_full and mgt_top_1125c_full, both SIGNOFF
-PASS with their records written. Setup at SS, hold at FF. Power at TT, in
-the traffic window unless marked.
+Sign-off runs mgt_lookup_1125c_full and mgt_top_1125c_full of the release
+run make_signoff7 (commit 6749b53), both SIGNOFF PASS with their records
+compared. Setup at SS, hold at FF. Power at TT, in the traffic window unless
+marked. The first record of release 1.3 (23595e7, make_signoff6) is beside
+it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Revision B
-     - Revision C
+     - Revision C, 23595e7
+     - Revision C, 6749b53
    * - Partition power in the window
      - 77.88 mW
-     - 33.66 mW (43.2%, goal at most 58.41 mW)
+     - 33.66 mW (43.2%)
+     - 31.66 mW (40.7%, goal at most 58.41 mW)
    * - Partition power over the whole run
      - 69.81 mW
-     - 16.39 mW (run mgt_lookup_1125c_whole)
+     - 16.39 mW
+     - WHOLE_RUN mW (run mgt_lookup_1125c_whole)
    * - Partition macros in the window (Liberty, estimates)
      - 55.95, 12.00 mW
      - 11.80, 12.00 mW
+     - 11.81, 12.00 mW
    * - Partition standard cells in the window
      - 9.94 mW (clock 1.56, registers 2.85, combinational 5.52)
      - 9.86 mW (clock 1.52, registers 2.82, combinational 5.53)
+     - 7.86 mW (clock 1.31, registers 2.81, combinational 3.74)
    * - Partition setup, hold
      - +32.2, +1.8 ps
      - +10.0, +13.5 ps
+     - +14.1, +13.8 ps
    * - Block setup, hold
      - +26.1, +9.3 ps (ECO'd top)
      - +24.4, +9.3 ps
+     - BLOCK_SLACK
    * - Flat timing, func
      - +33.1, +5.1 ps
      - +30.6, +4.0 ps
+     - FLAT_SLACK
    * - Block power in the window
-     - 341.4 mW (measurement run in make_signoff6)
+     - 341.4 mW (measurement run)
      - 164.5 mW
+     - BLOCK_POWER mW
    * - Mean register insertion, SS and FF
      - 250.5, 144.3 ps
-     - 249.6, 140.9 ps
+     - 249.6, 140.9 ps (-0.9, -3.4: missed)
+     - 252.0, 141.8 ps (+1.5, -2.5)
    * - Cells after synthesis, cell area
      - 12,814, 1,932.7 um2
      - 12,713, 1,938.7 um2
+     - 13,394, 1,968.5 um2
+   * - Utilization
+     - 62.8%
+     - 62.9%
+     - 63.2%
    * - SLVT share, banned cells
      - 7.8%, 0
      - 6.0%, 0
+     - 10.0%, 0
    * - IR drop
      - 0.570% (window)
      - 0.24% (window); block 1.73%
+     - 0.18% (window); block BLOCK_IR
 
 Every power figure rests on the macros' Liberty, which charges 1.345 pJ an
 edge on each clock pin, and on the specification's 12 mW of per-macro
-estimates, so it is an estimate. Of revision C's gain of 44.22 mW in the
-window, 44.14 mW is the macros' Liberty clock-pin power and 0.08 mW the
-standard cells, whose 18 new gates the tree and repair changes offset.
+estimates, so it is an estimate. Of revision C's gain of 46.22 mW in the
+window, 44.14 mW is the macros' Liberty clock-pin power and 2.08 mW the
+standard cells, nearly all of it operand isolation (u_expand's
+combinational power 2.09 mW against revision B's 3.46 mW).
 
 The two survivors of sign-off's mutants in the partition and two in the
 block change only what a macro reads or its idle pins behind a gate. They

@@ -104,3 +104,5 @@ revc_tree_trials1,2026-12-24,mgt_lookup,detailed route (tree trials on the isola
 revc_recover1,2026-12-24,mgt_lookup,global route (power recovery trial on the layout of 23595e7),,,,,,,on 4bd8aaf (uncommitted),repair_timing -recover_power 100 after the tree: combinational 5.72 mW against 5.66 and setup 3.3 ps against 16.2 ps after the tree; not used
 revc_trunk16_signoff,2026-12-24,mgt_lookup,sign-off (revision C with isolation and the trunk 16 um west),15.6,0,13.5,,0,1976,on 4bd8aaf (uncommitted),every check passed but record (the recorded figures were 23595e7's); window power 31.654 mW; insertion +1.3 ps at SS and -2.7 ps at FF (sign-off parasitics)
 revc_top_pre1,2026-12-24,mgt_top,sign-off (revision C block on that partition),,,,,,,on 4bd8aaf (uncommitted),stopped: electrical failed on the top's slew into u_lookup0/tw_row[6] (326.7 ps against 308.6 ps) and its driver (320.7 against 320 ps); the partition's pin read 9.8 fF against revision B's 1.0 fF with its port cell 45 um from the pin
+revc_port_reach,2026-12-24,both,sign-off (revision C partition with its port cells beside their pins; the block on it),14.1,0,13.8,,0,1969,on 730137a,partition SIGNOFF PASS (31.664 mW in the window; insertion +1.5 ps at SS and -2.5 ps at FF); block mgt_top_1125c_pre passed every check but power and ir and levels (which read the partition's report while its own run rewrote it) and record (power not measured); power and ir passed in a run of their own (29.831 mW without the partitions' own power, which that run did not add)
+revc_trials2,2026-12-24,mgt_lookup,global route and detailed route (the trials of flow/stage_power/trials.txt),,,,,,,on 730137a,runs/power_stages_1125c.txt: power recovery 8.070 and 8.103 mW of standard cells against 8.086 mW and slack +10.1 and +9.6 ps against +14.3 ps at global routing; tree trials moved the clock network -0.01 to +0.13 mW and the insertion estimate up to +29.8 ps at SS
