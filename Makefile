@@ -802,7 +802,7 @@ early-lookup-1125c: mgt_lookup_1125c-picture
 
 CI_STEPS += mgt_lookup_1125c-check mgt_lookup_1125c-report mgt_lookup_1125c-equivalence \
     floorplan-check-1125c early-lookup-1125c bench-1125c bench-1125c-reads-test \
-    lef-compare-test power-profile-test traffic-window-test power-stages-test
+    lef-compare-test power-profile-test traffic-window-test power-stages-test sync-order-test
 
 # Revision C's RTL list in a folder laid out as rtl/, and the block's
 # sources: the patched RTL, testbench and model of the lookup-error
@@ -811,6 +811,7 @@ RTL_1125C_COPY = $(BUILD)/rtl_1125c
 REVISION_C_BLOCK_SRC = $(BUILD)/revision_c_block/src
 GATED_READS = tests/revision_c/mgt_tb_reads_gated.sv
 ISOLATION_CHECK = tests/revision_c/mgt_tb_isolation.sv
+SYNC_ORDER_CHECK = tests/revision_c/mgt_tb_sync_order.sv
 .PHONY: rtl-1125c revision-c-block-sources bench-1125c bench-1125c-reads-test bench-1125c-block reset-sim-1125c
 rtl-1125c:
 	rm -rf $(RTL_1125C_COPY)
@@ -838,11 +839,39 @@ bench-1125c-reads-test: rtl-1125b
 	    PERIOD_NS=0.88889 bash scripts/bench_copy.sh workload
 	grep -q "read clock rose 1 times with the read enable 0" $(BUILD)/bench_1125c_reads_test/workload.log
 
+# The table controller's rule for sync words, by a directed bench of its
+# own: a sync word right behind a walk step or a repair must wait until that
+# read has left the pipe. Sign-off's mutants of revision C's block left the
+# first stage's term of that rule stuck at 0 alive, since the testbench never
+# offers a sync word there; the bench must fail on that mutant.
+SYNC_ORDER = $(BUILD)/checks/sync_order
+SYNC_ORDER_FILES = tests/revision_c/mgt_table_ctrl_sync_tb.sv $(SYNC_ORDER_CHECK) rtl/mgt_word_step.v \
+    rtl/mgt_clock_gate.v rtl/mgt_sram_sp_256x64.v rtl/mgt_sram_sp_64x256.v rtl/macros/fakeram_256x64.v \
+    rtl/macros/fakeram7_64x256.v -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: sync-order-test
+sync-order-test:
+	rm -rf $(SYNC_ORDER) && mkdir -p $(SYNC_ORDER)/mutant $(SYNC_ORDER)/design
+	sed "s/assign pipe_other = (read1_valid \&\& (read1_kind != KIND_SYNC)) ||/assign pipe_other = 1'b0 ||/" \
+	    rtl/mgt_table_ctrl.v > $(SYNC_ORDER)/mutant/mgt_table_ctrl.v
+	! cmp -s rtl/mgt_table_ctrl.v $(SYNC_ORDER)/mutant/mgt_table_ctrl.v
+	for case in design mutant; do \
+	    controller=$$(case $$case in design) echo rtl/mgt_table_ctrl.v;; mutant) echo $(SYNC_ORDER)/mutant/mgt_table_ctrl.v;; esac); \
+	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --quiet-exit --timescale 1ns/1ps \
+	        --top-module mgt_table_ctrl_sync_tb -Mdir $(SYNC_ORDER)/$$case/obj -o Vsync \
+	        $$controller $(SYNC_ORDER_FILES) > $(SYNC_ORDER)/$$case.build.log 2>&1 \
+	        || { tail -20 $(SYNC_ORDER)/$$case.build.log; exit 1; }; \
+	    $(SYNC_ORDER)/$$case/obj/Vsync > $(SYNC_ORDER)/$$case.log 2>&1; \
+	    echo "$$case:"; grep -v '^- ' $(SYNC_ORDER)/$$case.log; \
+	done
+	grep -q '^SYNC ORDER PASS$$' $(SYNC_ORDER)/design.log
+	! grep -q '^SYNC ORDER PASS$$' $(SYNC_ORDER)/mutant.log
+	grep -q 'sync word granted with another read in the pipe' $(SYNC_ORDER)/mutant.log
+
 # The patched testbench on the block's sources, and the reset simulation
 bench-1125c-block: revision-c-block-sources
 	BENCH_BUILD=$(BUILD)/bench_1125c_block BENCH_TB=$(REVISION_C_BLOCK_SRC)/tb BENCH_RTL_DIR=$(REVISION_C_BLOCK_SRC)/rtl \
-	    BENCH_CASES=$(REVISION_C_BLOCK_SRC)/tests/cases BENCH_READS=$(GATED_READS) BENCH_EXTRA=$(ISOLATION_CHECK) \
-	    PERIOD_NS=0.88889 bash scripts/bench_copy.sh
+	    BENCH_CASES=$(REVISION_C_BLOCK_SRC)/tests/cases BENCH_READS=$(GATED_READS) \
+	    BENCH_EXTRA="$(ISOLATION_CHECK) $(SYNC_ORDER_CHECK)" PERIOD_NS=0.88889 bash scripts/bench_copy.sh
 
 reset-sim-1125c: revision-c-block-sources
 	RESET_RTL=$(REVISION_C_BLOCK_SRC)/rtl RESET_WORK=$(BUILD)/checks/reset_x_1125c bash tools/reset_sim.sh
