@@ -1421,7 +1421,8 @@ fields, and the prefix counts the bitmap summary, only for an entry of
 their own format; for any other entry their inputs are held at zero. The
 format comes from an E4 register, and the E5 paths through the decoders are
 not the partition's latest (those end at the error row of the parity
-checks), so the 220 AND gates cost no timing. The function at every port
+checks), and sign-off's setup slack is +14.1 ps against +10.0 ps before
+the 220 AND gates. The function at every port
 and register that the format keeps is unchanged. A check bound into the
 project's bench (tests/revision_c) fails when run fields or a summary reach
 a unit of another format, since no output shows it.
@@ -1437,9 +1438,9 @@ standard cells from 10.12 to 8.07 mW at global routing. Power recovery in
 repair (downsizing and higher threshold voltages on spare setup slack)
 saved nothing at TT, where leakage is a few microwatts, and took setup slack;
 it is not used. Larger or smaller register clusters, other slew aims and
-the tree's non-default rules changed the clock network's power by under
-0.1 mW but moved the insertion delay by up to 30 ps, so the tree keeps its
-settings.
+the tree's non-default rules lowered the clock network's power by 0.01 mW
+at best (and raised it by up to 0.13 mW) but moved the insertion delay by
+up to 30 ps, so the tree keeps its settings.
 
 What stays fixed
 ----------------
@@ -1470,14 +1471,14 @@ Results of revision C
 ---------------------
 
 Both revision C configurations passed sign-off (runs mgt_lookup_1125c_full
-and mgt_top_1125c_full of release 1.3). The partition draws 31.65 mW in the
-traffic window, 40.6% of revision B's 77.88 mW, against the goal of 75%.
+and mgt_top_1125c_full of release 1.3). The partition draws 31.66 mW in the
+traffic window, 40.7% of revision B's 77.88 mW, against the goal of 75%.
 The macros' Liberty power fell from 55.95 to 11.81 mW and the standard
-cells' from 9.94 to 7.85 mW, most of that by operand isolation, so 44.14 mW
-of the 46.23 mW gain rests on the macros' model. Setup is +15.6 ps and hold
-+13.5 ps in the partition.
+cells' from 9.94 to 7.86 mW, most of that by operand isolation, so 44.14 mW
+of the 46.22 mW gain rests on the macros' model. Setup is +14.1 ps and hold
++13.8 ps in the partition.
 
-The mean register insertion delay is 251.8 ps at SS and 141.6 ps at FF,
-against revision B's 250.5 and 144.3 ps: +1.3 and -2.7 ps, within the 3 ps
+The mean register insertion delay is 252.0 ps at SS and 141.8 ps at FF,
+against revision B's 250.5 and 144.3 ps: +1.5 and -2.5 ps, within the 3 ps
 bound. Revision B's tree has a late tail of registers at FF that revision
 C's lacks, which keeps FF the nearer corner to the bound.
