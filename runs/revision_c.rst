@@ -235,7 +235,7 @@ it.
    * - Partition power over the whole run
      - 69.81 mW
      - 16.39 mW
-     - WHOLE_RUN mW (run mgt_lookup_1125c_whole)
+     - 16.20 mW (run mgt_lookup_1125c_whole)
    * - Partition macros in the window (Liberty, estimates)
      - 55.95, 12.00 mW
      - 11.80, 12.00 mW
@@ -251,15 +251,15 @@ it.
    * - Block setup, hold
      - +26.1, +9.3 ps (ECO'd top)
      - +24.4, +9.3 ps
-     - BLOCK_SLACK
+     - +21.9, +9.3 ps
    * - Flat timing, func
      - +33.1, +5.1 ps
      - +30.6, +4.0 ps
-     - FLAT_SLACK
+     - +24.6, +4.5 ps
    * - Block power in the window
      - 341.4 mW (measurement run)
      - 164.5 mW
-     - BLOCK_POWER mW
+     - 156.5 mW
    * - Mean register insertion, SS and FF
      - 250.5, 144.3 ps
      - 249.6, 140.9 ps (-0.9, -3.4: missed)
@@ -279,7 +279,7 @@ it.
    * - IR drop
      - 0.570% (window)
      - 0.24% (window); block 1.73%
-     - 0.18% (window); block BLOCK_IR
+     - 0.18% (window); block 1.71%
 
 Every power figure rests on the macros' Liberty, which charges 1.345 pJ an
 edge on each clock pin, and on the specification's 12 mW of per-macro

@@ -106,3 +106,6 @@ revc_trunk16_signoff,2026-12-24,mgt_lookup,sign-off (revision C with isolation a
 revc_top_pre1,2026-12-24,mgt_top,sign-off (revision C block on that partition),,,,,,,on 4bd8aaf (uncommitted),stopped: electrical failed on the top's slew into u_lookup0/tw_row[6] (326.7 ps against 308.6 ps) and its driver (320.7 against 320 ps); the partition's pin read 9.8 fF against revision B's 1.0 fF with its port cell 45 um from the pin
 revc_port_reach,2026-12-24,both,sign-off (revision C partition with its port cells beside their pins; the block on it),14.1,0,13.8,,0,1969,on 730137a,partition SIGNOFF PASS (31.664 mW in the window; insertion +1.5 ps at SS and -2.5 ps at FF); block mgt_top_1125c_pre passed every check but power and ir and levels (which read the partition's report while its own run rewrote it) and record (power not measured); power and ir passed in a run of their own (29.831 mW without the partitions' own power, which that run did not add)
 revc_trials2,2026-12-24,mgt_lookup,global route and detailed route (the trials of flow/stage_power/trials.txt),,,,,,,on 730137a,runs/power_stages_1125c.txt: power recovery 8.070 and 8.103 mW of standard cells against 8.086 mW and slack +10.1 and +9.6 ps against +14.3 ps at global routing; tree trials moved the clock network -0.01 to +0.13 mW and the insertion estimate up to +29.8 ps at SS
+make_signoff7,2026-12-24,both,make signoff from a clean checkout with the lock beside it (releases 1.0 to 1.3),21.9,0,9.3,,0,,6749b53,SIGNOFF PASS on all eleven configurations with records matched; every project check passed (insertion +1.5 and -2.5 ps); exit 0 after 175 min; every released DEF byte for byte; revision C's partition a9659ef5d6f4 (runs/release_1_3.rst)
+release_1_3_lookup2,2026-12-24,mgt_lookup,sign-off --release (revision C),14.1,0,13.8,,0,1969,6749b53,SIGNOFF PASS with the release bars
+release_1_3_top_c1,2026-12-24,mgt_top,sign-off --release (revision C block),21.9,0,9.3,,0,2651,6749b53,SIGNOFF FAIL on levels and record only: run beside the partition's --release run, it found no run that had judged the partition's GDS and counted the block at 29.831 mW without the partitions

@@ -49,19 +49,25 @@ DEF came out byte for byte as before, releases 1.0 and 1.1 as released.
 on the ECO'd top. The database for tape-out of the grade is revision B, and
 the ECO'd top is its first metal-only revision.
 
-**Release 1.3 is commit 23595e7**: revision C of the 1.125 GHz grade, whose
-partition gates its macro clocks and draws 33.66 mW in the traffic window
-against revision B's 77.88 mW, under the ECO'd revision B top, unchanged.
-From a clean checkout of it with build/ empty and the lock beside it, `make
-signoff` (run make_signoff6) rebuilt releases 1.0 to 1.2 and revision C side
-by side, gave SIGNOFF PASS on all eleven configurations with the lock
-compared and the records matched, and every routed DEF came out as before.
-`signoff run --release` passed on mgt_lookup_1125c and mgt_top_1125c
-([runs/release_1_3.rst](runs/release_1_3.rst)). One project check fails, as
-listed: revision C's mean register insertion delay is 3.4 ps under revision
-B's at FF against the specification's 3 ps, so revision C is **not signed
-off on that bound**, and the tape-out database of the grade stays the
-ECO'd revision B until it is met or waived.
+**Release 1.3 is commit 6749b53**: revision C of the 1.125 GHz grade, whose
+partition gates its macro clocks and isolates its mask expansion by format,
+and draws 31.66 mW in the traffic window against revision B's 77.88 mW,
+under the ECO'd revision B top, unchanged. From a clean checkout of it
+with build/ empty and the lock beside it, `make signoff` (run
+make_signoff7, exit 0 after 175 minutes) rebuilt releases 1.0 to 1.2 and
+revision C side by side, gave SIGNOFF PASS on all eleven configurations
+with the lock compared and the records matched, every project check passed
+(the insertion delay among them: +1.5 ps at SS and -2.5 ps at FF against
+revision B), and every released DEF came out byte for byte as before
+([runs/release_1_3.rst](runs/release_1_3.rst)). Once release 1.3 is signed
+off, the tape-out database of the grade is revision C's block
+(doc/integration.rst). `signoff run --release` passed on the
+partition; on the block its first run failed levels and record because it
+ran beside the partition's, and its rerun is recorded in the release record.
+An earlier record of release 1.3 at 23595e7 (run make_signoff6) missed the
+insertion-delay bound by 0.4 ps at FF and was not signed off on it; the
+second pass closed that and took the standard cells' power further
+([runs/revision_c.rst](runs/revision_c.rst)).
 
 <img src="runs/mgt_top_1125b_spares.png" alt="Revision B's top with its 24 spare islands marked" width="320">
 
@@ -89,34 +95,38 @@ reads "partition / top".
 ### Revision C: power recovery of the partition
 
 Revision C re-hardens the partition of the 1.125 GHz grade for power as a
-drop-in under the ECO'd revision B top, whose DEF it keeps byte for byte:
-each macro's read and write clock is gated by that macro's own enable
-(`rtl/revision_c`), because the kit's Liberty charges every macro clock pin
-on every edge. Power is judged in the traffic window, the 3,020 cycles in
-which all four pipes look up (`make traffic-window`), where revision B draws
-77.88 mW a partition. Figures from the runs mgt_lookup_1125c_full,
-mgt_top_1125c_full, mgt_lookup_1125b_window and flat_timing_1125c, made
-from the tree of commit a021d28 and the same in the release 1.3 run
-make_signoff6 at 23595e7, whose record check compared them
-([runs/revision_c.rst](runs/revision_c.rst)). Power is at TT and an
+drop-in under the ECO'd revision B top, whose DEF it keeps byte for byte.
+Each macro's read and write clock is gated by that macro's own enable,
+because the kit's Liberty charges every macro clock pin on every edge, and
+the run decoders and the bitmap's prefix counts see their inputs only for
+an entry of their own format (`rtl/revision_c`). Power is judged in the
+traffic window, the 3,020 cycles in which all four pipes look up (`make
+traffic-window`), where revision B draws 77.88 mW a partition. The further
+measures were judged by stage before routing (`make power-stages-1125c`,
+[runs/power_stages_1125c.txt](runs/power_stages_1125c.txt)): operand
+isolation is kept; power recovery in repair and the tree's clustering,
+slew and rule settings gained nothing worth their cost. Figures from the
+release run make_signoff7 at 6749b53 (runs mgt_lookup_1125c_full,
+mgt_top_1125c_full, mgt_lookup_1125c_whole) and revision B's measurement
+runs ([runs/revision_c.rst](runs/revision_c.rst)). Power is at TT and an
 estimate, since it rests on the macros' Liberty and the specification's
 per-macro estimates.
 
 | Figure | Target | Revision B | Revision C | Run or script |
 |---|---|---|---|---|
-| Partition power, traffic window | at most 75% of revision B's (58.41 mW) | 77.88 mW | 33.66 mW (43.2%) | sign-off power, goal power_mw |
-| of it macros (Liberty, estimates) | | 55.95, 12.00 mW | 11.80, 12.00 mW | scripts/power_profile.py |
-| of it clock network, registers, combinational | | 1.56, 2.85, 5.52 mW | 1.52, 2.82, 5.53 mW | scripts/power_profile.py |
-| Partition power, whole run | | 69.81 mW | 16.39 mW (23.5%) | sign-off power (measurement runs) |
-| Block power, traffic window | reported | 341.4 mW | 164.5 mW | sign-off power (revision B: measurement run) |
-| Setup, partition / block | at least 0 | +32.2 / +26.1 ps | +10.0 / +24.4 ps | sign-off slack |
-| Hold, partition / block | at least 0 | +1.8 / +9.3 ps | +13.5 / +9.3 ps | sign-off slack |
-| Flat func, setup and hold | at least 0 | +33.1, +5.1 ps | +30.6, +4.0 ps | `make flat-timing-1125c` |
-| Mean register insertion, SS and FF | within 3 ps of revision B's | 250.5, 144.3 ps | 249.6, 140.9 ps: **missed by 0.4 ps at FF** | `make insertion-delay-1125c` |
-| Abstract, clock root, port cells | revision B's | | same LEF; BUFx8 root; 335 of 336 port cells | `make lef-compare-1125c`, `port-cells-check` |
-| Cells after synthesis, utilization | | 12,814, 62.8% | 12,713, 62.9% | sign-off size, placement |
-| SLVT share, banned cells | at most 28%, none | 7.8%, 0 | 6.0%, 0 | scripts/slvt_share.py, banned_cells.py |
-| IR drop, window | 0.7% | 0.570% | 0.242% (block 1.73%) | sign-off ir |
+| Partition power, traffic window | at most 75% of revision B's (58.41 mW) | 77.88 mW | 31.66 mW (40.7%) | sign-off power, goal power_mw |
+| of it macros (Liberty, estimates) | | 55.95, 12.00 mW | 11.81, 12.00 mW | scripts/power_profile.py |
+| of it clock network, registers, combinational | | 1.56, 2.85, 5.52 mW | 1.31, 2.81, 3.74 mW | scripts/power_profile.py |
+| Partition power, whole run | | 69.81 mW | 16.20 mW (23.2%) | sign-off power (measurement runs) |
+| Block power, traffic window | reported | 341.4 mW | 156.5 mW | sign-off power (revision B: measurement run) |
+| Setup, partition / block | at least 0 | +32.2 / +26.1 ps | +14.1 / +21.9 ps | sign-off slack |
+| Hold, partition / block | at least 0 | +1.8 / +9.3 ps | +13.8 / +9.3 ps | sign-off slack |
+| Flat func, setup and hold | at least 0 | +33.1, +5.1 ps | +24.6, +4.5 ps | `make flat-timing-1125c` |
+| Mean register insertion, SS and FF | within 3 ps of revision B's | 250.5, 144.3 ps | 252.0, 141.8 ps (+1.5, -2.5) | `make insertion-delay-1125c` |
+| Abstract, clock root, port cells | revision B's | | same LEF; BUFx8 root; 335 of 336 port cells, each within 10 um of its pin | `make lef-compare-1125c`, `port-cells-check` |
+| Cells after synthesis, utilization | | 12,814, 62.8% | 13,394, 63.2% | sign-off size, placement |
+| SLVT share, banned cells | at most 28%, none | 7.8%, 0 | 10.0%, 0 | scripts/slvt_share.py, banned_cells.py |
+| IR drop, window | 0.7% | 0.570% | 0.18% (block 1.71%) | sign-off ir |
 
 ## Targets and results
 
@@ -174,7 +184,10 @@ margin beside it.
 RTL freeze stands at commit 553ef4e for `rtl/`. Neither the kit-update ECO
 nor the faster grade needed an RTL change (`rtl/grade_1125` holds none);
 revision B's one RTL change, the revision cell, is in `rtl/revision_b`, and
-the lookup-error interrupt is a patch in `eco/lookup_error_irq`.
+the lookup-error interrupt is a patch in `eco/lookup_error_irq`. Revision
+C's RTL changes are whole files in `rtl/revision_c`: the two 1r1w SRAM
+wrappers with their clock gates, the partition top that passes scan_en to
+them, and the mask expansion with its operand isolation.
 
 Closed:
 
@@ -210,29 +223,39 @@ Closed:
   specification section Revision B and the metal-only ECO, review rows M1
   to M5). Each hand-off now carries the script that placed its pins.
 
-- Revision C of the 1.125 GHz grade: the traffic window, revision B's
-  power profile and measurement in it, the macro clock gates with the
-  macros' branch built through them, revision B's clock root and port
-  cells, SIGNOFF PASS on revision C's partition (33.66 mW in the window
-  against revision B's 77.88 mW) and on its block, and the project's checks
-  on both ([runs/revision_c.rst](runs/revision_c.rst), specification
-  section Revision C and power recovery, review rows P1 to P4).
+- Revision C of the 1.125 GHz grade (release 1.3): the traffic window,
+  revision B's power profile and measurement in it, the macro clock gates
+  with the macros' branch built through them, operand isolation in the
+  mask expansion, the further measures judged by stage before routing with
+  the window's activity, revision B's clock root and port cells (each
+  beside its pin), the mean register insertion delay within 3 ps of
+  revision B's at SS and FF (the trunk buffer moved 16 um), SIGNOFF PASS on
+  revision C's partition (31.66 mW in the window against revision B's
+  77.88 mW) and on its block, the project's checks on both, and release 1.3
+  from one `make signoff` at 6749b53
+  ([runs/release_1_3.rst](runs/release_1_3.rst),
+  [runs/revision_c.rst](runs/revision_c.rst), specification section
+  Revision C and power recovery, review rows P1 to P4).
 
 Open:
 
-- In make_signoff6 the hand-off step, a make session of its own after the
-  releases, wrote the partitions' views again, and the newer files made
-  the layout flow redo tops from the tree on (release 1.1's among them).
-  They came out byte for byte as before, but the step took half an hour
-  that it need not, and the view targets should not be redone there.
-- Revision C's mean register insertion delay is 3.4 ps under revision B's
-  at FF (0.9 ps at SS) against the specification's 3 ps, after the trees
-  listed in the run record; it is in `signoff/pending`. Flat timing of the
-  block passes, with +4.0 ps of hold at FF on link_up[31].
 - Sign-off's frozen check refuses a start equal to the final layout, so
   revision C's block holds its ports, netlist and clock tree in sign-off,
   and its layers only by the byte comparison of its DEF with the ECO'd
-  top's (a 'tool:' row in `signoff/pending`).
+  top's (a 'tool:' row in `signoff/pending`, tried again in this release
+  with the same result).
+- Revision C's mean register insertion delay is 2.5 ps under revision B's
+  at FF against the 3 ps bound: met, with 0.5 ps to spare. Revision B's
+  tree has a late tail of registers at FF that revision C's lacks.
+- Sign-off's mutants of revision C's block leave a survivor in the top's
+  table controller (mgt_table_ctrl.v line 222: the first stage's term of
+  pipe_other stuck at 0, which lets a sync word in behind a walk step or
+  repair in the first stage). The testbench never offers a sync word there,
+  so a directed bench of the controller (`make sync-order-test`, added
+  after the release commit) now offers one and fails on that mutant, and
+  the same rule is bound into `make bench-1125c-block`. Sign-off's mutant
+  check runs only the testbench, so it still counts the mutant as a
+  survivor, within the bars. It came up in this draw, not in release 1.2's.
 - The patched testbench's check of the error-report registers against
   mask<p>_err runs in `make bench-1125b-eco` only, since sign-off's bench
   may not reach inside the design.
@@ -257,8 +280,8 @@ Open:
   as survivors, because the macro-read check reaches inside the design and
   runs only in the project's own bench.
 
-`signoff/pending` holds the block aspect miss, revision C's insertion delay
-and the frozen check's refusal of an unchanged layout.
+`signoff/pending` holds the block aspect miss and the frozen check's
+refusal of an unchanged layout.
 
 ## Building
 
@@ -273,6 +296,7 @@ synthesis, layout, simulation and equivalence tools named in
 | `make ci` | The test command. Model tests, the testbench with coverage and mutants at both levels, the reset check, the partition of each grade through global placement with its checks and equivalence, early sign-off, and the floorplan checks. `.ci/run` runs it step by step. |
 | `make signoff` | Rebuilds every level from a clean checkout to GDS, the releases side by side with a log each in `build/signoff_logs`: release 1.0 (frozen, then the kit update and the ECO of each level), the 1.125 GHz grade, its revision B and the metal-only ECO, and revision C, runs `signoff` on the eleven configurations and the project's own checks on each design, and writes the hand-off views. |
 | `make signoff-top-1125c` | Revision C's partition and block through their sign-off (revision B's ECO'd top first). |
+| `make power-stages-1125c` | Revision C's layout trials of `flow/stage_power/trials.txt`, each judged at global routing with the traffic window's activity and its insertion delay estimated, into `runs/power_stages_1125c.txt` (`make stage-power-1125c STAGE=... VARIANT=...` for one stage). |
 | `make signoff-top-1125b-eco` | Revision B, partition first, then its top and the ECO'd top, through their sign-off. |
 | `make kit` | Derives the updated kit into `build/kit`. |
 | `make signoff-top-1125` | The 1.125 GHz grade alone, partition first, through its sign-off. |
@@ -284,12 +308,12 @@ synthesis, layout, simulation and equivalence tools named in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file; `rtl/macros/` holds the SRAM models, `rtl/revision_b/` revision B's own files (the revision cell), `rtl/revision_c/` revision C's (the gated SRAM wrappers), and `rtl/grade_1125/` would hold the faster grade's own files (none) |
+| `rtl/` | Verilog, one module per file; `rtl/macros/` holds the SRAM models, `rtl/revision_b/` revision B's own files (the revision cell), `rtl/revision_c/` revision C's (the gated SRAM wrappers, the partition top and the isolated mask expansion), and `rtl/grade_1125/` would hold the faster grade's own files (none) |
 | `tb/` | Self-checking testbench |
 | `model/` | Reference model in Python and the generator of `tests/cases/` |
 | `tests/` | Generated test cases and the inputs of the project's own checks |
 | `constraints/` | SDC of each level and grade (`*_1125.sdc`), with the func and shift modes |
-| `flow/` | Flow settings and Tcl hooks of each level, the ECO scripts (`flow/eco`), the 1.125 GHz grade's (`flow/*_1125`), revision B's (`flow/revision_b`, `flow/*_1125b`), its metal-only ECO (`flow/mgt_top_1125b_eco`) and revision C's (`flow/revision_c`, `flow/mgt_lookup_1125c`) |
+| `flow/` | Flow settings and Tcl hooks of each level, the ECO scripts (`flow/eco`), the 1.125 GHz grade's (`flow/*_1125`), revision B's (`flow/revision_b`, `flow/*_1125b`), its metal-only ECO (`flow/mgt_top_1125b_eco`) and revision C's (`flow/revision_c`, `flow/mgt_lookup_1125c`, and the stage power estimates in `flow/stage_power`) |
 | `eco/` | The lookup-error interrupt as patches of revision B's RTL, the testbench and the model, and its added logic for the metal-only ECO |
 | `tools/` | Everything that names a particular tool |
 | `scripts/` | The project's own checks |
