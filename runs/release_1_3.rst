@@ -27,13 +27,18 @@ What the run gave
   the hand-off step no longer redid any top (the partitions' views are now
   written only when their inputs change).
 * signoff run --release passed on mgt_lookup_1125c (run
-  release_1_3_lookup). On mgt_top_1125c the first --release run
+  release_1_3_lookup) and, at the third run, on mgt_top_1125c. On mgt_top_1125c the first --release run
   (release_1_3_top), started beside the partition's, failed levels ("no run
   of its own has judged this GDS") and with it record (power 29.831 mW
   without the partitions' own runs, against the recorded 156.49 mW); every
-  other check passed. A second run alone (release_1_3_top2) was started
-  after the partition's had ended; its verdict is given below when it is
-  in.
+  other check passed. A second run alone (release_1_3_top2) failed the
+  same way. The cause: the run's last step (hand-off) merged the
+  partition's GDS again at 08:19, after the partition's sign-off run had
+  judged it at 05:47; the new file differs only in its dates, but the
+  block's levels check finds no partition run that judged it. The
+  partition's sign-off was run again on that GDS (mgt_lookup_1125c_full,
+  SIGNOFF PASS, 29 passed), and then the block's --release run
+  (release_1_3_top3): SIGNOFF PASS with the release bars, 31 passed.
 * Every released DEF came out byte for byte as in release 1.2. Revision
   C's partition is new (a9659ef5d6f4); its block's DEF is the ECO'd top's.
 

@@ -109,3 +109,6 @@ revc_trials2,2026-12-24,mgt_lookup,global route and detailed route (the trials o
 make_signoff7,2026-12-24,both,make signoff from a clean checkout with the lock beside it (releases 1.0 to 1.3),21.9,0,9.3,,0,,6749b53,SIGNOFF PASS on all eleven configurations with records matched; every project check passed (insertion +1.5 and -2.5 ps); exit 0 after 175 min; every released DEF byte for byte; revision C's partition a9659ef5d6f4 (runs/release_1_3.rst)
 release_1_3_lookup2,2026-12-24,mgt_lookup,sign-off --release (revision C),14.1,0,13.8,,0,1969,6749b53,SIGNOFF PASS with the release bars
 release_1_3_top_c1,2026-12-24,mgt_top,sign-off --release (revision C block),21.9,0,9.3,,0,2651,6749b53,SIGNOFF FAIL on levels and record only: run beside the partition's --release run, it found no run that had judged the partition's GDS and counted the block at 29.831 mW without the partitions
+release_1_3_top_c2,2026-12-24,mgt_top,sign-off --release (revision C block),21.9,0,9.3,,0,2651,6749b53,SIGNOFF FAIL on levels and record only: the hand-off step had merged the partition's GDS again after the partition's sign-off
+mgt_lookup_1125c_full2,2026-12-24,mgt_lookup,sign-off (revision C) on the re-merged GDS,14.1,0,13.8,,0,1969,6749b53,SIGNOFF PASS with the record matched
+release_1_3_top_c3,2026-12-24,mgt_top,sign-off --release (revision C block),21.9,0,9.3,,0,2651,6749b53,SIGNOFF PASS with the release bars

@@ -61,9 +61,9 @@ with the lock compared and the records matched, every project check passed
 revision B), and every released DEF came out byte for byte as before
 ([runs/release_1_3.rst](runs/release_1_3.rst)). Once release 1.3 is signed
 off, the tape-out database of the grade is revision C's block
-(doc/integration.rst). `signoff run --release` passed on the
-partition; on the block its first run failed levels and record because it
-ran beside the partition's, and its rerun is recorded in the release record.
+(doc/integration.rst). `signoff run --release` passed on both
+(on the block after the partition's sign-off was run again on its GDS,
+which the hand-off step had merged anew; see the release record).
 An earlier record of release 1.3 at 23595e7 (run make_signoff6) missed the
 insertion-delay bound by 0.4 ps at FF and was not signed off on it; the
 second pass closed that and took the standard cells' power further
@@ -279,6 +279,14 @@ Open:
 - Sign-off's mutant runs count the three mutants that only add macro reads
   as survivors, because the macro-read check reaches inside the design and
   runs only in the project's own bench.
+
+- make signoff's hand-off step merges the partitions' GDS again (new dates,
+  same content), after which a block's `--release` run finds no partition
+  run that judged that file until the partition's sign-off is run again.
+  The GDS merge should be stamped on content as the views now are.
+- flow/mgt_lookup_1125c/config.mk's comment gives the trunk shift's
+  figures from before the port cells moved (+1.3 / -2.7 ps); the release's
+  are +1.5 / -2.5 ps.
 
 `signoff/pending` holds the block aspect miss and the frozen check's
 refusal of an unchanged layout.
