@@ -41,6 +41,7 @@ set_propagated_clock [all_clocks]
 set table_macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $table_macros
 set_timing_derate -late 1.10 -cell_delay $table_macros
+read_sdc [file join [file dirname [info script]] .. constraints macro_checks.sdc]
 
 # Paths across the partition boundary
 set lookup_pins [get_pins -hierarchical u_lookup*/*]

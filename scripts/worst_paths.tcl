@@ -44,6 +44,7 @@ read_spef $run/parasitics/SS.spef
 set ::env(SIGNOFF_MODE) $::env(WORST_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(WORST_SDC)
+read_sdc [file join [file dirname [info script]] .. constraints macro_checks.sdc]
 set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1

@@ -12,11 +12,11 @@ workload = "test=workload"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mgt_lookup_1125.sdc"]
+sdc = ["constraints/mgt_lookup_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mgt_lookup_1125.sdc"]
+sdc = ["constraints/mgt_lookup_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

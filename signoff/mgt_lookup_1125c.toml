@@ -19,11 +19,11 @@ to_ns = 28718.364
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mgt_lookup_1125.sdc"]
+sdc = ["constraints/mgt_lookup_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mgt_lookup_1125.sdc"]
+sdc = ["constraints/mgt_lookup_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

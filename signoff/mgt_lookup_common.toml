@@ -8,11 +8,11 @@ workload = "test=workload"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mgt_lookup.sdc"]
+sdc = ["constraints/mgt_lookup.sdc", "constraints/macro_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mgt_lookup.sdc"]
+sdc = ["constraints/mgt_lookup.sdc", "constraints/macro_checks.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -75,11 +75,11 @@ sources.VSS = [
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mgt_top_1125.sdc"]
+sdc = ["constraints/mgt_top_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mgt_top_1125.sdc"]
+sdc = ["constraints/mgt_top_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

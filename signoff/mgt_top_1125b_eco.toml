@@ -87,11 +87,11 @@ reason = "a metal-only ECO on spare cells, which changes only the masks of M1 to
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mgt_top_1125.sdc"]
+sdc = ["constraints/mgt_top_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mgt_top_1125.sdc"]
+sdc = ["constraints/mgt_top_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -89,11 +89,11 @@ reason = "revision C changes the partition's masks only; the top's layout stays 
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mgt_top_1125.sdc"]
+sdc = ["constraints/mgt_top_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mgt_top_1125.sdc"]
+sdc = ["constraints/mgt_top_1125.sdc", "constraints/macro_checks.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -59,11 +59,11 @@ sources.VSS = [
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mgt_top.sdc"]
+sdc = ["constraints/mgt_top.sdc", "constraints/macro_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mgt_top.sdc"]
+sdc = ["constraints/mgt_top.sdc", "constraints/macro_checks.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
