@@ -4,10 +4,13 @@
 #   tools/reset_sim.sh --bad   a copy without the bvalid reset, must fail
 # RESET_RTL names another folder laid out as rtl/ (the 1.125 GHz grade's,
 # build/rtl_1125/rtl), and RESET_WORK a work folder of its own for it.
+# RESET_BAD_REGISTER names the bvalid register whose reset the bad copy
+# loses: s_axi_bvalid, or bvalid_q where the pin is gated (revision D).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${RESET_WORK:-$root/build/checks/reset_x}
 source_rtl=${RESET_RTL:-$root/rtl}
+bad_register=${RESET_BAD_REGISTER:-s_axi_bvalid}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # Revision B's revision cell is made of tie cells.
@@ -25,9 +28,9 @@ if [ "${1:-}" = "--bad" ]; then
     expect=fail
     rm -rf "$rtl"
     cp -r "$source_rtl" "$rtl"
-    sed -i '/^ *s_axi_bvalid <= 1.b0;$/d' "$rtl/mgt_axi_regs.v"
+    sed -i "/^ *$bad_register *<= 1.b0;\$/d" "$rtl/mgt_axi_regs.v"
     if cmp -s "$source_rtl/mgt_axi_regs.v" "$rtl/mgt_axi_regs.v"; then
-        echo "FAIL: the bvalid reset was not found, so the bad copy is not bad"
+        echo "FAIL: the bvalid reset ($bad_register) was not found, so the bad copy is not bad"
         exit 1
     fi
 fi

@@ -7,7 +7,8 @@
 # SCAN_GRADE=1125 those of the 1.125 GHz grade (build/<level>_1125), and
 # SCAN_LOOKUP_VARIANT another variant for the partition than for the top
 # (base under the ECO'd top of revision B, eco_irq), and SCAN_LOOKUP_GRADE
-# another grade for the partition (1125c under revision B's ECO'd top).
+# another grade for the partition (1125c under revision B's ECO'd top and
+# under revision D's top, SCAN_GRADE=1125d).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
