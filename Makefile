@@ -10,6 +10,7 @@ PYTHON ?= python3
 include tools/flow_1125.mk
 include tools/flow_1125b.mk
 include tools/flow_1125c.mk
+include tools/flow_1125d.mk
 
 LOOKUP_PLACED_DEF = $(mgt_lookup_RESULTS)/3_4_place_resized.def
 
@@ -223,7 +224,9 @@ SIGNOFF_1_3_LOOKUP = signoff-lookup-1125c bench-1125c bench-1125c-mutants-test p
 SIGNOFF_1_3 = signoff-top-1125c bench-1125c-block reset-sim-1125c scan-sim-1125c flat-timing-1125c-cts \
     flat-timing-1125c targets-check-1125c clock-report-1125c power-1125b-block \
     lef-compare-1125c port-cells-check view-arcs-1125c insertion-delay-1125c
-SIGNOFF_LAST = clock-report handoff
+SIGNOFF_1_4 = signoff-top-1125d bench-1125d-block reset-sim-1125d scan-sim-1125d flat-timing-1125d \
+    targets-check-1125d clock-report-1125d top-repairs-test
+SIGNOFF_LAST = clock-report macro-slack handoff
 .PHONY: signoff
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
@@ -236,10 +239,11 @@ signoff:
 	wait $$r12 || status=1; \
 	wait $$r13 || status=1; \
 	$(MAKE) -k $(SIGNOFF_1_3) > $(SIGNOFF_LOGS)/release_1_3.log 2>&1 || status=1; \
+	$(MAKE) -k $(SIGNOFF_1_4) > $(SIGNOFF_LOGS)/revision_d.log 2>&1 || status=1; \
 	wait $$r10 || status=1; \
 	wait $$r11 || status=1; \
 	$(MAKE) -k $(SIGNOFF_LAST) > $(SIGNOFF_LOGS)/last.log 2>&1 || status=1; \
-	for log in release_1_0 release_1_1 release_1_2 release_1_3_lookup release_1_3 last; do \
+	for log in release_1_0 release_1_1 release_1_2 release_1_3_lookup release_1_3 revision_d last; do \
 	    echo "== $$log"; grep -h "^SIGNOFF \|^make.*Error\|^Flat timing .*: \|^SCAN \|^LEF \|^Insertion" $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	exit $$status
@@ -277,7 +281,8 @@ handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-v
     mgt_lookup_1125-final mgt_lookup_1125-routed-views mgt_top_1125-final mgt_top_1125-routed-views \
     mgt_lookup_1125b-final mgt_lookup_1125b-routed-views mgt_top_1125b-final mgt_top_1125b-routed-views \
     mgt_top_1125b-eco mgt_top_1125b-eco-views \
-    mgt_lookup_1125c-final mgt_lookup_1125c-routed-views mgt_top_1125c-gds mgt_top_1125c-views
+    mgt_lookup_1125c-final mgt_lookup_1125c-routed-views mgt_top_1125c-gds mgt_top_1125c-views \
+    mgt_top_1125d-final mgt_top_1125d-routed-views
 	rm -rf $(HANDOFF)
 	$(call handoff_level,mgt_lookup,$(HANDOFF)/frozen/mgt_lookup,$(mgt_lookup_RESULTS),$(mgt_lookup_VIEWS),$(BUILD)/signoff/mgt_lookup_full,,flow/mgt_lookup/pins.tcl)
 	$(call handoff_level,mgt_top,$(HANDOFF)/frozen/mgt_top,$(TOP_RESULTS),$(TOP_VIEWS),$(BUILD)/signoff/mgt_top_full,,flow/mgt_top/pins.tcl)
@@ -290,6 +295,8 @@ handoff: mgt_lookup-final mgt_lookup-routed-views mgt_top-final mgt_top-routed-v
 	$(call handoff_level,mgt_top,$(HANDOFF)/1125b_eco/mgt_top,$(ECO_IRQ_RESULTS),$(BUILD)/mgt_top_1125b/eco_irq_views,$(SIGNOFF_TOP_1125B_ECO),_1125,flow/mgt_top_1125/pins_1_0.tcl)
 	$(call handoff_level,mgt_lookup,$(HANDOFF)/1125c/mgt_lookup,$(mgt_lookup_1125c_RESULTS),$(mgt_lookup_1125c_VIEWS),$(SIGNOFF_LOOKUP_1125C),_1125,flow/mgt_lookup_1125/pins_1_0.tcl)
 	$(call handoff_level,mgt_top,$(HANDOFF)/1125c/mgt_top,$(TOP_1125C_RESULTS),$(TOP_1125C_VIEWS),$(SIGNOFF_TOP_1125C),_1125,flow/mgt_top_1125/pins_1_0.tcl)
+	$(call handoff_level,mgt_top,$(HANDOFF)/1125d/mgt_top,$(TOP_1125d_RESULTS),$(TOP_1125d_VIEWS),$(SIGNOFF_TOP_1125D),_1125,flow/mgt_top_1125/pins_1_0.tcl)
+	cp $(TOP_1125d_SDC) $(HANDOFF)/1125d/mgt_top/mgt_top.sdc
 
 # Kit update
 # Banned cells out of every view, M1 to M5 wire capacitance up by 12%
@@ -1358,3 +1365,108 @@ port-cells-check: mgt_lookup_1125b-final
 	sed '/^NETS /,$$d' $(mgt_lookup_1125b_RESULTS)/6_final.def > $(DROPIN_WORK)/no_nets.def
 	! $(PYTHON) scripts/port_cells.py $(DROPIN_WORK)/no_nets.def --output $(DROPIN_WORK)/no_nets.txt 2> $(DROPIN_WORK)/no_nets.log
 	grep -q "has no complete NETS section" $(DROPIN_WORK)/no_nets.log
+
+# Revision D of the 1.125 GHz grade
+# Revision B's top laid out again with three repairs of its RTL
+# (rtl/revision_d, flow/mgt_top_1125d), over revision C's partition. The
+# block's sources are revision C's, made again from the patched sources with
+# revision C's and then revision D's files in place, so that revision C's
+# own folder stays as its sign-off reads it. The ID of revision D reads
+# revision 0x03, which the patched testbench and model are set to expect.
+REVISION_D_BLOCK_SRC = $(BUILD)/revision_d_block/src
+REVISION_D_ID_FILES = tb/mgt_tb_axi.svh tb/mgt_tb_runs.svh model/mgt_model.py model/test_model.py
+.PHONY: revision-d-block-sources bench-1125d-block reset-sim-1125d
+revision-d-block-sources: eco-irq-sources
+	grep -q "REVISION (8'h03)" $(REVISION_D_RTL_DIR)/mgt_axi_regs.v
+	rm -rf $(REVISION_D_BLOCK_SRC)
+	mkdir -p $(dir $(REVISION_D_BLOCK_SRC))
+	cp -r $(ECO_IRQ_SRC) $(REVISION_D_BLOCK_SRC)
+	rm -f $(REVISION_D_BLOCK_SRC)/done
+	cp $(wildcard $(REVISION_C_RTL_DIR)/*.v) $(REVISION_D_BLOCK_SRC)/rtl/
+	cp $(wildcard $(REVISION_D_RTL_DIR)/*.v) $(REVISION_D_BLOCK_SRC)/rtl/
+	sed -i "s/32'h4D47_5402/32'h4D47_5403/" $(REVISION_D_BLOCK_SRC)/tb/mgt_tb_axi.svh
+	sed -i "s/revision 0x02)/revision 0x03)/" $(REVISION_D_BLOCK_SRC)/tb/mgt_tb_runs.svh
+	sed -i "s/^REVISION = 0x02$$/REVISION = 0x03/" $(REVISION_D_BLOCK_SRC)/model/mgt_model.py
+	sed -i "s/0x4D475402/0x4D475403/" $(REVISION_D_BLOCK_SRC)/model/test_model.py
+	for file in $(REVISION_D_ID_FILES); do \
+	    if cmp -s $(ECO_IRQ_SRC)/$$file $(REVISION_D_BLOCK_SRC)/$$file; then \
+	        echo "revision-d-block-sources: $$file still expects revision 0x02"; exit 1; \
+	    fi; \
+	done
+	for file in $(RTL_1125d); do \
+	    cmp $$file $(REVISION_D_BLOCK_SRC)/rtl/$$(basename $$file) || exit 1; \
+	done
+
+# The patched testbench on the block's sources with revision C's probes and
+# checks, after the patched model's own tests
+bench-1125d-block: revision-d-block-sources
+	cd $(REVISION_D_BLOCK_SRC)/model && $(PYTHON) -m unittest -q test_model
+	BENCH_BUILD=$(BUILD)/bench_1125d_block BENCH_TB=$(REVISION_D_BLOCK_SRC)/tb BENCH_RTL_DIR=$(REVISION_D_BLOCK_SRC)/rtl \
+	    BENCH_CASES=$(REVISION_D_BLOCK_SRC)/tests/cases BENCH_READS=$(GATED_READS) \
+	    BENCH_EXTRA="$(ISOLATION_CHECK) $(SYNC_ORDER_CHECK)" PERIOD_NS=0.88889 bash scripts/bench_copy.sh
+
+# The bvalid pin of revision D is gated by the reset, and its register is
+# bvalid_q, so the bad copy loses that register's reset.
+reset-sim-1125d: revision-d-block-sources
+	RESET_RTL=$(REVISION_D_BLOCK_SRC)/rtl RESET_WORK=$(BUILD)/checks/reset_x_1125d bash tools/reset_sim.sh
+	RESET_RTL=$(REVISION_D_BLOCK_SRC)/rtl RESET_WORK=$(BUILD)/checks/reset_x_1125d RESET_BAD_REGISTER=bvalid_q \
+	    bash tools/reset_sim.sh --bad
+
+# Sign-off of revision D's block, after revision C's partition, whose report
+# it reads
+SIGNOFF_TOP_1125D = $(BUILD)/signoff/mgt_top_1125d_full
+.PHONY: signoff-top-1125d
+signoff-top-1125d: $(SIGNOFF_LOOKUP_1125C)/report.json revision-d-block-sources mgt_top_1125d-final
+	$(SIGNOFF_TOP_LOCK_B) signoff run signoff/mgt_top_1125d.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_1125D)
+
+# Scan shift through the block's 22 chains with revision C's partition, flat
+# timing of the block, and the clock report beside revision C's block
+.PHONY: scan-sim-1125d flat-timing-1125d clock-report-1125d
+scan-sim-1125d:
+	SCAN_GRADE=1125d SCAN_LOOKUP_GRADE=1125c bash tools/scan_sim.sh mgt_top
+	grep -q "^SCAN PASS: 22 chains" $(SCAN_1125B)/base_1125d_1125c/mgt_top/sim.log
+	SCAN_GRADE=1125d SCAN_LOOKUP_GRADE=1125c bash tools/scan_sim.sh mgt_top --bad
+
+flat-timing-1125d:
+	$(call flat_timing_1125_recipe,$(BUILD)/flat_timing_1125d,$(SIGNOFF_TOP_1125D),$(SIGNOFF_LOOKUP_1125C))
+
+clock-report-1125d:
+	$(call clock_report_recipe,1125d,$(GRADE_KIT)/asap7/lib/NLDM,$(SIGNOFF_TOP_1125D),$(SIGNOFF_LOOKUP_1125C),constraints/mgt_top_1125.sdc)
+	$(call clock_report_recipe,1125c,$(GRADE_KIT)/asap7/lib/NLDM,$(SIGNOFF_TOP_1125C),$(SIGNOFF_LOOKUP_1125C),constraints/mgt_top_1125.sdc)
+
+# Floorplan, chain ends, pins, SLVT, banned cells and spares of revision D's
+# routed top, and its macros and partitions where revision B's top has them.
+# The spare report is given revision C's abstract, since it would look for
+# a partition of the top's own revision.
+TOP_1125D_REGIONS = --regions-log $(BUILD)/mgt_top_1125d/logs/asap7/mgt_top/base/2_2_floorplan_macro.log
+SPARES_1125D = $(BUILD)/checks/spares_1125d
+.PHONY: targets-check-1125d
+targets-check-1125d: kit
+	$(PYTHON) scripts/check_floorplan.py --flow mgt_top_1125d --outline $(TOP_OUTLINE_1125) --chain-ends 10 \
+	    mgt_top $(TOP_1125d_RESULTS)/6_final.def LOOKUP_VIEWS=$(mgt_lookup_1125c_VIEWS) GRADE_KIT=$(GRADE_KIT)
+	$(PYTHON) scripts/pin_script.py $(TOP_1125d_RESULTS)/6_final.def --check flow/mgt_top_1125/pins_1_0.tcl
+	$(PYTHON) scripts/slvt_share.py $(TOP_1125d_RESULTS)/6_final.def
+	$(PYTHON) scripts/banned_cells.py --banned $(KIT)/banned.txt $(TOP_1125d_RESULTS)/6_final.def $(TOP_1125d_RESULTS)/6_final.v
+	$(PYTHON) scripts/macro_placement.py $(TOP_1125b_RESULTS)/6_final.def $(TOP_1125d_RESULTS)/6_final.def
+	mkdir -p $(SPARES_1125D)
+	$(PYTHON) scripts/spare_report.py mgt_top $(TOP_1125d_RESULTS)/6_final.def $(TOP_1125D_REGIONS) \
+	    --lef $(mgt_lookup_1125c_VIEWS)/mgt_lookup.lef --west-gates 60 --west-ao22 2 --west-cfg-flops 4 \
+	    > $(SPARES_1125D)/mgt_top.txt || { tail -12 $(SPARES_1125D)/mgt_top.txt; exit 1; }
+	tail -n 1 $(SPARES_1125D)/mgt_top.txt
+
+# Directed benches of revision D's repairs at the block's pins, each of
+# which must fail on revision C's block sources
+include tests/revision_d/top_repairs.mk
+top-repairs-test top-repairs-power-up-test: revision-c-block-sources revision-d-block-sources
+
+CI_STEPS += top-repairs-test reset-sim-1125d
+
+# Worst setup and hold slack into the SRAM macros' inputs of every
+# configuration, without and with the derate of their checks, from the
+# sign-off runs (runs/macro_slack.txt is a copy of the table)
+.PHONY: macro-slack
+macro-slack:
+	mkdir -p $(BUILD)/checks
+	MACRO_BUILD=$(BUILD) sh scripts/macro_slack.sh > $(BUILD)/checks/macro_slack.txt
+	cat $(BUILD)/checks/macro_slack.txt
+

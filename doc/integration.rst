@@ -95,8 +95,10 @@ The west edge holds 349 pins. In shift mode (core_clk at 10 ns,
 test_mode = 1) every port has 3,000 ps in and out, scan_en included, which
 the tester switches between shift and capture on that clock. Every interface is
 registered at the pins, and every data output is 0 while its valid is low.
-The AXI ready outputs pass one AND gate after their pin registers, inside the
-940 ps budget.
+Every s_axi output passes one AND gate after its pin register, inside the
+940 ps budget. The gate's other input is the synchronized cfg reset, which
+holds the output at 0 in a cfg reset as *Sacele-MGT interface*, section
+Configuration reset, gives.
 
 The latency from a header at the pins to its mask at the pins is 9 core_clk
 cycles, against the specification's limit of 12, and each pipe takes one
@@ -272,8 +274,8 @@ first header accepted is the one sampled at edge R+5. Headers sampled from
 five edges before the reset is first sampled until edge R+4 are dropped.
 After a core reset the block spends about 960 core cycles copying its
 tables to the partitions, and lookups of a word that was being written when
-the reset came may return the old word until then. During a cfg reset the
-AXI ready outputs are held low, and a response pending at the reset is lost.
+the reset came may return the old word until then. What the AXI4-Lite port
+does in a cfg reset is in *Sacele-MGT interface*, section Configuration reset.
 
 At power-up both resets must be asserted together. The driver then clears
 the tables before any lookup is sent, as *Sacele-MGT interface*, section

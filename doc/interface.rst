@@ -32,8 +32,9 @@ In functional operation scan_en and test_mode are held low.
 Ports of mgt_top
 ================
 
-p runs from 0 to 3. Every output is driven from a register (the AXI ready
-outputs pass one AND gate after theirs, see `Resets`_).
+p runs from 0 to 3. Every output is driven from a register. Every s_axi
+output then passes one AND gate that holds it at 0 in a cfg reset, see
+`Configuration reset`_.
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +442,11 @@ writes. Any other offset is unmapped.
        scrubber never sets it. 0 after a core reset
    * - [1]
      - syncing
-     - 1 from the first edge of a core reset until the synchronizing pass
-       after it has finished
+     - 1 in reads performed from edge A+4 of a core reset (see `Core
+       reset`_) until the synchronizing pass after it has finished
    * - [2]
      - core_reset
-     - The core side is in reset
+     - 1 in reads performed at edges A+3 to R+2 of a core reset
    * - [5:4]
      - last_result
      - Outcome of the most recent driver command: 0 none, 1 done, 2 abandoned
@@ -524,9 +525,9 @@ writes. Any other offset is unmapped.
    * - IRQ_STATUS
      - [2]
      - lookup_error: a lookup in some pipe ended with mask<p>_err = 1
-       (revision 0x02 only, see `Lookup-error interrupt`_)
+       (revision 0x02 and later, see `Lookup-error interrupt`_)
    * - IRQ_ENABLE
-     - [1:0], and [2] in revision 0x02
+     - [1:0], and [2] from revision 0x02
      - Enable of each IRQ_STATUS bit
 
 irq is a register loaded with the OR of IRQ_STATUS AND IRQ_ENABLE, so it
@@ -535,22 +536,23 @@ follows a change of either one cfg edge later.
 Lookup-error interrupt
 ----------------------
 
-In revision 0x02, IRQ_STATUS[2] is set for every lookup that ends with
+From revision 0x02, IRQ_STATUS[2] is set for every lookup that ends with
 mask<p>_err = 1 in any pipe, errors in consecutive core cycles included, and
 whether or not CTRL.report_en is 1. Let E be the edge that loads
-mask<p>_err = 1. The bit reads 1 from the first cfg edge among E+2 and E+3,
-and irq follows at the next cfg edge when IRQ_ENABLE[2] is 1. A write of 1
-to IRQ_STATUS[2] clears it, and a new error at the same cfg edge leaves it
-set. The cfg reset clears IRQ_STATUS[2] and IRQ_ENABLE[2], and a core reset
-keeps both, as for the other bits marked (cfg). Errors of lookups loaded
-while the cfg reset holds the registers (cfg edges A+3 to R+2) are lost.
+mask<p>_err = 1. The bit is set at the first cfg edge X among E+2 and E+3, so
+a read performed after X returns 1, and irq follows at the next cfg edge when
+IRQ_ENABLE[2] is 1. A write of 1 to IRQ_STATUS[2] clears it, and a new error
+at the same cfg edge leaves it set. The cfg reset clears IRQ_STATUS[2] and
+IRQ_ENABLE[2], and a core reset keeps both, as for the other bits marked
+(cfg). Errors of lookups loaded while the cfg reset holds the registers (cfg
+edges A+3 to R+2) are lost.
 
 Revisions
 ---------
 
 ID[31:8] reads 0x4D47_54 in every revision, and ID[7:0] gives the revision.
-The revision field names the register interface, not the mask set: it moves
-only when a register or field that software sees changes. Revision C
+The revision field names what software sees at the AXI4-Lite port and the
+registers, not the mask set, and moves only when that changes. Revision C
 re-hardens the partition for power and changes only the partition's masks,
 so it reads 0x02 as the ECO'd revision B does, and a driver for 0x02 needs
 nothing new.
@@ -573,19 +575,29 @@ nothing new.
        partition)
      - 0x4D47_5402
      - As the ECO'd revision B
+   * - Revision D (a new top over revision C's partition)
+     - 0x4D47_5403
+     - As 0x02, with the repairs below
+
+Revision 0x03 holds every s_axi output at 0 in a cfg reset, as `Configuration
+reset`_ states, whereas earlier revisions still answer a transfer performed at
+cfg edge A+2 at cfg edge A+3. Revision 0x03 also keeps a repaired word merged
+with the reports of lookups that read it before the repair, and keeps
+last_result through a cfg reset in which the outstanding command ends.
 
 AXI4-Lite behaviour
 ===================
 
 The slave holds one write and one read. AW and W are taken independently, in
-either order or together. awready is low while an AW is held and wready while
-a W is held. The write is performed at the first cfg edge at which both are
-held and no earlier write response is still waiting for its B handshake, and
-both readies rise again after that edge. arready is low while a read is held.
-The read is performed at the first cfg edge at which it is held and no
-earlier read response is waiting, and arready then rises again. Reads and
-writes run independently of each other, and responses come in order. A
-testbench waits for bvalid and rvalid rather than counting cycles.
+either order or together. An AW, W or AR is held from the cfg edge after its
+handshake. awready is low while an AW is held and wready while a W is held.
+The write is performed at the first cfg edge after both its handshakes and
+after the previous write's B handshake, and both readies rise again after that
+edge. arready is low while a read is held. The read is performed at the first
+cfg edge after its AR handshake and after the previous read's R handshake, and
+arready then rises again. Reads and writes run independently of each other,
+and responses come in order. A testbench waits for bvalid and rvalid rather
+than counting cycles.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +717,9 @@ lookup sampled at or before the edge of the last handshake of the CMD write
 reads only old words. A lookup in between reads each word either old or new.
 The words of a dense row are written to the copies on three successive
 cycles, so such a lookup can see some of the row's 64-link words new and the
-others old. Repair and CLEAR_ALL writes follow the same rule.
+others old. Repair and CLEAR_ALL writes follow the same rule. After a
+synchronizing pass, a lookup sampled 8 or more edges after the R handshake
+that returned syncing = 0 reads every word as the pass copied it.
 
 Without repairs waiting and outside a synchronizing pass, a command finishes
 within 64 edges of acceptance. CLEAR_ALL runs for 961 edges, in which it
@@ -760,11 +774,23 @@ Error reports and repairs
 -------------------------
 
 Each pipe sends at most one report per cycle. Reports are ignored while
-CTRL.report_en is 0 and during the synchronizing pass. The scrubber queues up
-to 8 distinct copy words. Reports arriving in one cycle are taken in pipe
-order 0 to 3. A report is dropped when its word is already queued or being
-repaired, when its word is on the bad-master list, or when the queue is full.
-A dropped word is repaired later by the walk or by a later report.
+CTRL.report_en is 0 and during the synchronizing pass. The report of a lookup
+sampled at edge s reaches the scrubber at edge s+9 and is ignored unless
+report_en, as written by CTRL writes performed at edge s+8 or earlier, is 1.
+Words already queued when report_en is cleared are still repaired. The
+scrubber queues up to 8 distinct copy words. Reports arriving in one cycle are
+taken in pipe order 0 to 3. A report is dropped when its word is already
+queued or being repaired, when its word is on the bad-master list, or when the
+queue is full. A dropped word is repaired later by the walk or by a later
+report.
+
+A word counts as being repaired from the report that queues it until 12
+edges after the edge C of its repair's parity check (the edge at which
+REPAIRS counts it), or until a driver write of the word, if that comes
+first. The repair's write reaches the copies by C+2, so a lookup sampled at
+C+2 or later reads the repaired word, and the reports of every lookup that
+read the old one arrive by C+10 and are merged with the first. This holds
+from revision 0x03; earlier revisions forget the word at C.
 
 A repair whose master word has good parity writes it to all four copies and
 adds one to REPAIRS. When the master word is bad, the repair writes nothing,
@@ -828,15 +854,15 @@ header, sampled at R+5, is answered at edge R+13.
 
 A core reset abandons the driver command in progress between two words, so no
 word is half-written. last_result then reads 2, and IRQ_STATUS[1] is set as
-for a finished command. A CMD write that arrives while STATUS.core_reset is 1
-gets SLVERR. A CMD write performed within a few cycles of the start of the
-reset gets either SLVERR or OKAY followed by abandonment (last_result 2). The
-reset empties the scrubber's queue and its bad-master list and sends the walk
-back to its start. After it, the synchronizing pass makes every copy equal to
-the master, since a write that reached the master may have missed a copy.
-Until the pass ends, a lookup of a word that was being written when the reset
-came may return its old value. Table contents are kept, and so is every
-register marked (cfg) in the register table, ERRLOG and REPAIRS included.
+for a finished command. A CMD write performed at edges A+3 to R+2 gets SLVERR.
+A command accepted at edge A+2 or earlier either finishes before the reset
+acts (last_result 1) or is abandoned (last_result 2). The reset empties the
+scrubber's queue and its bad-master list and sends the walk back to its start.
+After it, the synchronizing pass makes every copy equal to the master, since a
+write that reached the master may have missed a copy. Until the pass ends, a
+lookup of a word that was being written when the reset came may return its old
+value. Table contents are kept, and so is every register marked (cfg) in the
+register table, ERRLOG and REPAIRS included.
 
 Configuration reset
 -------------------
@@ -845,12 +871,13 @@ Let A and R be the first cfg edges at which cfg_rst_n is sampled low and high
 again. cfg_rst_n must stay low for at least 4 cfg edges. The registers take
 their reset values at cfg edges A+3 to R+2.
 
-s_axi_awready, s_axi_wready and s_axi_arready are low from just after cfg
-edge A+2, so no handshake completes at cfg edge A+3 or later while the
-registers are in reset. They rise again after cfg edge R+2 or R+3. A transfer
-whose handshake completed at cfg edge A+2 or earlier and whose response had
-not been given by then may or may not have taken effect, and its response is
-lost, because bvalid and rvalid are reset. A transfer presented in the first
+The s_axi outputs (s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+s_axi_bresp, s_axi_rvalid, s_axi_rdata and s_axi_rresp) are 0 from just after
+cfg edge A+2 until the registers leave reset, so no handshake completes at cfg
+edge A+3 or later while the registers are in reset. The readies rise again
+after cfg edge R+2 or R+3. A transfer whose handshake completed at cfg edge
+A+2 or earlier and whose response had not been given by then may or may not
+have taken effect, and its response is lost. A transfer presented in the first
 cycle after cfg_rst_n rises waits for ready and is then served normally.
 
 A cfg reset never starts a command. Lookups, and a command already accepted,

@@ -330,6 +330,14 @@ under repair is dropped, which keeps a stream of lookups to one bad word from
 filling the queue. A report that finds the queue full is also dropped, and
 the walk repairs the word later.
 
+A word leaves the queue when its repair's parity check returns, two edges
+before the repair's write reaches the copies, and a lookup reports nine
+edges after it is sampled. Lookups that read the old copy therefore keep
+reporting the word for up to ten edges after it has left. The queue keeps
+the last four repaired words for 12 edges each and drops their reports too,
+so a stream of lookups to one bad word costs one repair. Repairs are at least
+five edges apart, so the four places are never all in use.
+
 A repair reads the master word and checks its parity. A good word is written
 to all four copies and counted in REPAIRS. A bad word is not copied, since
 copying it would only spread the error. It is logged in ERRLOG when that is
@@ -387,40 +395,51 @@ are lost.
 
 u_table abandons its operation between two words, so no word is
 half-written. STATUS.last_result then reads abandoned, and IRQ_STATUS[1] is
-set as for a finished command. The reset also empties the scrubber's queue
-and bad-master list and sends the walk back to pointer word 0.
+set as for a finished command. The reset also empties the scrubber's queue and
+bad-master list and sends the walk back to pointer word 0. Which CMD writes
+near the reset get SLVERR, finish or are abandoned is given in *Sacele-MGT
+interface*, section Core reset.
 
 Because the partitions leave reset two cycles after the top, a write that the
 master took may be lost in a copy, and such a copy word is stale with good
-parity, which no check can find. After every core reset the scrubber
-therefore runs the synchronizing pass, which copies all 960 words from the
-master to the copies, one a cycle, and STATUS.syncing reads 1 until it ends
-about 960 core cycles after the top leaves reset. The pass copies each word
-as stored, parity bits included, without checking it. After power-up the
-master holds random contents, and a checking pass would log an error for
-almost every word. A bad master word is found later instead, when a lookup
-reports its copy or the walk reaches it.
+parity, which no check can find. After every core reset the scrubber therefore
+runs the synchronizing pass, which copies all 960 words from the master to the
+copies, one a cycle, starting when the top leaves reset. *Sacele-MGT
+interface*, section Registers, gives the edges at which STATUS.syncing
+reads 1. The pass copies each word as stored, parity bits included, without
+checking it. After power-up the master holds random contents, and a checking
+pass would log an error for almost every word. A bad master word is found
+later instead, when a lookup reports its copy or the walk reaches it.
 
 Configuration reset alone
 -------------------------
 
 With A and R counted in cfg_clk edges, cfg_rst_n must be low for at least 4
-cfg edges and u_regs resets at cfg edges A+3 to R+2. The ready outputs
-(s_axi_awready, s_axi_wready, s_axi_arready) are ANDed, after their pin
-registers, with the third synchronizer flop, which goes low after cfg edge
-A+2. No handshake can therefore complete at the edge where the reset takes
-effect or while it lasts. The path from that flop through the AND to the pin
-is an ordinary timed output path and needs no exception. bvalid and rvalid
-are reset, so a response pending at the reset is lost.
+cfg edges and u_regs resets at cfg edges A+3 to R+2. Every s_axi output, the
+readies and the responses alike, is ANDed after its pin register with the
+third synchronizer flop, which goes low after cfg edge A+2. The registers take
+the reset one edge later, so without the gate a handshake could still complete
+at A+3, and a transfer performed at A+2 would be answered then. The path from
+that flop through the AND to the pin is an ordinary timed output path and
+needs no exception. *Sacele-MGT interface*, section Configuration reset,
+gives what the driver sees at the port.
 
 Lookups and a command already accepted by u_table go on through a cfg reset.
 busy and the last result live in u_table, so after the reset the driver still
 sees the command outstanding and a new command gets SLVERR until it
-finishes. A cfg reset returns CTRL to zero, which stops error reports and the
+finishes. A cfg reset clears the last result only while it has found no
+command outstanding. A flag in u_table notes a command seen busy during the
+reset, and the result that command ends with, done or abandoned by a core
+reset inside the cfg reset, stays for the driver to read. The flag is
+cleared when the cfg reset ends and has no reset of its own, because it must
+hold through a core reset inside the cfg reset. It therefore powers up
+undefined. Simulation starts it at 0, but in silicon it can power up set,
+and last_result then keeps its power-up value until the driver's first
+command ends. No flag can both hold through that core reset and be cleared
+by the power-up sequence, since both hold the two resets together. A cfg reset returns CTRL to zero, which stops error reports and the
 walk until the driver enables them again. It also clears REPAIRS and ERRLOG.
 These sit on core_clk in the scrubber but follow the cfg reset alone, so a
-core reset keeps them. A command issued while the core side is in reset
-completes with SLVERR.
+core reset keeps them.
 
 Clocking
 ========
@@ -473,8 +492,11 @@ Memories
 These are the 40 macros. The design relies on a read and a write of the same
 row at one edge returning the old word, and our simulation models of the
 macros behave so. The macros have a single typical timing view (clock to
-output 218 ps, setup and hold 50 ps), which sign-off derates by 10%. Every
-figure that rests on it is an estimate. The pins sit on M4 along the macro's
+output 218 ps, setup and hold 50 ps), which sign-off derates by 10%: each
+level's constraints take the clock to output to 196 and 240 ps, and a
+derate of the macros' checks takes setup and hold to 55 ps at every corner,
+in sign-off, flat timing and the layout of revision D's top. Every figure that
+rests on the view is an estimate. The pins sit on M4 along the macro's
 left edge, and the macros block M1 to M4.
 
 Macro reads
