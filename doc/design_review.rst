@@ -124,7 +124,7 @@ the block passed in both modes at both corners (run flat_timing1).
        transfer and its response were lost.
      - high
      - The synchronized reset clears the ready outputs after their pin
-       registers.
+       registers, and from revision D the responses too.
      - cfg_reset
    * - R12
      - A cfg reset during a clear-all (960 words) left the status idle while
@@ -148,7 +148,8 @@ the block passed in both modes at both corners (run flat_timing1).
        window.
      - high
      - Three-flop synchronizers on each reset, fully synchronous, and the
-       ready outputs cleared by the synchronized reset flop.
+       ready outputs (from revision D every s_axi output) cleared by the
+       synchronized reset flop.
      - reset-sim, core_reset, cfg_reset, early-top (reset constraints),
        partition setup and hold (mgt_lookup_record3), top crossings
        (mgt_top_record)

@@ -669,10 +669,9 @@ Revision C is a new partition under the same top. The chip keeps the ECO'd
 revision B top's masks (its DEF is unchanged byte for byte) and takes four
 copies of revision C's partition, whose masks are all new. The top's
 outline, pins, budgets, register map and ID (0x4D47_5402) stay as in the
-ECO'd revision B, so the driver needs nothing new. Once release 1.3 is
-signed off, the tape-out database of the grade is revision C's block
-(build/handoff/1125c/mgt_top with build/handoff/1125c/mgt_lookup); until
-then it stays the ECO'd revision B.
+ECO'd revision B, so the driver needs nothing new. Revision C's block
+(build/handoff/1125c/mgt_top with build/handoff/1125c/mgt_lookup) is
+release 1.3.
 
 The partition's abstract is revision B's, its clock pin drives the same two
 cells, and every port but mask_tag[4] has revision B's cell beside it,
@@ -684,3 +683,25 @@ revision B's 77.9 mW; these are estimates that rest on the macros' Liberty
 and the per-macro estimates. Inside the partition the run decoders and the
 bitmap's prefix counts are isolated by format, which changes nothing at the
 ports.
+
+Revision D (tape-out database)
+==============================
+
+Revision D's top is a new layout of the block top over revision C's
+partition, with three repairs of the top's RTL. The tape-out database of the
+grade is revision D's block: build/handoff/1125d/mgt_top with four copies of
+build/handoff/1125c/mgt_lookup. Its outline, pins, budgets, floorplan, spare
+islands and chains are revision B's, and its ID reads 0x4D47_5403. What the
+driver sees differently is in *Sacele-MGT interface*, section Revisions. In
+short, nothing is answered in a cfg reset, a repaired word stays merged with
+the reports of lookups that read it before the repair, and last_result is
+kept through a cfg reset in which the outstanding command ends.
+
+The SRAM macros' setup and hold checks are derated to 55 ps wherever they
+are timed, in revision D's layout and in every configuration's sign-off, so
+the hand-off SDC of each mode carries that derate. The source SDC handed
+over with revision D's top is the grade's constraints joined with it.
+
+Its spare islands are revision B's, all free, so a later metal-only fix of
+revision D's top has the same cells to draw on as the first one had.
+

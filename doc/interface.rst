@@ -451,7 +451,9 @@ writes. Any other offset is unmapped.
      - last_result
      - Outcome of the most recent driver command: 0 none, 1 done, 2 abandoned
        by a core reset. A cfg reset sets it to 0 unless a command is
-       outstanding, which then ends with 1 as usual
+       outstanding, which then ends with 1, or 2 if a core reset abandons
+       it, and keeps that value after the cfg reset (from revision 0x03;
+       earlier revisions read 0 after such a reset)
 
 .. list-table:: CMD
    :header-rows: 1

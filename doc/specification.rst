@@ -1504,3 +1504,28 @@ The mean register insertion delay is 252.0 ps at SS and 141.8 ps at FF,
 against revision B's 250.5 and 144.3 ps: +1.5 and -2.5 ps, within the 3 ps
 bound. Revision B's tree has a late tail of registers at FF that revision
 C's lacks, which keeps FF the nearer corner to the bound.
+
+Revision D: repairs of the top
+==============================
+
+Revision D repairs three faults of the top that every earlier release
+carries, and is the database for tape-out. The partition is revision C's,
+unchanged. The repairs are in u_regs (every AXI4-Lite output gated by the
+synchronized reset, section Configuration reset alone), in the scrub queue
+(the list of repaired words, section Scrubber) and in u_table (the flag
+that keeps last_result, section Configuration reset alone). The ID reads
+revision 0x03.
+
+The top is laid out again rather than changed by metal. The queue's list
+of repaired words alone adds 62 flops (four 11-bit words, four 4-bit counts
+and a pointer) and 16 word compares beside the report path into the
+queue's entry gates, a path that once read -8.6 ps in the grade's sign-off
+(flow/mgt_top_1125/config.mk). The new layout runs revision B's top flow as it
+stands (floorplan, pins, spare islands, revision cell and chains), with the
+grade's constraints joined to the macros' check derates, over revision C's
+partition views. Its spare islands are all free again for a later
+metal-only fix.
+
+The block passes sign-off with setup +27.0 ps at SS and hold +16.2 ps at
+FF, and flat timing through the partitions with +20.8 and +13.8 ps, all
+with the macros' checks at 55 ps.

@@ -25,12 +25,24 @@ mgt_top_1125c mgt_top mgt_top_1125 $kit mgt_top_1125c_full mgt_lookup_1125c/view
 mgt_top_1125d mgt_top mgt_top_1125 $kit mgt_top_1125d_full mgt_lookup_1125c/views
 "
 only=${MACRO_CONFIGS:-}
-printf '%-18s %-14s %-14s %-14s %-14s\n' configuration "setup SS" "setup SS 55" "hold FF" "hold FF 55"
+for name in $only; do
+    if ! echo "$configs" | grep -q "^$name "; then
+        echo "FAIL: no configuration called $name"
+        exit 1
+    fi
+done
+# MACRO_RUNS names other runs for some configurations, as name=run pairs
+runs=${MACRO_RUNS:-}
+echo "Worst slack into the SRAM macros' inputs in ps, checks at 50 ps and derated to 55 ps (scripts/macro_slack.sh)"
+printf '%-18s %-14s %-14s %-14s %-14s %s\n' configuration "setup SS 50" "setup SS 55" "hold FF 50" "hold FF 55" run
 echo "$configs" | while read -r name level sdc libs run views; do
     [ -n "$name" ] || continue
     if [ -n "$only" ] && ! echo " $only " | grep -q " $name "; then
         continue
     fi
+    for pair in $runs; do
+        [ "${pair%%=*}" = "$name" ] && run=${pair#*=}
+    done
     figures=""
     for corner in SS FF; do
         view_corner=$(case $corner in SS) echo slow;; FF) echo fast;; esac)
@@ -59,5 +71,5 @@ echo "$configs" | while read -r name level sdc libs run views; do
         done
     done
     set -- $figures
-    printf '%-18s %-14s %-14s %-14s %-14s\n' "$name" "$1" "$2" "$3" "$4"
+    printf '%-18s %-14s %-14s %-14s %-14s %s\n' "$name" "$1" "$2" "$3" "$4" "$run"
 done

@@ -10,10 +10,11 @@ the table controller and scrubber that keep the copies equal to them, the
 AXI4-Lite registers and the link-state masking. The kit is ASAP7. The block
 comes in two speed grades: 1.0625 GHz (release 1.0) and 1.125 GHz (release
 1.1, its revision B with spare cells and a metal-only ECO in release 1.2,
-and revision C, whose partition is re-hardened for power), all on the same
-floorplan and pins.
+revision C, whose partition is re-hardened for power, and revision D, whose
+top is laid out again with three repairs over revision C's partition), all
+on the same floorplan and pins.
 
-<img src="runs/mgt_top_1125.png" alt="The 1.125 GHz grade on the updated kit: four lookup partitions along the south edge, top logic and master SRAMs along the north" width="320">
+<img src="runs/mgt_top_1125d.png" alt="Revision D's block, the database for tape-out: four lookup partitions along the south edge, top logic and master SRAMs along the north" width="320">
 
 Release 1.0 was closed on the kit as installed, frozen, and then taken onto
 the updated kit (fractional drives and SLVT sequential cells banned, M1 to M5
@@ -46,8 +47,7 @@ PASS on all nine configurations with the lock compared and every project
 check passing, and wrote the hand-off views of each design. Every routed
 DEF came out byte for byte as before, releases 1.0 and 1.1 as released.
 `signoff run --release` then passed on revision B's partition and top and
-on the ECO'd top. The database for tape-out of the grade is revision B, and
-the ECO'd top is its first metal-only revision.
+on the ECO'd top, which is revision B's first metal-only revision.
 
 **Release 1.3 is commit 6749b53**: revision C of the 1.125 GHz grade, whose
 partition gates its macro clocks and isolates its mask expansion by format,
@@ -59,15 +59,28 @@ revision C side by side, gave SIGNOFF PASS on all eleven configurations
 with the lock compared and the records matched, every project check passed
 (the insertion delay among them: +1.5 ps at SS and -2.5 ps at FF against
 revision B), and every released DEF came out byte for byte as before
-([runs/release_1_3.rst](runs/release_1_3.rst)). Once release 1.3 is signed
-off, the tape-out database of the grade is revision C's block
-(doc/integration.rst). `signoff run --release` passed on both
+([runs/release_1_3.rst](runs/release_1_3.rst)). `signoff run --release` passed on both
 (on the block after the partition's sign-off was run again on its GDS,
 which the hand-off step had merged anew; see the release record).
 An earlier record of release 1.3 at 23595e7 (run make_signoff6) missed the
 insertion-delay bound by 0.4 ps at FF and was not signed off on it; the
 second pass closed that and took the standard cells' power further
 ([runs/revision_c.rst](runs/revision_c.rst)).
+
+**Revision D is the database for tape-out** (commit 221fc2f): revision
+B's top laid out again over revision C's partition, with three repairs of the
+top's RTL, and with the SRAM macros' setup and hold checks derated to 55 ps
+wherever they are timed. Its block passes sign-off (run mgt_top_1125d_rec,
+over revision C's partition run mgt_lookup_1125c_full) and the project's
+checks on it ([runs/revision_d.rst](runs/revision_d.rst)). Releases 1.0 to
+1.3 stay as released and carry the three faults that revision D repairs: a
+transfer performed at cfg edge A+2 of a cfg reset is answered at A+3 (so a
+CMD write there gets OKAY and never runs), a stream of lookups to one bad
+copy word is repaired and counted up to three times, and last_result reads
+0 after a cfg reset in which the outstanding command ended. They also lacked
+the macros' check derate; `make signoff` at a0bd066 (run make_signoff8)
+timed every configuration again with it, and no slack went negative (see
+the macro-slack table below).
 
 <img src="runs/mgt_top_1125b_spares.png" alt="Revision B's top with its 24 spare islands marked" width="320">
 
@@ -128,6 +141,45 @@ per-macro estimates.
 | SLVT share, banned cells | at most 28%, none | 7.8%, 0 | 10.0%, 0 | scripts/slvt_share.py, banned_cells.py |
 | IR drop, window | 0.7% | 0.570% | 0.18% (block 1.71%) | sign-off ir |
 
+### Revision D: repairs of the top
+
+Revision D's top is revision B's flow with the repaired RTL (`rtl/revision_d`)
+and the joined constraints, over revision C's partition. Each repair has a
+bench at the block's pins that fails on revision C's block and passes on
+revision D's (`make top-repairs-test`). Figures from the sign-off runs
+mgt_top_1125d_rec and mgt_lookup_1125c_full and the project's checks on
+them (commit 221fc2f); revision C's block from release 1.3.
+
+| Figure | Target | Revision C block (release 1.3) | Revision D block | Run or script |
+|---|---|---|---|---|
+| AXI response in a cfg reset | no handshake at A+3 to R+2 | answered at A+3 | none | `make top-repairs-test` |
+| Repairs of one bad word looked up 40 times | 1 | 3 | 1 | `make top-repairs-test` |
+| last_result after a cfg reset in which the command ended | 1 (2 if a core reset abandoned it) | 0 | 1 (2) | `make top-repairs-test` |
+| last_result after power-up from random flop values | 0 | 0 in 160 of 160 | 0 in 150 of 160, a listed miss | `make top-repairs-power-up-test` |
+| Macro setup and hold checks | 55 ps (derated 10%) | 50 ps | 55 ps | constraints/macro_checks.sdc |
+| Setup, hold of the block | at least 0 | +21.9, +9.3 ps (checks at 50 ps) | +27.0, +16.2 ps | sign-off slack |
+| Flat func, setup and hold | at least 0 | +24.6, +4.5 ps (checks at 50 ps) | +20.8, +13.8 ps; shift met | `make flat-timing-1125d` |
+| Cells after synthesis, placed, utilization | | 11,268 (ECO'd top) | 11,680, 18,627, 76.8% | sign-off size, placement |
+| SLVT share, banned cells | at most 28%, none | | 9.0%, 0 | `make targets-check-1125d` |
+| Spares | revision B's islands | 412 left | 472 in 24 islands, all free | `make targets-check-1125d` |
+| Block power, traffic window; IR | reported; 2.3% | 156.5 mW; 1.71% | 156.3 mW; 1.71% | sign-off power, ir |
+| Scan, reset, testbench | | 22 chains; reset; 12 runs | 22 chains; reset; 12 runs | `make scan-sim-1125d`, `reset-sim-1125d`, `bench-1125d-block` |
+| Mutants caught | 26 of 30 and 14 of 20 | | 28 of 30, 18 of 20 | sign-off mutants |
+
+### Macro checks
+
+The SRAM macros have a single typical view whose 50 ps setup and hold the
+specification derates by 10%. The constraints had derated only the macros'
+clock to output; constraints/macro_checks.sdc now takes their checks to
+55 ps, and every sign-off configuration, flat timing, the worst-path report
+and revision D's layout read it. The released layouts keep the constraints
+they were built with and were timed again with the derate. Worst slack into
+a macro input, setup at SS and hold at FF, from each configuration's
+sign-off netlist and parasitics (`make macro-slack`,
+[runs/macro_slack.txt](runs/macro_slack.txt)):
+
+MACRO_TABLE
+
 ## Targets and results
 
 Figures of the 1.125 GHz grade come from the runs `mgt_lookup_1125_record`,
@@ -139,7 +191,10 @@ same layouts (commit 6d350e3, the same in the release 1.1 run
 figures from `mgt_lookup_record4`, `mgt_top_record2` and `flat_timing1`,
 all in [runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv).
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty,
-hold at SS and FF with 8 ps. A cell reads "partition / top".
+hold at SS and FF with 8 ps. A cell reads "partition / top". The slacks in
+this table and in the revision B and C tables above come from runs that
+timed the SRAM macros' checks at 50 ps; make_signoff8 timed every
+configuration again with them at 55 ps (section Macro checks below).
 
 | Target | Specification | 1.125 GHz grade | Release 1.0, ECO'd (frozen) | Run or script |
 |---|---|---|---|---|
@@ -187,7 +242,11 @@ revision B's one RTL change, the revision cell, is in `rtl/revision_b`, and
 the lookup-error interrupt is a patch in `eco/lookup_error_irq`. Revision
 C's RTL changes are whole files in `rtl/revision_c`: the two 1r1w SRAM
 wrappers with their clock gates, the partition top that passes scan_en to
-them, and the mask expansion with its operand isolation.
+them, and the mask expansion with its operand isolation. Revision D's are
+whole files in `rtl/revision_d`: the register block with its gated
+responses and ID revision 0x03, the top with the lookup-error interrupt,
+the table controller that keeps last_result through a cfg reset, and the
+scrub queue with its list of repaired words.
 
 Closed:
 
@@ -237,13 +296,34 @@ Closed:
   [runs/revision_c.rst](runs/revision_c.rst), specification section
   Revision C and power recovery, review rows P1 to P4).
 
+- Revision D, the database for tape-out: the three repairs of the top's
+  RTL, each with a bench at the block's pins that fails on revision C's
+  block (`make top-repairs-test`, in CI), the macros' setup and hold checks
+  derated to 55 ps in every configuration's sign-off, flat timing and the
+  worst-path report, every configuration timed again with it (run
+  make_signoff8), revision D's top laid out again, SIGNOFF PASS on its
+  block, and the project's checks on it
+  ([runs/revision_d.rst](runs/revision_d.rst), specification sections
+  Scrubber, Configuration reset alone and Memories, interface sections
+  Revisions, Configuration reset and Error reports and repairs).
+
 Open:
+
+- last_result after power-up rests on a flag without reset in the table
+  controller, which must hold through a core reset inside a cfg reset, as
+  both resets are held at power-up too. Started from random flop values,
+  10 of 160 power-ups end with last_result 2 or 1
+  (`make top-repairs-power-up-test` fails; not in CI). In silicon
+  last_result can read its power-up value until the driver's first command
+  ends. RTL and netlist simulations start from 0 and pass.
+- Revision D's traffic window is revision C's, not measured again on
+  revision D's sources.
 
 - Sign-off's frozen check refuses a start equal to the final layout, so
   revision C's block holds its ports, netlist and clock tree in sign-off,
   and its layers only by the byte comparison of its DEF with the ECO'd
-  top's (a 'tool:' row in `signoff/pending`, tried again in this release
-  with the same result).
+  top's (a 'tool:' row in `signoff/pending`, tried again at release 1.3
+  and at revision D, with every layer held, with the same result).
 - Revision C's mean register insertion delay is 2.5 ps under revision B's
   at FF against the 3 ps bound: met, with 0.5 ps to spare. Revision B's
   tree has a late tail of registers at FF that revision C's lacks.
@@ -301,9 +381,12 @@ synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model tests, the testbench with coverage and mutants at both levels, the reset check, the partition of each grade through global placement with its checks and equivalence, early sign-off, and the floorplan checks. `.ci/run` runs it step by step. |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS, the releases side by side with a log each in `build/signoff_logs`: release 1.0 (frozen, then the kit update and the ECO of each level), the 1.125 GHz grade, its revision B and the metal-only ECO, and revision C, runs `signoff` on the eleven configurations and the project's own checks on each design, and writes the hand-off views. |
+| `make ci` | The test command. Model tests, the testbench with coverage and mutants at both levels, the reset check, the partition of each grade through global placement with its checks and equivalence, early sign-off, the floorplan checks, and revision D's repair benches and reset check. `.ci/run` runs it step by step. |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS, the releases side by side with a log each in `build/signoff_logs`: release 1.0 (frozen, then the kit update and the ECO of each level), the 1.125 GHz grade, its revision B and the metal-only ECO, revision C, and revision D's top, runs `signoff` on the twelve configurations and the project's own checks on each design, the macro-slack table, and writes the hand-off views. |
 | `make signoff-top-1125c` | Revision C's partition and block through their sign-off (revision B's ECO'd top first). |
+| `make signoff-top-1125d` | Revision D's top laid out and its block, over revision C's partition, through sign-off. |
+| `make top-repairs-test` | The benches of revision D's three repairs at the block's pins, on revision D's sources (must pass) and revision C's (each must fail). |
+| `make macro-slack` | Worst setup and hold slack into the SRAM macros' inputs of every configuration's sign-off run, without and with the derate of their checks. |
 | `make power-stages-1125c` | Revision C's layout trials of `flow/stage_power/trials.txt`, each judged at global routing with the traffic window's activity and its insertion delay estimated, into `runs/power_stages_1125c.txt` (`make stage-power-1125c STAGE=... VARIANT=...` for one stage). |
 | `make signoff-top-1125b-eco` | Revision B, partition first, then its top and the ECO'd top, through their sign-off. |
 | `make kit` | Derives the updated kit into `build/kit`. |
@@ -316,12 +399,12 @@ synthesis, layout, simulation and equivalence tools named in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file; `rtl/macros/` holds the SRAM models, `rtl/revision_b/` revision B's own files (the revision cell), `rtl/revision_c/` revision C's (the gated SRAM wrappers, the partition top and the isolated mask expansion), and `rtl/grade_1125/` would hold the faster grade's own files (none) |
+| `rtl/` | Verilog, one module per file; `rtl/macros/` holds the SRAM models, `rtl/revision_b/` revision B's own files (the revision cell), `rtl/revision_c/` revision C's (the gated SRAM wrappers, the partition top and the isolated mask expansion), `rtl/revision_d/` revision D's (the repaired top), and `rtl/grade_1125/` would hold the faster grade's own files (none) |
 | `tb/` | Self-checking testbench |
 | `model/` | Reference model in Python and the generator of `tests/cases/` |
-| `tests/` | Generated test cases and the inputs of the project's own checks |
-| `constraints/` | SDC of each level and grade (`*_1125.sdc`), with the func and shift modes |
-| `flow/` | Flow settings and Tcl hooks of each level, the ECO scripts (`flow/eco`), the 1.125 GHz grade's (`flow/*_1125`), revision B's (`flow/revision_b`, `flow/*_1125b`), its metal-only ECO (`flow/mgt_top_1125b_eco`) and revision C's (`flow/revision_c`, `flow/mgt_lookup_1125c`, and the stage power estimates in `flow/stage_power`) |
+| `tests/` | Generated test cases, the inputs of the project's own checks, and the directed benches of revision C (`tests/revision_c`) and revision D (`tests/revision_d`) |
+| `constraints/` | SDC of each level and grade (`*_1125.sdc`), with the func and shift modes, and the SRAM macros' check derates (`macro_checks.sdc`), which sign-off reads after each |
+| `flow/` | Flow settings and Tcl hooks of each level, the ECO scripts (`flow/eco`), the 1.125 GHz grade's (`flow/*_1125`), revision B's (`flow/revision_b`, `flow/*_1125b`), its metal-only ECO (`flow/mgt_top_1125b_eco`), revision C's (`flow/revision_c`, `flow/mgt_lookup_1125c`, and the stage power estimates in `flow/stage_power`) and revision D's top (`flow/mgt_top_1125d`) |
 | `eco/` | The lookup-error interrupt as patches of revision B's RTL, the testbench and the model, and its added logic for the metal-only ECO |
 | `tools/` | Everything that names a particular tool |
 | `scripts/` | The project's own checks |
