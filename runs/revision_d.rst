@@ -109,12 +109,45 @@ free tracks; detailed routing left no marker. The routed top has 18,627
 cells at 77% (SLVT 9.0%, no banned cell), six own chains of 625 flops whose
 ends stand within 7.2 um of their pins, every pin as release 1.0 placed it,
 and revision B's 472 spare cells in 24 islands, all free
-(``make targets-check-1125d``). The picture is runs/mgt_top_1125d.png.
+(``make targets-check-1125d``). The routed DEF's sha256 begins
+1ee9f1cd8c5a. The picture is runs/mgt_top_1125d.png.
 
 Sign-off and the project's checks
 =================================
 
-SIGNOFF_SUMMARY
+The block's first sign-off run (mgt_top_1125d_full, commit 221fc2f)
+passed every check but record, since runs/signoff.csv had no row for it yet.
+The second, with the record written (mgt_top_1125d_rec, same inputs), gave::
+
+  PASS  slack        36 of 36 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS mgt_top_1125d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  ===============================  ==================
+Figure                            Revision C block (release 1.3)   Revision D block
+================================  ===============================  ==================
+Setup SS, hold FF                 +21.9, +9.3 ps (checks 50 ps)    +27.0, +16.2 ps
+Flat func setup SS, hold FF       +24.6, +4.5 ps (checks 50 ps)    +20.8, +13.8 ps
+Flat shift setup SS, hold FF      met                              +332.2, +13.8 ps
+Power in the traffic window, TT   156.5 mW                         156.3 mW
+IR drop                           1.71%                            1.71%
+Cells after synthesis, placed     11,268 (ECO'd top), 18,600       11,680, 18,627
+Mutants, control mutants          not taken here                   28 of 30, 18 of 20
+Lines, branches covered           not taken here                   99.3%, 99.0%
+================================  ===============================  ==================
+
+The partition's own sign-off with the derate (mgt_lookup_1125c_full in
+make_signoff8) passed, and revision D's block reads it. The project's checks
+on revision D: ``make scan-sim-1125d`` shifted all 22 chains (1,266 pattern
+bits each) and caught a cut in chain 18 of a bad copy; ``make
+reset-sim-1125d`` passed over 1,496 cycles and its copy without the bvalid
+register's reset failed; ``make bench-1125d-block`` passed the patched
+testbench's 12 runs (4 lookups a cycle, latency 9) after the model's own
+34 tests; ``make targets-check-1125d`` passed; ``make clock-report-1125d``
+gives the partitions' registers 448.8 ps mean at SS and 268.0 ps at FF
+(revision C's block 445.5 and 261.9 ps), skew across all of them 28.1 and
+26.3 ps.
 
 What was not done
 =================

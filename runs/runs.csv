@@ -112,3 +112,10 @@ release_1_3_top_c1,2026-12-24,mgt_top,sign-off --release (revision C block),21.9
 release_1_3_top_c2,2026-12-24,mgt_top,sign-off --release (revision C block),21.9,0,9.3,,0,2651,6749b53,SIGNOFF FAIL on levels and record only: the hand-off step had merged the partition's GDS again after the partition's sign-off
 mgt_lookup_1125c_full2,2026-12-24,mgt_lookup,sign-off (revision C) on the re-merged GDS,14.1,0,13.8,,0,1969,6749b53,SIGNOFF PASS with the record matched
 release_1_3_top_c3,2026-12-24,mgt_top,sign-off --release (revision C block),21.9,0,9.3,,0,2651,6749b53,SIGNOFF PASS with the release bars
+make_signoff8,2026-12-24,both,make signoff from a clean checkout with the macros' check derate (releases 1.0 to 1.3),,,,,,,a0bd066,started 20:43 on the layouts of this session (every released routed DEF came out byte for byte as in the release 1.3 record); see the README for the configurations that had passed when revision D was recorded
+revd_top1,2026-12-24,mgt_top,detailed route (revision D top),29.4,0,17.8,80 edges after repair,0,37411,221fc2f,new layout on revision B's flow over revision C's views; 18627 cells; targets check passed; a repeat came out byte for byte the same
+mgt_top_1125d_full,2026-12-24,mgt_top,sign-off (revision D block),27.0,0,16.2,,0,2703,221fc2f,every check passed but record (no row yet); 156.31 mW in the window
+mgt_top_1125d_rec,2026-12-24,mgt_top,sign-off --record (revision D block),27.0,0,16.2,,0,2703,221fc2f,SIGNOFF PASS with the record written
+flat_timing_1125d,2026-12-24,both,flat timing (revision D block with revision C partitions),20.8,0,13.8,,,,221fc2f,func and shift at SS and FF passed with the macros' checks at 55 ps
+mgt_top_eco_slack,2026-12-24,mgt_top,sign-off slack only (release 1.0 ECO'd top with the derate),19.9,0,5.9,,,,a0bd066,PASS; its full run in make_signoff8 was still running
+mgt_top_1125c_slack,2026-12-24,mgt_top,sign-off slack only (revision C block with the derate),21.9,0,9.3,,,,a0bd066,PASS; its full run in make_signoff8 was still running

@@ -163,6 +163,24 @@ mgt_top_1125c,setup_slack_ns,0.021884
 mgt_top_1125c,synth_cells,11268
 mgt_top_1125c,timed_endpoints,22001
 mgt_top_1125c,wire_length_um,395911
+mgt_top_1125d,bench_cycles,32368
+mgt_top_1125d,bench_latency_cycles,9
+mgt_top_1125d,bench_lookups_per_cycle,4
+mgt_top_1125d,cell_area_um2,2702.69
+mgt_top_1125d,core_area_um2,48721.5
+mgt_top_1125d,die_area_um2,50679.2
+mgt_top_1125d,excepted_endpoints,16
+mgt_top_1125d,exceptions,5
+mgt_top_1125d,hold_slack_ns,0.01621
+mgt_top_1125d,lookups_gps,4.25
+mgt_top_1125d,lookups_gps_1125,4.5
+mgt_top_1125d,max_delays_ns,4.41
+mgt_top_1125d,period_ns,0.88889
+mgt_top_1125d,power_mw,156.31
+mgt_top_1125d,setup_slack_ns,0.027015
+mgt_top_1125d,synth_cells,11680
+mgt_top_1125d,timed_endpoints,22328
+mgt_top_1125d,wire_length_um,404211
 mgt_top_eco,bench_cycles,32368
 mgt_top_eco,bench_latency_cycles,9
 mgt_top_eco,bench_lookups_per_cycle,4

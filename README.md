@@ -78,9 +78,16 @@ transfer performed at cfg edge A+2 of a cfg reset is answered at A+3 (so a
 CMD write there gets OKAY and never runs), a stream of lookups to one bad
 copy word is repaired and counted up to three times, and last_result reads
 0 after a cfg reset in which the outstanding command ended. They also lacked
-the macros' check derate; `make signoff` at a0bd066 (run make_signoff8)
-timed every configuration again with it, and no slack went negative (see
-the macro-slack table below).
+the macros' check derate. `make signoff` from a clean checkout of a0bd066
+(run make_signoff8, on this machine's build, whose every released routed DEF
+came out byte for byte as released) times every configuration again with
+it. When revision D was recorded it had given SIGNOFF PASS, records matched,
+on nine of the eleven configurations (every partition, mgt_top, mgt_top_1125,
+mgt_top_1125b and mgt_top_1125b_eco), and flat timing, scan and reset checks
+of releases 1.1 and 1.2 had passed with unchanged worst slacks. The full
+runs of mgt_top_eco and mgt_top_1125c were still going, so their slack
+check was run alone with the derate and passed (runs mgt_top_eco_slack and
+mgt_top_1125c_slack). No slack went negative (section Macro checks).
 
 <img src="runs/mgt_top_1125b_spares.png" alt="Revision B's top with its 24 spare islands marked" width="320">
 
@@ -157,7 +164,7 @@ them (commit 221fc2f); revision C's block from release 1.3.
 | last_result after a cfg reset in which the command ended | 1 (2 if a core reset abandoned it) | 0 | 1 (2) | `make top-repairs-test` |
 | last_result after power-up from random flop values | 0 | 0 in 160 of 160 | 0 in 150 of 160, a listed miss | `make top-repairs-power-up-test` |
 | Macro setup and hold checks | 55 ps (derated 10%) | 50 ps | 55 ps | constraints/macro_checks.sdc |
-| Setup, hold of the block | at least 0 | +21.9, +9.3 ps (checks at 50 ps) | +27.0, +16.2 ps | sign-off slack |
+| Setup, hold of the block | at least 0 | +21.9, +9.3 ps (the same with checks at 55 ps, run mgt_top_1125c_slack) | +27.0, +16.2 ps | sign-off slack |
 | Flat func, setup and hold | at least 0 | +24.6, +4.5 ps (checks at 50 ps) | +20.8, +13.8 ps; shift met | `make flat-timing-1125d` |
 | Cells after synthesis, placed, utilization | | 11,268 (ECO'd top) | 11,680, 18,627, 76.8% | sign-off size, placement |
 | SLVT share, banned cells | at most 28%, none | | 9.0%, 0 | `make targets-check-1125d` |
@@ -178,7 +185,26 @@ a macro input, setup at SS and hold at FF, from each configuration's
 sign-off netlist and parasitics (`make macro-slack`,
 [runs/macro_slack.txt](runs/macro_slack.txt)):
 
-MACRO_TABLE
+| Configuration | Setup SS, checks 50 / 55 ps | Hold FF, checks 50 / 55 ps | Run |
+|---|---|---|---|
+| mgt_lookup | +312.1 / +307.1 | +39.4 / +34.4 | mgt_lookup_full |
+| mgt_lookup_eco | +282.2 / +277.2 | +42.3 / +37.3 | mgt_lookup_eco_full |
+| mgt_lookup_1125 | +240.5 / +235.5 | +35.5 / +30.5 | mgt_lookup_1125_full |
+| mgt_lookup_1125b | +226.8 / +221.8 | +42.3 / +37.3 | mgt_lookup_1125b_full |
+| mgt_lookup_1125c | +282.6 / +277.6 | +29.7 / +24.7 | mgt_lookup_1125c_full |
+| mgt_top | +208.7 / +203.7 | +94.4 / +89.4 | mgt_top_full |
+| mgt_top_eco | +134.7 / +129.7 | +94.1 / +89.1 | mgt_top_eco_slack |
+| mgt_top_1125 | +127.6 / +122.6 | +78.1 / +73.1 | mgt_top_1125_full |
+| mgt_top_1125b | +121.6 / +116.6 | +78.5 / +73.5 | mgt_top_1125b_full |
+| mgt_top_1125b_eco | +121.6 / +116.6 | +78.5 / +73.5 | mgt_top_1125b_eco_full |
+| mgt_top_1125c | +121.6 / +116.6 | +78.5 / +73.5 | mgt_top_1125c_slack |
+| mgt_top_1125d | +164.8 / +159.8 | +58.8 / +53.8 | mgt_top_1125d_full |
+
+A partition's row is its own table macros, a top's the four master SRAMs.
+Every slack moves by the derate's 5 ps and none goes negative. The rows of
+mgt_top_eco and mgt_top_1125c come from sign-off runs of the slack check
+alone, since their full runs in make_signoff8 had not ended when these were
+taken; the table was put together from three runs of the script.
 
 ## Targets and results
 
