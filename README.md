@@ -272,7 +272,11 @@ them, and the mask expansion with its operand isolation. Revision D's are
 whole files in `rtl/revision_d`: the register block with its gated
 responses and ID revision 0x03, the top with the lookup-error interrupt,
 the table controller that keeps last_result through a cfg reset, and the
-scrub queue with its list of repaired words.
+scrub queue with its list of repaired words. Revision D needs no metal-only
+ECO; the lookup-error interrupt's patches and ECO scripts
+(`eco/lookup_error_irq`, `flow/mgt_top_1125b_eco`) stay in the build
+because they make the ECO'd revision B top of releases 1.2 and 1.3, and
+revision D carries the interrupt in its own RTL.
 
 Closed:
 
