@@ -117,5 +117,5 @@ revd_top1,2026-12-24,mgt_top,detailed route (revision D top),29.4,0,17.8,80 edge
 mgt_top_1125d_full,2026-12-24,mgt_top,sign-off (revision D block),27.0,0,16.2,,0,2703,221fc2f,every check passed but record (no row yet); 156.31 mW in the window
 mgt_top_1125d_rec,2026-12-24,mgt_top,sign-off --record (revision D block),27.0,0,16.2,,0,2703,221fc2f,SIGNOFF PASS with the record written
 flat_timing_1125d,2026-12-24,both,flat timing (revision D block with revision C partitions),20.8,0,13.8,,,,221fc2f,func and shift at SS and FF passed with the macros' checks at 55 ps
-mgt_top_eco_slack,2026-12-24,mgt_top,sign-off slack only (release 1.0 ECO'd top with the derate),19.9,0,5.9,,,,a0bd066,PASS; its full run in make_signoff8 was still running
-mgt_top_1125c_slack,2026-12-24,mgt_top,sign-off slack only (revision C block with the derate),21.9,0,9.3,,,,a0bd066,PASS; its full run in make_signoff8 was still running
+mgt_top_eco_slack,2026-12-24,mgt_top,sign-off slack only (release 1.0 ECO'd top with the derate),19.9,0,5.9,,,,a0bd066,PASS; its full run in make_signoff8 was still running when this ran
+mgt_top_1125c_slack,2026-12-24,mgt_top,sign-off slack only (revision C block with the derate),21.9,0,9.3,,,,a0bd066,PASS; its full run in make_signoff8 was still running when this ran
