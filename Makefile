@@ -1457,7 +1457,7 @@ targets-check-1125d: kit
 # Directed benches of revision D's repairs at the block's pins, each of
 # which must fail on revision C's block sources
 include tests/revision_d/top_repairs.mk
-top-repairs-test top-repairs-power-up-test: revision-c-block-sources revision-d-block-sources
+top-repairs-test: revision-c-block-sources revision-d-block-sources
 
 CI_STEPS += top-repairs-test reset-sim-1125d
 

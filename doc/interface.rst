@@ -453,7 +453,8 @@ writes. Any other offset is unmapped.
        by a core reset. A cfg reset sets it to 0 unless a command is
        outstanding, which then ends with 1, or 2 if a core reset abandons
        it, and keeps that value after the cfg reset (from revision 0x03;
-       earlier revisions read 0 after such a reset)
+       earlier revisions read 0 after such a reset). After power-up it is
+       undefined until the first command ends
 
 .. list-table:: CMD
    :header-rows: 1

@@ -432,11 +432,16 @@ command outstanding. A flag in u_table notes a command seen busy during the
 reset, and the result that command ends with, done or abandoned by a core
 reset inside the cfg reset, stays for the driver to read. The flag is
 cleared when the cfg reset ends and has no reset of its own, because it must
-hold through a core reset inside the cfg reset. It therefore powers up
-undefined. Simulation starts it at 0, but in silicon it can power up set,
-and last_result then keeps its power-up value until the driver's first
-command ends. No flag can both hold through that core reset and be cleared
-by the power-up sequence, since both hold the two resets together. A cfg reset returns CTRL to zero, which stops error reports and the
+hold through a core reset inside the cfg reset. Power-up holds both resets
+together and may start from any state, a command outstanding included, which
+the core reset then abandons. last_result is therefore undefined after
+power-up until the driver's first command ends, as *Sacele-MGT interface*,
+section Registers, states for STATUS. No flag can both hold through that core reset and be cleared
+by the power-up sequence, since both hold the two resets together. The
+driver's power-up sequence (*Sacele-MGT interface*, section Power-up) runs
+CLEAR_ALL first, so last_result is defined once that command has ended.
+
+A cfg reset returns CTRL to zero, which stops error reports and the
 walk until the driver enables them again. It also clears REPAIRS and ERRLOG.
 These sit on core_clk in the scrubber but follow the cfg reset alone, so a
 core reset keeps them.

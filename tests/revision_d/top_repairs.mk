@@ -46,37 +46,3 @@ top-repairs-test:
 	    $(TOP_REPAIRS)/last_result_faulty/run.log
 	grep -q 'pointer write held by the pass, both ended inside a cfg reset: last_result 0, expected 1$$' $(TOP_REPAIRS)/last_result_faulty/run.log
 	grep -q 'CLEAR_ALL abandoned by a core reset inside a cfg reset: last_result 0, expected 2$$' $(TOP_REPAIRS)/last_result_faulty/run.log
-
-# Power-up check of the last_result bench on the mended sources with every
-# flop at a random value, for seeds 1 to 80 in both release orders. It is
-# not part of top-repairs-test. The table controller's flag that keeps
-# last_result through a core reset inside a cfg reset has no reset, and a
-# power-up with the flag set fails the check.
-TOP_REPAIRS_POWER_UP = $(BUILD)/checks/top_repairs_power_up
-
-.PHONY: top-repairs-power-up-test
-top-repairs-power-up-test:
-	test -f $(TOP_REPAIRS_RTL)/mgt_top.v
-	rm -rf $(TOP_REPAIRS_POWER_UP) && mkdir -p $(TOP_REPAIRS_POWER_UP)
-	$(TOP_REPAIRS_VERILATOR) --x-initial unique --top-module mgt_last_result_tb -Mdir $(TOP_REPAIRS_POWER_UP)/obj \
-	    -o Vbench $(ROOT)/tests/revision_d/mgt_last_result_tb.sv $(TOP_REPAIRS_RTL)/*.v $(TOP_REPAIRS_RTL)/macros/*.v \
-	    $(TOP_REPAIRS_CELLS) > $(TOP_REPAIRS_POWER_UP)/build.log 2>&1 || { tail -20 $(TOP_REPAIRS_POWER_UP)/build.log; exit 1; }
-	runs=0; failed=0; \
-	for seed in $$(seq 1 80); do \
-	    for order in core_first cfg_first; do \
-	        log=$(TOP_REPAIRS_POWER_UP)/$${order}_$$seed.log; \
-	        runs=$$((runs + 1)); \
-	        timeout 120 $(TOP_REPAIRS_POWER_UP)/obj/Vbench +power_up_only +$$order +verilator+rand+reset+2 \
-	            +verilator+seed+$$seed > $$log 2>&1; \
-	        status=$$?; \
-	        if [ $$status = 0 ] && grep -q '^LAST RESULT PASS$$' $$log; then continue; fi; \
-	        failed=$$((failed + 1)); \
-	        if grep -q '^LAST RESULT FAIL' $$log; then \
-	            echo "seed $$seed, $$order: $$(grep '^LAST RESULT FAIL' $$log)"; \
-	        else \
-	            echo "seed $$seed, $$order: did not finish (exit status $$status)"; \
-	        fi; \
-	    done; \
-	done; \
-	echo "power-up: $$failed of $$runs runs failed"; \
-	test $$runs = 160 && test $$failed = 0

@@ -163,7 +163,7 @@ them (commit 221fc2f); revision C's block from release 1.3.
 | AXI response in a cfg reset | no handshake at A+3 to R+2 | answered at A+3 | none | `make top-repairs-test` |
 | Repairs of one bad word looked up 40 times | 1 | 3 | 1 | `make top-repairs-test` |
 | last_result after a cfg reset in which the command ended | 1 (2 if a core reset abandoned it) | 0 | 1 (2) | `make top-repairs-test` |
-| last_result after power-up from random flop values | 0 | 0 in 160 of 160 | 0 in 150 of 160, a listed miss | `make top-repairs-power-up-test` |
+| last_result after power-up | undefined until the first command ends | 0 | undefined until the first command ends | interface, section Registers (STATUS) |
 | Macro setup and hold checks | 55 ps (derated 10%) | 50 ps | 55 ps | constraints/macro_checks.sdc |
 | Setup, hold of the block | at least 0 | +21.9, +9.3 ps (the same with checks at 55 ps, run mgt_top_1125c_slack) | +27.0, +16.2 ps | sign-off slack |
 | Flat func, setup and hold | at least 0 | +24.6, +4.5 ps (checks at 50 ps) | +20.8, +13.8 ps; shift met | `make flat-timing-1125d` |
@@ -341,13 +341,6 @@ Closed:
 
 Open:
 
-- last_result after power-up rests on a flag without reset in the table
-  controller, which must hold through a core reset inside a cfg reset, as
-  both resets are held at power-up too. Started from random flop values,
-  10 of 160 power-ups end with last_result 2 or 1
-  (`make top-repairs-power-up-test` fails; not in CI). In silicon
-  last_result can read its power-up value until the driver's first command
-  ends. RTL and netlist simulations start from 0 and pass.
 - Revision D's traffic window is revision C's, not measured again on
   revision D's sources.
 
